@@ -1,0 +1,433 @@
+..
+   ===========================================================================
+   spec.rst : emt_solver specification and plan
+   ===========================================================================
+
+===========================================
+emt_solver: electromagnetic-transient solver
+===========================================
+
+1. Design
+=========
+
+``emt_solver`` solves one subnetwork of the real-time power-system simulator
+once per time step. The chip carries eight instances, one per subnetwork, and
+the subnetworks couple only through transmission lines. A step injects source
+currents, transmission-line history currents and branch history currents into
+the right-hand side, solves the nodal admittance system by forward and back
+substitution with stored LU factors, and updates every branch from the new node
+voltages. When the switch-state word differs from the one the factors were made
+for, the step first refactorizes the trailing block of the matrix that the
+switches touch.
+
+The block is hardened flat on ASAP7 as one level at 900 MHz (1.111 ns) at the
+slow corner. It holds about 48,000 placed cells and ten SRAM macros.
+
+Everything seen at the ports and registers is given in the interface
+specification (Interface, sections 1 to 8). This document gives the arithmetic,
+the data formats, the step sequence, the units and the physical plan.
+
+2. Arithmetic
+=============
+
+All arithmetic is IEEE binary32 with the following rules. The reference model
+(``model/``) implements them in integer arithmetic and is the golden result for
+every operation.
+
+2.1 Operations
+--------------
+
+Two operations exist. ``fma(a, b, c)`` is the exact value of a times b plus c,
+rounded once. ``add(a, b)`` is ``fma(a, 1.0, b)``. A product ``mul(a, b)`` is
+``fma(a, b, -0.0)``. Negating an operand only flips its sign bit and is exact.
+
+2.2 Rules
+---------
+
+The rules below apply to every operation, in this order.
+
+====  ==========================================================================
+No.   Rule
+====  ==========================================================================
+1     An input with exponent field 0 is read as zero of its own sign.
+2     Any NaN input, infinity times zero, and infinity minus infinity give the
+      canonical NaN ``0x7FC00000``.
+3     An infinite product or addend otherwise gives that infinity.
+4     The exact result is rounded to 24 significant bits, to nearest even, with
+      an unbounded exponent.
+5     A rounded magnitude of ``2^128`` or more gives infinity of the result's
+      sign.
+6     A rounded magnitude below ``2^-126`` gives zero of the result's sign
+      (flush to zero after rounding).
+7     An exact zero sum is ``+0.0``, except that ``-0.0`` results when the
+      product and the addend are both ``-0.0`` (or both negative zeros after
+      rule 1).
+====  ==========================================================================
+
+Rule 7 follows IEEE 754 for round to nearest. A product of zero (rule 1 or a
+zero operand) plus a nonzero addend returns the addend exactly.
+
+2.3 Pivot reciprocal
+--------------------
+
+The reciprocal ``r = recip(d)`` of a pivot is formed from a seed and two Newton
+iterations, each of two fused multiply-adds:
+
+.. code-block:: text
+
+   x0 = seed(d)
+   e0 = fma(-d, x0, 1.0)
+   x1 = fma(x0, e0, x0)
+   e1 = fma(-d, x1, 1.0)
+   r  = fma(x1, e1, x1)
+
+For ``d`` with sign ``s``, exponent field ``E`` and fraction ``f[22:0]``, let
+``j = f[22:16]`` and ``S = floor(2^18 / (257 + 2j))`` (513 to 1020). The seed
+has sign ``s``, exponent field ``253 - E`` and fraction ``(S - 512) << 14``.
+When ``E`` is 253 or more the seed is zero of sign ``s``. The table of ``S`` is
+a constant of 128 entries of 10 bits.
+
+3. Data formats
+===============
+
+Bit 0 is the least significant bit. Fields not listed are written as zero and
+ignored on read. A node number is 7 bits (0 to 127) and a branch number 8 bits
+(0 to 255).
+
+3.1 LU word (``u_lu_mem``, ``u_ybase_mem``)
+--------------------------------------------
+
+The LU word is 39 bits wide.
+
+=======  =======  ===========================================================
+Bits     Field    Meaning
+=======  =======  ===========================================================
+31:0     value    FP32 value
+38:32    column   column of the entry; the diagonal word holds its own row
+=======  =======  ===========================================================
+
+The factors of row ``i`` occupy the addresses from ``ROW_START[i]`` up to, not
+including, ``ROW_START[i+1]`` (``LU_END`` for the last row). A row holds, in
+this order: its L entries in ascending column order, its diagonal word, and its
+U entries in ascending column order. The diagonal word holds the pivot
+reciprocal ``r_i``. The U entries are stored scaled, as ``r_i`` times
+``U[i][j]``. L has a unit diagonal, which is not stored.
+
+``u_ybase_mem`` has the same layout and the same columns as ``u_lu_mem``. For
+the rows of the trailing block (row ``REFAC_ROW`` onwards) and the columns of
+the trailing block, it holds the base admittance reduced by the leading rows
+(their Schur complement), without any switch, and zero at fill positions.
+Other words of ``u_ybase_mem`` are not read.
+
+3.2 Elimination word (``u_elim_mem``)
+-------------------------------------
+
+The elimination list starts at address 0. It holds, for each row ``i`` of the
+trailing block in ascending order, that row's patch and update operations
+followed by one row-end word.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+6:0      node        UPDATE: pivot row k. PATCH: work-row column j
+7        negate      PATCH: subtract the conductance instead of adding it
+25:18    branch      PATCH: branch number of the switch
+36:26    address     UPDATE: LU address of the scaled entry ``U'[k][j]``
+38:37    op          0 UPDATE, 1 PATCH, 2 ROW_END, 3 reserved (as ROW_END)
+=======  ==========  ========================================================
+
+3.3 Coefficient word (``u_coef_mem``)
+-------------------------------------
+
+Branch ``k`` has its coefficient word at address ``k``. The word is 128 bits
+wide.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+31:0     conductance companion conductance G; closed conductance of a switch
+63:32    open        open conductance of a switch (switch type only)
+70:64    node1       first node n1
+71       ground1     n1 is ground (voltage +0.0, no injection)
+78:72    node2       second node n2
+79       ground2     n2 is ground
+82:80    type        0 resistor, 1 inductor, 2 capacitor, 3 switch,
+                     4 line end, 5 to 7 as resistor
+87:83    switch      switch number, bit of ``sw_state`` (switch type only)
+91:88    line        line end number 0 to 15 (line-end type only)
+=======  ==========  ========================================================
+
+The sign ``s`` of a branch is +1 for an inductor, -1 for a capacitor and a line
+end, and 0 for the other types. A switch uses the closed conductance when its
+bit of the sampled ``sw_state`` is 1, and the open conductance when it is 0.
+
+3.4 Branch state word (``u_bstate_mem0/1``)
+-------------------------------------------
+
+Branch ``k`` has its state word in ``u_bstate_mem0`` at address ``k/2`` when
+``k`` is even and in ``u_bstate_mem1`` at address ``(k-1)/2`` when it is odd.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+31:0     voltage     branch voltage of the last step
+63:32    history     history current Ih for the next step
+=======  ==========  ========================================================
+
+3.5 Line words
+--------------
+
+A received line word (``lx_rx_data``) and a sent one (``lx_tx_data``) have the
+same format. The sender addresses the receiver's line end and step slot.
+
+=======  ==========  ========================================================
+Bits     Field       Meaning
+=======  ==========  ========================================================
+31:0     value       history current for the receiving line end
+35:32    end         receiving line end 0 to 15
+40:36    slot        step slot at the receiver: step number modulo 32
+=======  ==========  ========================================================
+
+``u_line_mem0`` holds line ends 0 to 7 and ``u_line_mem1`` line ends 8 to 15.
+The word for end ``e`` and slot ``t`` is at address ``t * 8 + (e mod 8)``. A
+stored word holds the value in bits 31:0 and a full flag in bit 32.
+
+3.6 Source and voltage words
+----------------------------
+
+A source word (``src_data``, 48 bits) holds an injected current in bits 31:0
+and its node in bits 38:32. A voltage word (``vout_data``, 64 bits) holds a
+node voltage in bits 31:0 and its node in bits 38:32.
+
+3.7 Node memories
+-----------------
+
+``u_node_mem0`` and ``u_node_mem1`` hold the same 128 words. Bits 31:0 hold the
+solution (y during forward substitution, x after back substitution) and bits
+63:32 the right-hand side (b, then z). The solution is written to both
+memories, so that two node voltages can be read in one cycle. During a
+refactorization the node memories hold the work row and the pivot reciprocals
+instead; no solution is live then.
+
+4. Step sequence
+================
+
+4.1 Order of operations
+-----------------------
+
+A step accepted at ``step_start`` samples ``sw_state`` and runs the phases
+below in order. The results of every phase are those of the sequential
+description given, with each operation applied in the order listed. The
+hardware overlaps operations only where that gives the same bits.
+
+======  ================  =====================================================
+Phase   Name              Work
+======  ================  =====================================================
+1       line copy         For each line end ``e`` (0 to 15) whose
+                          ``LINE_CFG[e]`` is active, in ascending order: wait
+                          until the word of end ``e`` and slot
+                          ``STEP_COUNT mod 32`` is full, write its value into
+                          the history field of branch ``LINE_CFG[e].branch``,
+                          and clear the full flag.
+2       refactorization   Only when ``factors_valid`` is 0 or the sampled
+                          ``sw_state`` differs from ``FACTORED_SW`` (section 5).
+3       injection         For each of ``NODE_COUNT`` source words in arrival
+                          order: ``b[node] = value``. Then for each branch
+                          ``k`` from 0 to ``BRANCH_COUNT-1``:
+                          ``b[n1] = add(b[n1], -Ih)`` unless n1 is ground, then
+                          ``b[n2] = add(b[n2], Ih)`` unless n2 is ground.
+4       forward           For each row ``i`` from 0 to ``NODE_COUNT-1``:
+                          ``acc = b[i]``, then for each L entry ``(l, j)`` of
+                          the row in stored order ``acc = fma(-l, y[j], acc)``.
+                          Then ``y[i] = acc`` and ``z[i] = mul(r_i, y[i])``.
+5       back              For each row ``i`` from ``NODE_COUNT-1`` down to 0:
+                          ``acc = z[i]``, then for each scaled U entry
+                          ``(u, j)`` of the row, from the last word of the row
+                          down to the word after the diagonal,
+                          ``acc = fma(-u, x[j], acc)``. Then ``x[i] = acc``,
+                          sent on ``vout_`` as ``{i, x[i]}``.
+6       branch update     For each branch ``k`` from 0 to ``BRANCH_COUNT-1``
+                          the three operations below. The state word becomes
+                          ``{h, v}``. A line-end branch also sends
+                          ``{slot, end, h}`` on ``lx_`` (section 4.3).
+7       done              ``STEP_COUNT`` increments; ``step_done`` pulses.
+======  ================  =====================================================
+
+The branch update of branch ``k`` with conductance ``G`` (section 3.3), sign
+``s`` and stored history ``Ih`` is:
+
+.. code-block:: text
+
+   v = fma(V(n1), 1.0, -V(n2))      V of a ground end is +0.0
+   i = fma(G, v, Ih)
+   h = fma(s*G, v, s*i)             s = 0 gives fma(+0.0, v, +0.0)
+
+The trapezoidal companion model gives ``i = G v + Ih`` and
+``Ih' = s (G v + i)``. For a line end, ``h`` is the history current that the
+far end will inject at the delay given in ``LINE_CFG``.
+
+4.2 Stalls
+----------
+
+Phase 1 waits for a missing line word (section 4.3). Phase 3 waits for
+``src_valid``. Phase 5 waits while ``vout_ready`` is low and its output queue
+is full. Phase 6 waits while ``lx_tx_ready`` is low and its output queue is
+full. No phase has a time-out, so a neighbor that never sends or never takes a
+word holds the step until a core reset.
+
+4.3 Transmission lines
+----------------------
+
+A line end ``e`` of this solver is described by ``LINE_CFG[e]`` (interface
+section 4). Its outgoing word in step ``n`` carries slot
+``(n + delay) mod 32`` and the far end's number, so that the far solver copies
+it at the start of its step ``n + delay``. Delays of 1 to 32 steps are
+supported. The host preloads the words for the first ``delay`` steps of each
+line, with their full flags set, before the first step.
+
+A received word is held in a receive register until its slot is free.
+``lx_rx_ready`` is high only while that register is empty, so a word for a
+slot that its step has not yet copied waits at the port. Line copy waits for
+a slot that is not yet full. Together these rules let two solvers whose steps
+take different times, for example when only one of them refactorizes, keep
+every word of a delay from 1 to 32 steps.
+
+5. Refactorization
+==================
+
+5.1 Trailing block
+------------------
+
+The host orders the nodes so that every node that a switch touches lies in the
+trailing block, rows ``REFAC_ROW`` to ``NODE_COUNT-1``. Only that block is
+refactored. The leading rows' factors, the L entries of trailing rows in
+leading columns and the U entries of leading rows in trailing columns do not
+depend on any switch and are never rewritten. ``u_ybase_mem`` holds the
+block's base admittance reduced by the leading rows.
+
+5.2 Procedure
+-------------
+
+For each row ``i`` of the block in ascending order, with ``T = REFAC_ROW`` and
+a work row ``w`` of 128 values:
+
+======  =====================================================================
+Step    Work
+======  =====================================================================
+copy    For each word ``a`` of row ``i`` in address order whose column ``c``
+        is ``T`` or more: ``w[c] = ybase[a].value``.
+list    For each elimination word of row ``i`` in list order. PATCH:
+        ``w[j] = add(w[j], g)``, with ``g`` the switch's conductance for the
+        sampled ``sw_state`` (negated when ``negate`` is 1). UPDATE:
+        ``w[j] = fma(-w[k], u, w[j])``, with ``u`` and ``j`` the value and
+        column of LU word ``address``.
+pivot   ``r_i = recip(w[i])`` (section 2.3).
+store   For each word ``a`` of row ``i`` in address order whose column ``c``
+        is ``T`` or more: ``lu[a] = {c, mul(w[c], r_c)}`` if ``c < i``,
+        ``{i, r_i}`` if ``c = i``, ``{c, mul(w[c], r_i)}`` if ``c > i``.
+======  =====================================================================
+
+The list must name, for each row, every update from the block's rows ``k < i``
+with a nonzero ``L[i][k]``, ordered by ``k`` and then by column. An UPDATE's
+LU word lies in row ``k``, which is stored before row ``i`` is reached. After
+the last row ``FACTORED_SW`` takes the sampled ``sw_state`` and
+``factors_valid`` is set.
+
+5.3 Size of a refactorization
+-----------------------------
+
+The work grows with the stored words of the block, not with its square. With
+``W`` words in the block's rows, ``Q`` patch and update words and ``m`` rows,
+a refactorization costs about ``2 W + Q + m`` issue cycles plus the pivot
+chains. Each row's pivot chain is four dependent operations (24 cycles) and a
+seed cycle. Rows whose work does not depend on each other overlap their chains
+in the refactor sequencer, so a block of independent pairs does not pay 38
+cycles for every row. The reference model prints the predicted cycles of every
+phase for each case, and the workload's ``FIGURE refactor_step_cycles`` is
+checked against 9,000.
+
+6. Units
+========
+
+6.1 Unit list
+-------------
+
+The units and their planned sizes are listed below.
+
+=============================  ======================  =======  ============================================
+Unit                           Module                  Cells    Function
+=============================  ======================  =======  ============================================
+Branch-update lanes            ``branch_lane`` x 2     17,000   one FMA each, three FMAs per branch
+Injection and line unit        ``inject_unit``         5,000    FP32 adder, scatter-add, line copy and queue
+Substitution engine            ``subst_engine``        11,000   one FMA, forward and back substitution
+Refactor sequencer             ``refactor_seq``        6,000    copy, list replay, pivots, store
+Step sequencer, port, wrappers ``step_seq``,           9,000    phase control, crossing, host access
+                               ``reg_port``, wrappers
+=============================  ======================  =======  ============================================
+
+6.2 Fused multiply-add
+----------------------
+
+``fp_fma`` has an operand stage and four arithmetic stages: multiply tree,
+product add and alignment, add with leading-zero anticipation, and normalize
+and round. An FMA issued in cycle ``t`` has its result on the bypass in cycle
+``t + 6``, where an FMA issued in that cycle can take it as any operand. The
+dependent-issue distance is therefore exactly six cycles, as the host's
+schedule compiler assumes. ``fp_add`` in the injection unit follows the same
+rules with a product of one.
+
+6.3 Substitution engine
+-----------------------
+
+The engine reads one LU word per cycle. It runs up to six rows at once in
+rotation, so that each row's accumulation returns to the FMA every six
+cycles. A row whose next entry needs a solution value that is not yet written
+waits in its slot. The row table (``ROW_START``) is held in registers of the
+engine. Forward substitution ends row ``i`` at its diagonal word, writes
+``y[i]`` and issues ``z[i] = mul(r_i, y[i])`` in the same slot. Back
+substitution starts row ``i`` from ``z[i]`` and ends on its last accumulation.
+
+6.4 Branch lanes
+----------------
+
+Lane 0 updates the even branches and lane 1 the odd ones, each with its own
+branch-state memory. Each lane interleaves six branches so that it issues an
+FMA in every cycle. The branch phase issues in ``768 / LANES`` cycles for 256
+branches, and the last results land 12 cycles after the last issue. Line words
+leave in ascending branch order through a four-word queue.
+
+6.5 Injection unit
+------------------
+
+The injection unit reads the right-hand side, adds and writes it back with a
+write address delayed by the adder's latency, as in the table access of "Study
+on high performance architecture for multimedia processing LSIs" (section
+2.2.3.5). On an address match it forwards the adder's result instead of the
+stale memory word, so the order of accumulation into each node is that of
+section 4.1. When a node's updates are closer than the forwarding reaches, the
+issue stalls. The host orders the branches so that one node's updates are at
+least four slots apart.
+
+7. Cycle budget
+===============
+
+The budget below is for the stated case (128 nodes, 256 branches, 2,048 LU
+words) with two lanes. The reference model prints the same phases for every
+case it writes.
+
+=====================  ======  =================================================
+Phase                  Cycles  Basis
+=====================  ======  =================================================
+Line copy              20      16 line words, read and write in two memories
+Injection              660     128 source words and 512 read-modify-writes
+Injection stalls       140     node matches that forwarding cannot hide
+Forward substitution   1,088   960 L entries and 128 diagonal words
+Back substitution      1,088   960 U entries and 128 diagonal words
+Substitution stalls    300     row dependencies inside the six-cycle window
+Branch update          396     384 issue cycles and the 12-cycle tail
+Control                50      start, phase changes, done
+Total                  3,742   limit 4,500
+=====================  ======  =================================================
+
+A step with a refactorization adds the cost of section 5.3. The limit is 9,000
+cycles.

@@ -431,3 +431,114 @@ Total                  3,742   limit 4,500
 
 A step with a refactorization adds the cost of section 5.3. The limit is 9,000
 cycles.
+
+8. Floorplan
+============
+
+8.1 Outline
+-----------
+
+The first outline is derived from the macro area and the expected placed cell
+area at 54% utilization. Utilization is counted as placed cells with taps plus
+macros, over the core, after placement and before the clock tree. The figures
+are listed below.
+
+==============================  ==========  ===================================
+Item                            um2         Basis
+==============================  ==========  ===================================
+Three 2048x39 macros            10,161      20.33 x 166.6 um each
+256x128 macro                   1,404       16.72 x 84.0 um
+Four 128x64 register files      1,124       8.36 x 33.6 um each
+Two 256x64 macros               1,404       16.72 x 42.0 um each
+Macros                          14,094
+Placed cells                    6,100       48,000 cells with scan flops and buffers
+Core at 54%                     37,396      (14,094 + 6,100) / 0.54
+Outline                         37,440      160.0 x 234.0 um, aspect 1.46
+==============================  ==========  ===================================
+
+The outline is re-derived from the first placement and grows only in y.
+
+8.2 Macro placement
+-------------------
+
+The macros follow the data flow. The three 2048x39 strips stand on the south
+edge at the east side, and every pin face looks into a channel of at least
+15 um so that every row there gets taps. Rows are blocked in any gap under
+1 um. The regions are listed below.
+
+==========================  =================  ======================================================
+Region                      x (um)             Contents
+==========================  =================  ======================================================
+Main region, y 0 to 167     0.00 to 78.00      substitution engine beside the LU pins, node memories
+                                               at its west side, lanes with ``u_coef_mem`` and
+                                               ``u_bstate_mem0/1`` further west
+``u_lu_mem``                78.00 to 98.33     pins facing west
+``u_ybase_mem``             98.33 to 118.66    mirrored, pins facing east, back to back with LU
+Channel                     118.66 to 139.67   refactor sequencer
+``u_elim_mem``              139.67 to 160.00   pins facing west into the channel
+North band, y 167 to 234    0 to 160           step sequencer and register port at the west end,
+                                               injection unit in the middle, line unit with
+                                               ``u_line_mem0/1`` at the east end
+==========================  =================  ======================================================
+
+8.3 Pins and grid
+-----------------
+
+Pins follow the edges of interface section 1. The ``lx_`` pins sit on the east
+edge above the strips, and the scan pins on the south edge west of them. The
+power grid has followpins on M1 and M2, a mesh on M5 and M6, and top straps on
+M8 and M9 that are the block's supply pins. Signals route on M2 to M7. For the
+static drop, 3 mW is assumed for each 2048x39 macro, 2.5 mW for the 256x128
+macro and 1.5 mW for each other macro. The drop limit of 2.5% per rail is the
+block's share of the chip's budget.
+
+9. Clocks, resets and test
+==========================
+
+The core clock enters at the southwest corner and runs on a buffered trunk
+with double-width, double-spacing wires to the centre of the main region and
+to the north band. The tree builder works below the trunk taps. SRAM clock
+pins join the register tree. Clock buffers, inverters and gates are LVT or
+SLVT from the first run and stay so through Vt recovery, and clock wires are
+estimated on M5 and M6. The insertion-delay budget is listed below.
+
+==========================  ======  ==========================================
+Part                        ps      Basis
+==========================  ======  ==========================================
+Trunk                       110     southwest pin to the far trunk tap
+Tree                        150     tap to register
+Clock gate                  45      ICG delay at SS
+Margin                      40
+Total                       345     limit 350; skew limit 80
+==========================  ======  ==========================================
+
+Registers on port paths stay within 56 ps (5% of the period) of the mean
+arrival. ``cfg_clk`` clocks only the register port's front end.
+
+Each reset pin is sampled by a two-stage synchronizer in its own domain, and
+the domain's logic takes a synchronous reset from it. Every flop but the
+synchronizers' is a scan flop. Eight chains are stitched by location after a
+first placement, seven on ``clk`` and one on ``cfg_clk``, and no chain ends on
+a synchronizer's first stage. Clock gates (``clock_gate``, around the kit's
+ICG, test enable on ``scan_en``) stop each unit's clock when it is idle.
+
+10. Constraints
+===============
+
+Constraints are written by mode, clock and interface, in ps for ASAP7, and
+checked at SS (0.63 V, 100 C) and FF with 5% derates on cells and nets. The
+clocks of each mode are listed below.
+
+======  ===========  =========  ==================  =================
+Mode    Clock        Period     Setup uncertainty   Hold uncertainty
+======  ===========  =========  ==================  =================
+func    ``clk``      1,111 ps   33.4 ps             10 ps
+func    ``cfg_clk``  5,000 ps   150 ps              10 ps
+shift   both         10,000 ps  300 ps              10 ps
+======  ===========  =========  ==================  =================
+
+Port delays count from the mean clock arrival at the registers: 600 ps for
+``lx_``, 500 ps for ``src_`` and ``vout_``, 400 ps for ``step_`` and ``sw_``
+on ``clk``, and 2.0 ns for ``reg_`` on ``cfg_clk``, with a minimum of 0 ps.
+Scan ports use 3.0 ns in shift. Crossings between the clocks are bounded by
+one core period with ``set_max_delay`` and have no hold check.

@@ -148,7 +148,7 @@ Bit    Name                Meaning
 3      ``state_valid``     branch state, line words and step position are valid
 4      ``overrun``         ``step_start`` came while a step ran (sticky)
 5      ``error``           a step was refused (sticky)
-6      ``refactored``      the last accepted step refactorized
+6      ``refactored``      the last step refactorized (a refused step clears it)
 =====  ==================  ==========================================================
 
 4.3 CONTROL

@@ -114,10 +114,12 @@ reciprocal ``r_i``. The U entries are stored scaled, as ``r_i`` times
 ``U[i][j]``. L has a unit diagonal, which is not stored.
 
 ``u_ybase_mem`` has the same layout and the same columns as ``u_lu_mem``. For
-the rows of the trailing block (row ``REFAC_ROW`` onwards) and the columns of
-the trailing block, it holds the base admittance reduced by the leading rows
-(their Schur complement), without any switch, and zero at fill positions.
-Other words of ``u_ybase_mem`` are not read.
+the rows of the trailing block (row ``REFAC_ROW`` onwards) it holds every word
+of the row with its column, and in the columns of the trailing block the base
+admittance reduced by the leading rows (their Schur complement), without any
+switch, and zero at fill positions. A refactorization takes each word's column
+from ``u_ybase_mem``, so the host must keep the columns of the block's rows
+equal in both memories. Words of leading rows in ``u_ybase_mem`` are not read.
 
 3.2 Elimination word (``u_elim_mem``)
 -------------------------------------
@@ -235,7 +237,8 @@ Phase   Name              Work
                           order: ``b[node] = value``. Then for each branch
                           ``k`` from 0 to ``BRANCH_COUNT-1``:
                           ``b[n1] = add(b[n1], -Ih)`` unless n1 is ground, then
-                          ``b[n2] = add(b[n2], Ih)`` unless n2 is ground.
+                          ``b[n2] = add(b[n2], Ih)`` unless n2 is ground. A
+                          ground end still takes its issue slot.
 4       forward           For each row ``i`` from 0 to ``NODE_COUNT-1``:
                           ``acc = b[i]``, then for each L entry ``(l, j)`` of
                           the row in stored order ``acc = fma(-l, y[j], acc)``.
@@ -266,6 +269,14 @@ The trapezoidal companion model gives ``i = G v + Ih`` and
 ``Ih' = s (G v + i)``. For a line end, ``h`` is the history current that the
 far end will inject at the delay given in ``LINE_CFG``.
 
+A row with no L entries has ``y[i] = b[i]`` and still forms ``z[i]``. A row
+with no U entries has ``x[i] = z[i]`` unchanged, a negative zero included. A
+node that receives no source word in a step keeps whatever its right-hand-side
+field holds, which is not specified, so the host sends one word for every
+node. The line copy finds a line end's branch through ``LINE_CFG``, and the
+branch update finds the line configuration through the coefficient word's
+``line`` field. The host keeps the two consistent.
+
 4.2 Stalls
 ----------
 
@@ -290,7 +301,20 @@ A received word is held in a receive register until its slot is free.
 slot that its step has not yet copied waits at the port. Line copy waits for
 a slot that is not yet full. Together these rules let two solvers whose steps
 take different times, for example when only one of them refactorizes, keep
-every word of a delay from 1 to 32 steps.
+every word of a delay from 1 to 32 steps. A word of a 32-step line sent in
+step ``n`` targets the slot that step ``n`` has just copied. If it arrives
+before that copy, it waits in the receive register, and words behind it wait
+too, until the slot is free.
+
+4.4 Accuracy
+------------
+
+The arithmetic is binary32 throughout, so the solution carries the condition
+of the admittance matrix. In the stated case, closed switches of about 1e3 S
+next to inductor companions near 1e-4 S give a solution within 0.2% of a
+double-precision solve, with a componentwise backward error near 1e-7. The
+host keeps the conductance spread of a subnetwork within what its accuracy
+needs.
 
 5. Refactorization
 ==================
@@ -299,7 +323,8 @@ every word of a delay from 1 to 32 steps.
 ------------------
 
 The host orders the nodes so that every node that a switch touches lies in the
-trailing block, rows ``REFAC_ROW`` to ``NODE_COUNT-1``. Only that block is
+trailing block, rows ``REFAC_ROW`` to ``NODE_COUNT-1``. The block holds at
+least one row. Only that block is
 refactored. The leading rows' factors, the L entries of trailing rows in
 leading columns and the U entries of leading rows in trailing columns do not
 depend on any switch and are never rewritten. ``u_ybase_mem`` holds the

@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeregfile_128x64.v : behavioural model of the 128 x 64 register file
+// ============================================================================
+
+module fakeregfile_128x64 (
+    input  wire        rclk,
+    input  wire        ren_in,
+    input  wire [6:0]  raddr_in,
+    output reg  [63:0] rdata_out,
+    input  wire        wclk,
+    input  wire        wen_in,
+    input  wire [6:0]  waddr_in,
+    input  wire [63:0] wdata_in,
+    input  wire [63:0] wmask_in
+);
+
+    reg [63:0] mem [0:127];
+
+    // Mask bit 1 writes the data bit. A read of the address being written in
+    // the same cycle returns the old word.
+    always @(posedge wclk) begin
+        if (wen_in)
+            mem[waddr_in] <= (wdata_in & wmask_in) | (mem[waddr_in] & ~wmask_in);
+    end
+
+    always @(posedge rclk) begin
+        if (ren_in)
+            rdata_out <= mem[raddr_in];
+    end
+
+endmodule

@@ -1,0 +1,582 @@
+// ============================================================================
+// subst_test.cpp : substitution engine against the reference order
+// ============================================================================
+
+#include <algorithm>
+#include <cstdint>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <memory>
+#include <string>
+#include <vector>
+
+#include "Vsubst_tb.h"
+#include "verilated.h"
+
+extern "C" {
+#include "fp32.h"
+}
+
+// ============================================================================
+// Random numbers
+// ============================================================================
+
+static uint64_t random_state = UINT64_C(0x2545F4914F6CDD1D);
+
+static uint32_t next_random()
+{
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 7;
+    random_state ^= random_state << 17;
+    return (uint32_t)(random_state >> 16);
+}
+
+static int pick(int count)
+{
+    return (int)(next_random() % (uint32_t)count);
+}
+
+static bool chance(double rate)
+{
+    return (next_random() & 0xFFFFFF) < (uint32_t)(rate * 16777216.0);
+}
+
+static uint64_t random_word()
+{
+    return ((uint64_t)next_random() << 32) | next_random();
+}
+
+// ============================================================================
+// Cases
+// ============================================================================
+
+struct Case {
+    std::string name;
+    int nodes;
+    int base;
+    std::vector<std::vector<int>> lower;
+    std::vector<std::vector<int>> upper;
+    double ready_rate;
+    bool specials;
+    long cycle_limit;
+    long reset_at;
+};
+
+static std::vector<int> pick_columns(int low, int high, int count)
+{
+    std::vector<int> chosen;
+
+    if (high <= low)
+        return chosen;
+    std::vector<char> used(high - low, 0);
+    if (count > high - low)
+        count = high - low;
+    while ((int)chosen.size() < count) {
+        int column = low + pick(high - low);
+        if (!used[column - low]) {
+            used[column - low] = 1;
+            chosen.push_back(column);
+        }
+    }
+    return chosen;
+}
+
+static void sort_rows(Case &c)
+{
+    for (auto &row : c.lower)
+        std::sort(row.begin(), row.end());
+    for (auto &row : c.upper)
+        std::sort(row.begin(), row.end());
+}
+
+static int word_count(const Case &c)
+{
+    int words = c.nodes;
+
+    for (int i = 0; i < c.nodes; i++)
+        words += (int)(c.lower[i].size() + c.upper[i].size());
+    return words;
+}
+
+// L and U drawn apart; some rows empty, some tied to the row before
+static Case random_case(const std::string &name, int nodes, int most, double empty,
+                        double previous, double ready_rate)
+{
+    Case c;
+
+    c.name = name;
+    c.nodes = nodes;
+    c.ready_rate = ready_rate;
+    c.specials = false;
+    c.cycle_limit = 0;
+    c.reset_at = 0;
+    c.lower.assign(nodes, {});
+    c.upper.assign(nodes, {});
+    for (int i = 0; i < nodes; i++) {
+        if (!chance(empty)) {
+            c.lower[i] = pick_columns(0, i, pick(most + 1));
+            bool tied = false;
+            for (int column : c.lower[i])
+                tied |= column == i - 1;
+            if (i > 0 && !tied && chance(previous))
+                c.lower[i].push_back(i - 1);
+        }
+        if (!chance(empty)) {
+            c.upper[i] = pick_columns(i + 1, nodes, pick(most + 1));
+            bool tied = false;
+            for (int column : c.upper[i])
+                tied |= column == i + 1;
+            if (i + 1 < nodes && !tied && chance(previous))
+                c.upper[i].push_back(i + 1);
+        }
+    }
+    sort_rows(c);
+    while (word_count(c) > 2048) {
+        int i = pick(nodes);
+        if (!c.lower[i].empty())
+            c.lower[i].erase(c.lower[i].begin() + pick((int)c.lower[i].size()));
+        if (!c.upper[i].empty())
+            c.upper[i].erase(c.upper[i].begin() + pick((int)c.upper[i].size()));
+    }
+    c.base = pick(2048 - word_count(c) + 1);
+    return c;
+}
+
+// The budget structure: 128 rows with 960 L and 960 U entries in 2,048 words.
+// A band of columns i-2 to i-6, row i-1 for some rows, the rest scattered.
+// U is the transpose of L, as for a symmetric admittance matrix.
+static Case stated_case(double previous)
+{
+    const int nodes = 128;
+    const int entries = 960;
+    Case c;
+
+    c.name = "stated";
+    c.nodes = nodes;
+    c.base = 0;
+    c.ready_rate = 1.0;
+    c.specials = false;
+    c.cycle_limit = 2476;
+    c.reset_at = 0;
+    c.lower.assign(nodes, {});
+    c.upper.assign(nodes, {});
+
+    std::vector<std::vector<char>> has(nodes, std::vector<char>(nodes, 0));
+    int count = 0;
+    for (int i = 0; i < nodes; i++) {
+        for (int k = 2; k <= 6; k++) {
+            if (i - k >= 0) {
+                has[i][i - k] = 1;
+                count++;
+            }
+        }
+        if (i > 0 && chance(previous)) {
+            has[i][i - 1] = 1;
+            count++;
+        }
+    }
+    while (count < entries) {
+        int i = 8 + pick(nodes - 8);
+        int j = pick(i - 6);
+        if (!has[i][j]) {
+            has[i][j] = 1;
+            count++;
+        }
+    }
+    for (int i = 0; i < nodes; i++) {
+        for (int j = 0; j < i; j++) {
+            if (has[i][j]) {
+                c.lower[i].push_back(j);
+                c.upper[j].push_back(i);
+            }
+        }
+    }
+    sort_rows(c);
+    return c;
+}
+
+// Every row tied to the rows just before it, over a band of up to 15
+// columns, as the fill of a corridor network leaves it. U is the transpose.
+static Case band_case(double ready_rate)
+{
+    const int nodes = 128;
+    Case c;
+
+    c.name = "band";
+    c.nodes = nodes;
+    c.ready_rate = ready_rate;
+    c.specials = false;
+    c.cycle_limit = 0;
+    c.reset_at = 0;
+    c.lower.assign(nodes, {});
+    c.upper.assign(nodes, {});
+    for (int i = 1; i < nodes; i++) {
+        int width = pick(16);
+        for (int j = i - width; j < i; j++) {
+            if (j >= 0) {
+                c.lower[i].push_back(j);
+                c.upper[j].push_back(i);
+            }
+        }
+    }
+    sort_rows(c);
+    while (word_count(c) > 2048) {
+        int i = 1 + pick(nodes - 1);
+        if (!c.lower[i].empty()) {
+            int j = c.lower[i].front();
+            c.lower[i].erase(c.lower[i].begin());
+            c.upper[j].erase(std::find(c.upper[j].begin(), c.upper[j].end(), i));
+        }
+    }
+    c.base = pick(2048 - word_count(c) + 1);
+    return c;
+}
+
+// ============================================================================
+// Values
+// ============================================================================
+
+static uint32_t random_float(int low_exp, int high_exp)
+{
+    uint32_t sign = next_random() & 1;
+    uint32_t exponent = (uint32_t)(low_exp + pick(high_exp - low_exp + 1));
+    return (sign << 31) | (exponent << 23) | (next_random() & 0x7FFFFF);
+}
+
+static uint32_t special_float()
+{
+    static const uint32_t corner[] = {
+        0x00000000, 0x80000000, 0x00000001, 0x807FFFFF, 0x7F800000,
+        0xFF800000, 0x7FC00000, 0x7F800001, 0x00800000, 0x7F7FFFFF
+    };
+    return corner[pick(10)];
+}
+
+static uint32_t value(const Case &c, int low_exp, int high_exp)
+{
+    if (c.specials && chance(0.03))
+        return special_float();
+    return random_float(low_exp, high_exp);
+}
+
+struct Image {
+    uint64_t lu[2048];
+    uint32_t row_start[128];
+    uint32_t lu_end;
+    uint32_t b[128];
+    uint32_t x[128];
+};
+
+static void build_image(const Case &c, Image &m)
+{
+    int address = c.base;
+    std::vector<uint32_t> y(c.nodes), z(c.nodes);
+
+    for (int a = 0; a < 2048; a++)
+        m.lu[a] = random_word() & ((UINT64_C(1) << 39) - 1);
+    for (int i = 0; i < 128; i++) {
+        m.row_start[i] = next_random() & 0x7FF;
+        m.b[i] = value(c, 110, 140);
+    }
+
+    for (int i = 0; i < c.nodes; i++) {
+        m.row_start[i] = (uint32_t)address;
+        for (int column : c.lower[i])
+            m.lu[address++] = ((uint64_t)column << 32) | value(c, 118, 126);
+        m.lu[address++] = ((uint64_t)i << 32) | value(c, 125, 129);
+        for (int column : c.upper[i])
+            m.lu[address++] = ((uint64_t)column << 32) | value(c, 118, 126);
+    }
+    m.lu_end = (uint32_t)address;
+
+    // reference: specification section 4.1, phases 4 and 5
+    for (int i = 0; i < c.nodes; i++) {
+        uint32_t acc = m.b[i];
+        uint32_t a = m.row_start[i];
+        for (; (int)((m.lu[a] >> 32) & 0x7F) != i; a++)
+            acc = fp32_fma((uint32_t)m.lu[a] ^ FP32_SIGN, y[(m.lu[a] >> 32) & 0x7F], acc);
+        y[i] = acc;
+        z[i] = fp32_mul((uint32_t)m.lu[a], y[i]);
+    }
+    for (int i = c.nodes - 1; i >= 0; i--) {
+        uint32_t acc = z[i];
+        uint32_t end = i + 1 < c.nodes ? m.row_start[i + 1] : m.lu_end;
+        for (uint32_t a = end - 1; (int)((m.lu[a] >> 32) & 0x7F) != i; a--)
+            acc = fp32_fma((uint32_t)m.lu[a] ^ FP32_SIGN, m.x[(m.lu[a] >> 32) & 0x7F], acc);
+        m.x[i] = acc;
+    }
+}
+
+// ============================================================================
+// Bench
+// ============================================================================
+
+struct Bench {
+    std::unique_ptr<VerilatedContext> context;
+    std::unique_ptr<Vsubst_tb> top;
+    uint64_t lu[2048];
+    uint64_t node[2][128];
+    long cycle;
+    int errors;
+    std::vector<uint64_t> vout;
+    int done_pulses;
+
+    void error(const char *text, long detail)
+    {
+        if (errors < 10)
+            printf("  error at cycle %ld: %s (%ld)\n", cycle, text, detail);
+        errors++;
+    }
+
+    // One clock cycle. Outputs are sampled before the edge, and the memory
+    // read data of the edge is applied after it.
+    void tick()
+    {
+        top->clk = 0;
+        top->eval();
+
+        if (top->lu_we)
+            error("LU write", top->lu_addr);
+        bool lu_read = top->lu_ce;
+        uint64_t lu_data = lu_read ? lu[top->lu_addr & 0x7FF]
+                                   : random_word() & ((UINT64_C(1) << 39) - 1);
+
+        uint64_t node_data[2];
+        bool re[2] = {(bool)top->node0_re, (bool)top->node1_re};
+        unsigned raddr[2] = {top->node0_raddr, top->node1_raddr};
+        bool we[2] = {(bool)top->node0_we, (bool)top->node1_we};
+        unsigned waddr[2] = {top->node0_waddr, top->node1_waddr};
+        uint64_t wdata[2] = {top->node0_wdata, top->node1_wdata};
+        uint64_t wmask[2] = {top->node0_wmask, top->node1_wmask};
+        for (int k = 0; k < 2; k++) {
+            node_data[k] = re[k] ? node[k][raddr[k] & 0x7F] : random_word();
+            if (we[k])
+                node[k][waddr[k] & 0x7F] = (node[k][waddr[k] & 0x7F] & ~wmask[k])
+                                         | (wdata[k] & wmask[k]);
+        }
+
+        if (top->vout_valid && top->vout_ready)
+            vout.push_back(top->vout_data);
+        if (top->subst_done)
+            done_pulses++;
+
+        top->clk = 1;
+        top->eval();
+        top->lu_rdata = lu_data;
+        top->node0_rdata = node_data[0];
+        top->node1_rdata = node_data[1];
+        cycle++;
+    }
+
+    void reset()
+    {
+        top->rst = 1;
+        for (int k = 0; k < 4; k++)
+            tick();
+        top->rst = 0;
+    }
+};
+
+// ============================================================================
+// One run of a case
+// ============================================================================
+
+static bool run_case(Bench &bench, const Case &c, const Image &m)
+{
+    Vsubst_tb *top = bench.top.get();
+    bench.errors = 0;
+
+    // memories as injection leaves them: b above, stale words below
+    memcpy(bench.lu, m.lu, sizeof bench.lu);
+    for (int i = 0; i < 128; i++) {
+        uint64_t word = ((uint64_t)m.b[i] << 32) | next_random();
+        bench.node[0][i] = word;
+        bench.node[1][i] = word;
+    }
+
+    // row table through the host pins
+    for (int i = 0; i < 128; i++) {
+        top->row_we = 1;
+        top->row_addr = i;
+        top->row_wdata = m.row_start[i];
+        bench.tick();
+    }
+    top->row_we = 0;
+    top->node_count = c.nodes;
+    top->lu_end = m.lu_end;
+    for (int i = 0; i < 128; i++) {
+        top->row_raddr = i;
+        top->rt_row = i;
+        top->eval();
+        uint32_t end = (i == 127 || i == c.nodes - 1) ? (m.lu_end & 0x7FF)
+                                                      : m.row_start[i + 1];
+        if (top->row_rdata != m.row_start[i])
+            bench.error("row_rdata", i);
+        if (top->rt_start != m.row_start[i])
+            bench.error("rt_start", i);
+        if (top->rt_end != end)
+            bench.error("rt_end", i);
+    }
+    for (int k = 0; k < 3; k++) {
+        bench.tick();
+        if (top->active)
+            bench.error("active while idle", 0);
+    }
+
+    // run
+    bench.vout.clear();
+    bench.done_pulses = 0;
+    top->subst_start = 1;
+    bench.tick();
+    top->subst_start = 0;
+    long start = bench.cycle - 1;
+    long cycles = 0;
+    long limit = 40000;
+    while (bench.done_pulses == 0 && bench.cycle - start < limit) {
+        top->vout_ready = chance(c.ready_rate);
+        if (!top->active)
+            bench.error("active low while running", 0);
+        if (c.reset_at && bench.cycle - start == c.reset_at) {
+            bench.reset();
+            return bench.errors == 0;
+        }
+        top->eval();
+        if (top->lu_ce && (top->lu_addr < m.row_start[0] || top->lu_addr >= m.lu_end))
+            bench.error("LU address outside the factors", top->lu_addr);
+        if (top->node0_we && top->node0_waddr >= c.nodes)
+            bench.error("node write outside the rows", top->node0_waddr);
+        if (top->node1_re && top->node1_raddr >= c.nodes)
+            bench.error("node read outside the rows", top->node1_raddr);
+        bench.tick();
+        if (bench.done_pulses)
+            cycles = bench.cycle - start;
+    }
+    if (bench.done_pulses == 0) {
+        bench.error("no subst_done", limit);
+        printf("%-10s nodes %3d  FAIL\n", c.name.c_str(), c.nodes);
+        bench.reset();
+        return false;
+    }
+
+    // queue drains after the phase, then the engine goes quiet
+    for (int k = 0; k < 400 && (int)bench.vout.size() < c.nodes; k++) {
+        top->vout_ready = chance(c.ready_rate);
+        bench.tick();
+    }
+    top->vout_ready = 1;
+    for (int k = 0; k < 8; k++) {
+        bench.tick();
+        if (top->lu_ce || top->node0_re || top->node1_re || top->node0_we || top->node1_we
+            || top->fma_issue)
+            bench.error("memory or FMA pins after subst_done", k);
+    }
+    if (top->active)
+        bench.error("active after the queue drained", 0);
+    if (bench.done_pulses != 1)
+        bench.error("subst_done pulses", bench.done_pulses);
+
+    // words in row order, and x in both node memories
+    if ((int)bench.vout.size() != c.nodes)
+        bench.error("voltage word count", (long)bench.vout.size());
+    for (int k = 0; k < (int)bench.vout.size() && k < c.nodes; k++) {
+        int i = c.nodes - 1 - k;
+        uint64_t expect = ((uint64_t)i << 32) | m.x[i];
+        if (bench.vout[k] != expect) {
+            bench.error("voltage word", i);
+            if (bench.errors < 10)
+                printf("    row %d: got %016llx expected %016llx\n", i,
+                       (unsigned long long)bench.vout[k], (unsigned long long)expect);
+        }
+    }
+    for (int i = 0; i < c.nodes; i++) {
+        if ((uint32_t)bench.node[0][i] != m.x[i])
+            bench.error("x in node memory 0", i);
+        if ((uint32_t)bench.node[1][i] != m.x[i])
+            bench.error("x in node memory 1", i);
+    }
+
+    int lower = 0;
+    for (int i = 0; i < c.nodes; i++)
+        lower += (int)c.lower[i].size();
+    printf("%-10s nodes %3d  L %4d  U %4d  words %4d  ready %.2f  cycles %5ld",
+           c.name.c_str(), c.nodes, lower, word_count(c) - lower - c.nodes,
+           word_count(c), c.ready_rate, cycles);
+    if (c.cycle_limit) {
+        printf("  (limit %ld)", c.cycle_limit);
+        if (cycles > c.cycle_limit)
+            bench.error("cycle limit", cycles);
+    }
+    printf("  %s\n", bench.errors ? "FAIL" : "ok");
+    return bench.errors == 0;
+}
+
+// ============================================================================
+// Main
+// ============================================================================
+
+int main(int argc, char **argv)
+{
+    Bench bench;
+    int passed = 0;
+    int failed = 0;
+    int rounds = 40;
+
+    for (int k = 1; k < argc; k++) {
+        if (!strncmp(argv[k], "+seed=", 6))
+            random_state ^= strtoull(argv[k] + 6, nullptr, 0) * UINT64_C(0x9E3779B97F4A7C15);
+        if (!strncmp(argv[k], "+rounds=", 8))
+            rounds = atoi(argv[k] + 8);
+    }
+
+    bench.context.reset(new VerilatedContext);
+    bench.context->commandArgs(argc, argv);
+    bench.top.reset(new Vsubst_tb(bench.context.get()));
+    bench.cycle = 0;
+    bench.errors = 0;
+    bench.top->vout_ready = 1;
+    bench.reset();
+
+    std::vector<Case> cases;
+    cases.push_back(stated_case(0.35));
+    cases.push_back(random_case("one", 1, 0, 0.0, 0.0, 1.0));
+    cases.push_back(random_case("two", 2, 1, 0.0, 1.0, 0.5));
+    cases.push_back(random_case("diagonal", 128, 0, 0.0, 0.0, 1.0));
+    cases.push_back(random_case("chain", 128, 0, 0.0, 1.0, 1.0));
+    cases.push_back(random_case("dense", 128, 14, 0.0, 0.5, 1.0));
+    cases.push_back(band_case(1.0));
+    cases.push_back(band_case(0.3));
+    for (int k = 0; k < rounds; k++) {
+        int nodes = 1 + pick(128);
+        Case c = random_case("random", nodes, pick(12), 0.25 * pick(3), 0.3 * pick(4),
+                             k % 3 == 0 ? 1.0 : (k % 3 == 1 ? 0.6 : 0.15));
+        c.specials = k % 5 == 4;
+        cases.push_back(c);
+    }
+
+    for (auto &c : cases) {
+        Image m;
+        build_image(c, m);
+        if (run_case(bench, c, m))
+            passed++;
+        else
+            failed++;
+    }
+
+    // a core reset in mid-run, then the same case again
+    {
+        Case c = random_case("reset", 100, 8, 0.1, 0.3, 0.5);
+        Image m;
+        build_image(c, m);
+        c.reset_at = 300 + pick(900);
+        run_case(bench, c, m);
+        c.reset_at = 0;
+        if (run_case(bench, c, m))
+            passed++;
+        else
+            failed++;
+    }
+
+    printf("%d passed, %d failed\n", passed, failed);
+    return failed ? 1 : 0;
+}

@@ -225,8 +225,9 @@ hardware overlaps operations only where that gives the same bits.
 ======  ================  =====================================================
 Phase   Name              Work
 ======  ================  =====================================================
-1       line copy         For each line end ``e`` (0 to 15) whose
-                          ``LINE_CFG[e]`` is active, in ascending order: wait
+1       line copy         For each line end ``e`` whose ``LINE_CFG[e]`` is
+                          active, in the order 0, 8, 1, 9, and so on to 7,
+                          15 (the two line memories alternate): wait
                           until the word of end ``e`` and slot
                           ``STEP_COUNT mod 32`` is full, write its value into
                           the history field of branch ``LINE_CFG[e].branch``,
@@ -251,8 +252,9 @@ Phase   Name              Work
                           sent on ``vout_`` as ``{i, x[i]}``.
 6       branch update     For each branch ``k`` from 0 to ``BRANCH_COUNT-1``
                           the three operations below. The state word becomes
-                          ``{h, v}``. A line-end branch also sends
-                          ``{slot, end, h}`` on ``lx_`` (section 4.3).
+                          ``{h, v}``. A line-end branch whose line end is
+                          active also sends ``{slot, far end, h}`` on
+                          ``lx_`` (section 4.3).
 7       done              ``STEP_COUNT`` increments; ``step_done`` pulses.
 ======  ================  =====================================================
 
@@ -275,7 +277,9 @@ node that receives no source word in a step keeps whatever its right-hand-side
 field holds, which is not specified, so the host sends one word for every
 node. The line copy finds a line end's branch through ``LINE_CFG``, and the
 branch update finds the line configuration through the coefficient word's
-``line`` field. The host keeps the two consistent.
+``line`` field. The host keeps the two consistent, and no two active line
+ends name the same branch, so the order of the line copy does not change its
+result.
 
 4.2 Stalls
 ----------
@@ -419,7 +423,9 @@ Lane 0 updates the even branches and lane 1 the odd ones, each with its own
 branch-state memory. Each lane interleaves six branches so that it issues an
 FMA in every cycle. The branch phase issues in ``768 / LANES`` cycles for 256
 branches, and the last results land 12 cycles after the last issue. Line words
-leave in ascending branch order through a four-word queue.
+leave in ascending branch order. A slot in a 16-word line queue is reserved
+when a line-end branch is fetched, so a result never waits, and the words
+then pass through the line unit's four-word transmit queue.
 
 6.5 Injection unit
 ------------------

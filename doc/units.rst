@@ -14,7 +14,9 @@ Every unit runs on its own gated copy of ``clk`` and has an active-high reset
 ``rst`` that is synchronous to ``clk``. The reset comes from the core reset
 synchronizer. A unit outputs ``active``, which is high whenever it needs its
 clock in the next cycle, and the top opens the unit's clock gate with
-``active`` or any of its start inputs. In shift mode every gate is open.
+``active``, any of its start inputs, or the core reset. ``active`` includes
+inputs that bring work outside a phase (``lx_rx_valid`` and ``tx_push`` for
+the injection unit). In shift mode every gate is open.
 
 A phase is started by a one-cycle ``*_start`` pulse from ``step_seq`` and ends
 with a one-cycle ``*_done`` pulse from the unit. A unit drives its memory
@@ -58,8 +60,8 @@ node0/1       -           refactor     inject      subst        branch       hos
 
 The line memories belong to ``inject_unit`` at all times, because received
 words are stored whenever they arrive. A host access to a line memory takes
-the memory for one cycle; the top raises ``line_blocked`` in that cycle and
-ignores the unit's request, which the unit then repeats.
+both line memories for one cycle; the top raises ``line_blocked`` in that
+cycle and ignores the unit's requests, which the unit then repeats.
 
 Between phases, the node memories hold in both copies: the right-hand side b
 (bits 63:32) after injection, and the solution x (bits 31:0) after back
@@ -128,7 +130,9 @@ read pins, and ``vout_ready``. Outputs ``subst_done``, ``active``, the ``sfma_``
 pins, the ``lu`` and ``node0/1`` memory pins, and ``vout_valid`` and
 ``vout_data``. It also serves ``refactor_seq`` with the row table through
 ``rt_row[6:0]`` in and ``rt_start[10:0]``, ``rt_end[10:0]`` out (the end of
-row 127, or of row ``node_count - 1``, is ``lu_end``).
+row 127, or of row ``node_count - 1``, is ``lu_end``). An end of 2,048 arrives
+as 0, and the refactor sequencer walks a row modulo 2,048, which is exact
+because no row holds 2,048 words.
 
 4.3 refactor_seq
 ----------------
@@ -147,8 +151,9 @@ Inputs ``copy_start``, ``inject_start``, ``node_count``, ``branch_count``,
 ``lx_rx_valid``, ``lx_rx_data``, ``lx_tx_ready``, and the transmit queue pins
 ``tx_push`` and ``tx_word[63:0]``. Outputs ``copy_done``, ``inject_done``,
 ``active``, ``src_ready``, ``lx_rx_ready``, ``lx_tx_valid``, ``lx_tx_data``,
-``tx_full``, and the ``coef``, ``bstate0/1``, ``line0/1`` and ``node0/1``
-memory pins. The transmit queue holds four words.
+``tx_full``, ``inject_stalls[15:0]`` (stall cycles of the last injection), and
+the ``coef``, ``bstate0/1``, ``line0/1`` and ``node0/1`` memory pins. The
+transmit queue holds four words.
 
 4.5 branch_unit
 ---------------

@@ -66,7 +66,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload +case=stated",
+      "+test=resets +case=small",
+      "+test=access +case=small +seed=2",
+      "+test=stall +case=small +seed=7",
+      "+case=corners +seed=3",
+      "+case=scatter +seed=4",
+      "+case=lines +seed=11",
+      "+test=latelines +case=lines +seed=5",
+      "+case=fulllist",
+      "+case=pairs"
     ],
     "timescale": "1ns/1ps"
   },

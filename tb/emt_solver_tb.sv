@@ -1,0 +1,1285 @@
+// ============================================================================
+// emt_solver_tb.sv : self-checking testbench of emt_solver
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module emt_solver_tb;
+
+  // ==========================================================================
+  // Register map, status bits and script commands
+  // ==========================================================================
+
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_STATUS      = 16'h0001;
+  localparam logic [15:0] ADDR_CONTROL     = 16'h0002;
+  localparam logic [15:0] ADDR_FACTORED_SW = 16'h0003;
+  localparam logic [15:0] ADDR_STEP_COUNT  = 16'h0004;
+  localparam logic [15:0] ADDR_NODE_COUNT  = 16'h0005;
+  localparam logic [15:0] ADDR_LAST_CYCLES = 16'h0009;
+  localparam logic [15:0] ADDR_LINE_CFG    = 16'h0010;
+  localparam logic [15:0] ADDR_ROW_START   = 16'h0100;
+  localparam logic [15:0] ADDR_LINE_MEM    = 16'h4800;
+
+  localparam logic [31:0] ID_VALUE         = 32'h454D5401;
+
+  localparam int          ST_CORE_RESET    = 0;
+  localparam int          ST_BUSY          = 1;
+  localparam int          ST_FACTORS_VALID = 2;
+  localparam int          ST_STATE_VALID   = 3;
+  localparam int          ST_OVERRUN       = 4;
+  localparam int          ST_ERROR         = 5;
+  localparam int          ST_REFACTORED    = 6;
+
+  localparam logic [7:0]  OP_END           = 8'h00;
+  localparam logic [7:0]  OP_WRITE         = 8'h01;
+  localparam logic [7:0]  OP_READ          = 8'h02;
+  localparam logic [7:0]  OP_SRC           = 8'h03;
+  localparam logic [7:0]  OP_RX            = 8'h04;
+  localparam logic [7:0]  OP_STEP          = 8'h05;
+  localparam logic [7:0]  OP_VOUT          = 8'h06;
+  localparam logic [7:0]  OP_TX            = 8'h07;
+  localparam logic [7:0]  OP_DONE          = 8'h08;
+  localparam logic [7:0]  OP_UNLOADED      = 8'hFF;
+
+  localparam int          SCRIPT_WORDS     = 1 << 17;
+  localparam int          MAX_STEPS        = 4096;
+  localparam int          ACCESS_LIMIT     = 12000;    // cfg_clk cycles
+  localparam int          STATUS_LAG       = 5;        // cfg_clk cycles
+  localparam int          MAX_ERRORS       = 10;
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic        clk         = 1'b0;
+  logic        rst_n       = 1'b0;
+  logic        cfg_clk     = 1'b0;
+  logic        cfg_rst_n   = 1'b0;
+  logic        reg_req     = 1'b0;
+  logic        reg_we      = 1'b0;
+  logic [15:0] reg_addr    = '0;
+  logic [31:0] reg_wdata   = '0;
+  wire         reg_ack;
+  wire  [31:0] reg_rdata;
+  logic        step_start  = 1'b0;
+  wire         step_busy;
+  wire         step_done;
+  wire         step_error;
+  logic [31:0] sw_state    = '0;
+  logic        src_valid   = 1'b0;
+  wire         src_ready;
+  logic [47:0] src_data    = '0;
+  wire         vout_valid;
+  logic        vout_ready  = 1'b0;
+  wire  [63:0] vout_data;
+  wire         lx_tx_valid;
+  logic        lx_tx_ready = 1'b0;
+  wire  [63:0] lx_tx_data;
+  logic        lx_rx_valid = 1'b0;
+  wire         lx_rx_ready;
+  logic [63:0] lx_rx_data  = '0;
+  logic        scan_en     = 1'b0;
+  logic [7:0]  scan_in     = '0;
+  wire  [7:0]  scan_out;
+
+  emt_solver dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .cfg_clk     (cfg_clk),
+    .cfg_rst_n   (cfg_rst_n),
+    .reg_req     (reg_req),
+    .reg_we      (reg_we),
+    .reg_addr    (reg_addr),
+    .reg_wdata   (reg_wdata),
+    .reg_ack     (reg_ack),
+    .reg_rdata   (reg_rdata),
+    .step_start  (step_start),
+    .step_busy   (step_busy),
+    .step_done   (step_done),
+    .step_error  (step_error),
+    .sw_state    (sw_state),
+    .src_valid   (src_valid),
+    .src_ready   (src_ready),
+    .src_data    (src_data),
+    .vout_valid  (vout_valid),
+    .vout_ready  (vout_ready),
+    .vout_data   (vout_data),
+    .lx_tx_valid (lx_tx_valid),
+    .lx_tx_ready (lx_tx_ready),
+    .lx_tx_data  (lx_tx_data),
+    .lx_rx_valid (lx_rx_valid),
+    .lx_rx_ready (lx_rx_ready),
+    .lx_rx_data  (lx_rx_data),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Run settings
+  // ==========================================================================
+
+  real   period_ns     = 1.111;
+  real   cfg_period_ns = 5.0;
+  real   cfg_phase_ns  = 0.3137;
+  string case_name     = "small";
+  string script_path   = "";
+  string test_name     = "plain";
+  int    seed          = 0;
+  bit    random_flow   = 1'b0;
+  int    late_cycles   = 1500;
+  int    max_us        = 20000;
+  int    watchdog_us   = 60;
+
+  int    src_gap_pct   = 0;
+  int    rx_gap_pct    = 0;
+  int    vout_stop_pct = 0;
+  int    tx_stop_pct   = 0;
+
+  task automatic read_settings();
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("case=%s", case_name));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("late_cycles=%d", late_cycles));
+    void'($value$plusargs("max_us=%d", max_us));
+    void'($value$plusargs("watchdog_us=%d", watchdog_us));
+    if (!$value$plusargs("script=%s", script_path))
+      script_path = $sformatf("tests/cases/%s/script.hex", case_name);
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_flow   = 1'b1;
+      void'($urandom(seed));
+      src_gap_pct   = 20 + $urandom_range(30);
+      rx_gap_pct    = 20 + $urandom_range(30);
+      vout_stop_pct = 20 + $urandom_range(40);
+      tx_stop_pct   = 20 + $urandom_range(40);
+      cfg_phase_ns  = 0.1 + 0.001 * $urandom_range(4800);
+    end
+    $display("INFO run test=%s case=%s script=%s period_ns=%0.3f seed=%0d",
+             test_name, case_name, script_path, period_ns, seed);
+  endtask
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int    errors        = 0;
+  string stage         = "power-up";
+  int    script_pc     = 0;
+  real   last_progress = 0.0;
+  int    max_plain     = 0;
+  int    max_refactor  = 0;
+  int    plain_steps   = 0;
+  int    refac_steps   = 0;
+
+  bit    finished      = 1'b0;
+
+  // $finish takes effect at the end of the time step, so later calls in the
+  // same step must not print a second verdict.
+  task automatic finish_bench();
+    if (finished) return;
+    finished = 1'b1;
+    $display("INFO steps plain=%0d longest=%0d refactorizing=%0d longest=%0d",
+             plain_steps, max_plain, refac_steps, max_refactor);
+    $display("INFO simulated %0.1f us", $realtime / 1000.0);
+    if (errors == 0) $display("BENCH PASS");
+    else             $display("BENCH FAIL with %0d errors", errors);
+    $finish;
+  endtask
+
+  function automatic void fail(input string message);
+    if (finished) return;
+    errors++;
+    $display("ERROR %0.3f ns, %s, script line %0d: %s", $realtime, stage, script_pc + 1, message);
+  endfunction
+
+  function automatic void progress();
+    last_progress = $realtime;
+  endfunction
+
+  initial begin : stop_on_errors
+    wait (errors >= MAX_ERRORS);
+    $display("INFO stopping after %0d errors", errors);
+    finish_bench();
+  end
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  task automatic run_clock();
+    int period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    int high_ps   = period_ps / 2;
+    forever begin
+      #(high_ps / 1000.0)               clk = 1'b1;
+      #((period_ps - high_ps) / 1000.0) clk = 1'b0;
+    end
+  endtask
+
+  task automatic run_cfg_clock();
+    #(cfg_phase_ns);
+    forever begin
+      cfg_clk = 1'b1;
+      #(cfg_period_ns / 2.0);
+      cfg_clk = 1'b0;
+      #(cfg_period_ns / 2.0);
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset state seen at the pins
+  // ==========================================================================
+
+  // Edges since a pin last changed, counted in its own domain. The output
+  // checks use them to skip the synchronizer's latency.
+  int core_low_edges  = 0;
+  int core_high_edges = 0;
+  int cfg_low_edges   = 0;
+  int cfg_high_edges  = 0;
+  int cyc             = 0;
+
+  bit core_seen_reset = 1'b0;
+  bit cfg_seen_reset  = 1'b0;
+
+  always @(posedge cfg_clk) begin : cfg_monitor
+    bit cfg_quiet;
+    bit cfg_judge;
+    cfg_quiet = !cfg_rst_n && cfg_low_edges >= 3;
+    cfg_judge =  cfg_rst_n && cfg_high_edges >= 3 && cfg_seen_reset;
+    if (cfg_quiet && reg_ack !== 1'b0)
+      fail($sformatf("reg_ack is %b during the configuration reset", reg_ack));
+    if (cfg_judge && $isunknown(reg_ack))
+      fail("reg_ack is unknown");
+    if (!cfg_rst_n) begin
+      cfg_high_edges = 0;
+      if (cfg_low_edges < 1000000) cfg_low_edges++;
+      if (cfg_low_edges >= 3) cfg_seen_reset = 1'b1;
+    end else begin
+      cfg_low_edges = 0;
+      if (cfg_high_edges < 1000000) cfg_high_edges++;
+    end
+  end
+
+  // ==========================================================================
+  // Register host
+  // ==========================================================================
+
+  bit          host_owned  = 1'b0;
+  bit          host_abort  = 1'b0;
+  int          step_epoch  = 0;
+
+  int          node_count  = 0;
+
+  // expected sticky and state flags of STATUS
+  bit          exp_factors_valid = 1'b0;
+  bit          exp_state_valid   = 1'b0;
+  bit          exp_overrun       = 1'b0;
+  bit          exp_error         = 1'b0;
+  bit          exp_refactored    = 1'b0;
+  bit          factors_known     = 1'b1;
+
+  function automatic bit front_end_read(input bit we, input logic [15:0] addr);
+    return !we && (addr == ADDR_ID || addr == ADDR_STATUS);
+  endfunction
+
+  task automatic host_lock();
+    while (host_owned) @(negedge cfg_clk);
+    host_owned = 1'b1;
+  endtask
+
+  task automatic host_unlock();
+    host_owned = 1'b0;
+  endtask
+
+  // One four-phase access. ok is 0 when a configuration reset abandoned it.
+  task automatic access(input  bit          we,
+                        input  logic [15:0] addr,
+                        input  logic [31:0] wdata,
+                        output logic [31:0] rdata,
+                        output bit          ok);
+    int waited = 0;
+    bit raised_in_step;
+    int epoch;
+    ok    = 1'b0;
+    rdata = '0;
+
+    @(negedge cfg_clk);
+    reg_we         = we;
+    reg_addr       = addr;
+    reg_wdata      = wdata;
+    reg_req        = 1'b1;
+    raised_in_step = step_running;
+    epoch          = step_epoch;
+
+    forever begin
+      @(posedge cfg_clk);
+      if (host_abort) break;
+      if (reg_ack === 1'b1) begin
+        ok = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("no reg_ack for %s of 0x%04h", we ? "write" : "read", addr));
+        finish_bench();
+      end
+    end
+    rdata = reg_rdata;
+    if (ok && raised_in_step && epoch == step_epoch && !front_end_read(we, addr))
+      fail($sformatf("access to 0x%04h acknowledged during a step", addr));
+
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    if (!ok) return;
+
+    waited = 0;
+    forever begin
+      @(posedge cfg_clk);
+      if (host_abort || reg_ack === 1'b0) break;
+      waited++;
+      if (waited > ACCESS_LIMIT) begin
+        fail($sformatf("reg_ack stays high after the access to 0x%04h", addr));
+        finish_bench();
+      end
+    end
+    progress();
+  endtask
+
+  function automatic void note_write(input logic [15:0] addr, input logic [31:0] data);
+    if (addr == ADDR_NODE_COUNT)
+      node_count = int'(data[7:0]);
+    if (addr == ADDR_CONTROL) begin
+      if (data[0]) exp_state_valid = 1'b1;
+      if (data[1] && data[2]) factors_known = 1'b0;
+      else if (data[1]) begin exp_factors_valid = 1'b1; factors_known = 1'b1; end
+      else if (data[2]) begin exp_factors_valid = 1'b0; factors_known = 1'b1; end
+      if (data[3]) begin exp_overrun = 1'b0; exp_error = 1'b0; end
+    end
+  endfunction
+
+  task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
+    logic [31:0] unused;
+    bit          ok;
+    host_lock();
+    access(1'b1, addr, data, unused, ok);
+    host_unlock();
+    if (!ok) fail($sformatf("write of 0x%04h abandoned", addr));
+    note_write(addr, data);
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] data);
+    bit ok;
+    host_lock();
+    access(1'b0, addr, '0, data, ok);
+    host_unlock();
+    if (!ok) fail($sformatf("read of 0x%04h abandoned", addr));
+  endtask
+
+  task automatic reg_expect(input logic [15:0] addr, input logic [31:0] expected,
+                            input logic [31:0] mask, input string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if ((value & mask) !== (expected & mask))
+      fail($sformatf("%s: read 0x%04h gave 0x%08h, expected 0x%08h (mask 0x%08h)",
+                     what, addr, value, expected, mask));
+  endtask
+
+  task automatic check_status(input string what, input bit in_reset = 1'b0);
+    logic [31:0] expected;
+    logic [31:0] mask = 32'h7F;
+    repeat (STATUS_LAG) @(posedge cfg_clk);
+    expected = '0;
+    expected[ST_CORE_RESET]    = in_reset;
+    expected[ST_FACTORS_VALID] = exp_factors_valid;
+    expected[ST_STATE_VALID]   = exp_state_valid;
+    expected[ST_OVERRUN]       = exp_overrun;
+    expected[ST_ERROR]         = exp_error;
+    expected[ST_REFACTORED]    = exp_refactored;
+    if (!factors_known) mask[ST_FACTORS_VALID] = 1'b0;
+    reg_expect(ADDR_STATUS, expected, mask, {"STATUS ", what});
+  endtask
+
+  // ==========================================================================
+  // Streams
+  // ==========================================================================
+
+  logic [47:0] src_q[$];
+  logic [63:0] rx_q[$];
+  int          rx_step_q[$];
+  logic [63:0] vout_exp[$];
+  logic [63:0] tx_exp[$];
+
+  bit          streams_off     = 1'b0;   // from a core reset until its end
+  int          src_hold_until  = 0;
+  int          vout_hold_until = 0;
+  int          tx_hold_until   = 0;
+  bit          rx_late         = 1'b0;
+  bit          rx_offered      = 1'b0;
+
+  int          accept_cyc [MAX_STEPS];
+
+  function automatic bit draw(input int percent);
+    return random_flow && ($urandom_range(99) < percent);
+  endfunction
+
+  function automatic void flush_streams();
+    src_q.delete();
+    rx_q.delete();
+    rx_step_q.delete();
+    vout_exp.delete();
+    tx_exp.delete();
+  endfunction
+
+  function automatic bit rx_released();
+    int step = rx_step_q[0];
+    if (!rx_late) return 1'b1;
+    if (accept_count <= step) return 1'b0;
+    return cyc >= accept_cyc[step % MAX_STEPS] + late_cycles;
+  endfunction
+
+  // senders: a word moves at a rising edge with valid and ready high, the
+  // next one is offered at the falling edge
+  initial begin : source_sender
+    bit moved;
+    forever begin
+      @(posedge clk);
+      moved = src_valid && src_ready === 1'b1;
+      if (moved) progress();
+      @(negedge clk);
+      if (streams_off) src_valid = 1'b0;
+      else if (moved || !src_valid) begin
+        if (src_q.size() > 0 && cyc >= src_hold_until && !draw(src_gap_pct)) begin
+          src_valid = 1'b1;
+          src_data  = src_q.pop_front();
+        end else src_valid = 1'b0;
+      end
+    end
+  end
+
+  initial begin : line_sender
+    bit moved;
+    forever begin
+      @(posedge clk);
+      moved = lx_rx_valid && lx_rx_ready === 1'b1;
+      if (moved) progress();
+      @(negedge clk);
+      if (streams_off) lx_rx_valid = 1'b0;
+      else if (moved || !lx_rx_valid) begin
+        if (rx_q.size() > 0 && rx_released() && !draw(rx_gap_pct)) begin
+          lx_rx_valid = 1'b1;
+          lx_rx_data  = rx_q.pop_front();
+          void'(rx_step_q.pop_front());
+          rx_offered  = 1'b1;
+        end else lx_rx_valid = 1'b0;
+      end
+    end
+  end
+
+  initial begin : receivers_ready
+    forever begin
+      @(negedge clk);
+      vout_ready  = !(cyc < vout_hold_until) && !draw(vout_stop_pct);
+      lx_tx_ready = !(cyc < tx_hold_until)   && !draw(tx_stop_pct);
+    end
+  end
+
+  // ==========================================================================
+  // Step port and stream monitor
+  // ==========================================================================
+
+  int          accept_count   = 0;
+  int          done_count     = 0;
+  bit          step_running   = 1'b0;
+  bit          pending_refac  = 1'b0;
+  bit          step_refac     = 1'b0;
+  int          step_accept    = 0;
+  int          step_src_words = 0;
+  int          step_outputs   = 0;
+  bit          last_error     = 1'b0;
+  int          last_cycles    = 0;
+
+  // per-step marks for placing reset events
+  int          mark_src_first [MAX_STEPS];
+  int          mark_vout_last [MAX_STEPS];
+  int          mark_done      [MAX_STEPS];
+
+  bit          vout_pending   = 1'b0;
+  logic [63:0] vout_last      = '0;
+  bit          tx_pending     = 1'b0;
+  logic [63:0] tx_last        = '0;
+
+  always @(posedge clk) begin : port_monitor
+    int          index;
+    logic [63:0] expected;
+    bit          core_quiet;
+    bit          core_judge;
+    core_quiet = !rst_n && core_low_edges >= 3;
+    core_judge =  rst_n && core_high_edges >= 3 && core_seen_reset;
+    cyc++;
+    index = (accept_count - 1) % MAX_STEPS;
+
+    // outputs held low by a core reset
+    if (core_quiet) begin
+      if ({step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready} !== 7'b0)
+        fail($sformatf("outputs not low in core reset: busy %b done %b error %b src_ready %b vout_valid %b tx_valid %b rx_ready %b",
+                       step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready));
+      if (step_running) begin
+        step_running = 1'b0;
+        step_epoch++;
+        done_count   = accept_count;
+      end
+      vout_pending = 1'b0;
+      tx_pending   = 1'b0;
+      rx_offered   = 1'b0;
+    end
+
+    if (core_judge) begin
+      if ($isunknown({step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready}))
+        fail($sformatf("unknown control output: busy %b done %b error %b src_ready %b vout_valid %b tx_valid %b rx_ready %b",
+                       step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready));
+
+      // receive register empty after a reset
+      if (core_high_edges == 8 && !rx_offered && lx_rx_ready !== 1'b1)
+        fail("lx_rx_ready low after a core reset with no word offered");
+
+      // step handshake
+      if (step_running) begin
+        if (step_busy !== 1'b1) fail("step_busy low during a step");
+        if (src_ready === 1'b1 && mark_src_first[index] < 0) mark_src_first[index] = cyc;
+        if (src_valid && src_ready === 1'b1) step_src_words++;
+        if (src_ready === 1'b1 || vout_valid === 1'b1 || lx_tx_valid === 1'b1) step_outputs++;
+        if (step_done === 1'b1) begin
+          step_running  = 1'b0;
+          step_epoch++;
+          last_error    = step_error;
+          last_cycles   = cyc - step_accept + 1;
+          mark_done[index] = cyc;
+          done_count++;
+          progress();
+          if (step_error === 1'b1) begin
+            if (last_cycles != 2)
+              fail($sformatf("refused step ended %0d cycles after acceptance, expected 2", last_cycles));
+            if (step_src_words != 0 || step_outputs != 0)
+              fail("refused step moved stream words");
+          end else begin
+            if (step_src_words != node_count)
+              fail($sformatf("step took %0d source words, NODE_COUNT is %0d", step_src_words, node_count));
+            if (step_refac) begin
+              refac_steps++;
+              if (last_cycles > max_refactor) max_refactor = last_cycles;
+            end else begin
+              plain_steps++;
+              if (last_cycles > max_plain) max_plain = last_cycles;
+            end
+          end
+        end
+      end else begin
+        if (step_busy  !== 1'b0) fail("step_busy high with no step accepted");
+        if (step_done  !== 1'b0) fail("step_done with no step running");
+        if (src_ready  !== 1'b0) fail("src_ready high with no step running");
+      end
+      if (step_error === 1'b1 && step_done !== 1'b1) fail("step_error without step_done");
+
+      // acceptance, or overrun while a step runs
+      if (step_start === 1'b1) begin
+        if (step_busy === 1'b0 && !step_running) begin
+          step_running   = 1'b1;
+          step_accept    = cyc;
+          step_refac     = pending_refac;
+          step_src_words = 0;
+          step_outputs   = 0;
+          index          = accept_count % MAX_STEPS;
+          accept_cyc[index]     = cyc;
+          mark_src_first[index] = -1;
+          mark_vout_last[index] = -1;
+          mark_done[index]      = -1;
+          accept_count++;
+        end else if (step_busy === 1'b1) exp_overrun = 1'b1;
+      end
+
+      // voltage words: held until taken, then compared in order
+      if (vout_pending && (vout_valid !== 1'b1 || vout_data !== vout_last))
+        fail($sformatf("vout word 0x%016h withdrawn or changed before it moved", vout_last));
+      vout_pending = vout_valid === 1'b1 && !vout_ready;
+      vout_last    = vout_data;
+      if (vout_valid === 1'b1 && vout_ready && !streams_off) begin
+        progress();
+        if (accept_count > 0) mark_vout_last[(accept_count - 1) % MAX_STEPS] = cyc;
+        if (vout_exp.size() == 0)
+          fail($sformatf("unexpected vout word 0x%016h", vout_data));
+        else begin
+          expected = vout_exp.pop_front();
+          if (vout_data !== expected)
+            fail($sformatf("vout word 0x%016h, expected 0x%016h (node %0d)",
+                           vout_data, expected, expected[38:32]));
+        end
+      end
+
+      // line words sent to the neighbor
+      if (tx_pending && (lx_tx_valid !== 1'b1 || lx_tx_data !== tx_last))
+        fail($sformatf("line word 0x%016h withdrawn or changed before it moved", tx_last));
+      tx_pending = lx_tx_valid === 1'b1 && !lx_tx_ready;
+      tx_last    = lx_tx_data;
+      if (lx_tx_valid === 1'b1 && lx_tx_ready && !streams_off) begin
+        progress();
+        if (tx_exp.size() == 0)
+          fail($sformatf("unexpected line word 0x%016h", lx_tx_data));
+        else begin
+          expected = tx_exp.pop_front();
+          if (lx_tx_data !== expected)
+            fail($sformatf("line word 0x%016h, expected 0x%016h", lx_tx_data, expected));
+        end
+      end
+    end else begin
+      vout_pending = 1'b0;
+      tx_pending   = 1'b0;
+    end
+
+    if (!rst_n) begin
+      core_high_edges = 0;
+      if (core_low_edges < 1000000) core_low_edges++;
+      if (core_low_edges >= 3) core_seen_reset = 1'b1;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 1000000) core_high_edges++;
+    end
+  end
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin : watchdog
+    forever begin
+      #1000.0;
+      if ($realtime - last_progress > watchdog_us * 1000.0) begin
+        fail($sformatf("watchdog: no progress for %0d us (step running %b, %0d vout and %0d line words awaited, %0d source words queued)",
+                       watchdog_us, step_running, vout_exp.size(), tx_exp.size(), src_q.size()));
+        finish_bench();
+      end
+      if ($realtime > max_us * 1000.0) begin
+        fail($sformatf("run longer than %0d us", max_us));
+        finish_bench();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // A pin changes away from both clocks' rising edges.
+  task automatic core_reset(input int cycles);
+    @(negedge clk);
+    rst_n        = 1'b0;
+    streams_off  = 1'b1;
+    script_abort = 1'b1;
+    flush_streams();
+    exp_factors_valid = 1'b0;
+    exp_state_valid   = 1'b0;
+    exp_overrun       = 1'b0;
+    exp_error         = 1'b0;
+    exp_refactored    = 1'b0;
+    factors_known     = 1'b1;
+    repeat (cycles) @(posedge clk);
+    #(0.3 * period_ns);
+    rst_n        = 1'b1;
+    streams_off  = 1'b0;
+    progress();
+  endtask
+
+  task automatic cfg_reset(input int cycles);
+    @(negedge cfg_clk);
+    cfg_rst_n  = 1'b0;
+    host_abort = 1'b1;
+    repeat (cycles) @(posedge cfg_clk);
+    #(0.2 * cfg_period_ns);
+    cfg_rst_n  = 1'b1;
+    host_abort = 1'b0;
+    progress();
+  endtask
+
+  task automatic power_up();
+    fork
+      begin
+        repeat (24) @(posedge clk);
+        #(0.3 * period_ns);
+        rst_n = 1'b1;
+      end
+      begin
+        repeat (6) @(posedge cfg_clk);
+        #(0.2 * cfg_period_ns);
+        cfg_rst_n = 1'b1;
+      end
+    join
+    repeat (4) @(posedge cfg_clk);
+    progress();
+  endtask
+
+  // ==========================================================================
+  // Script
+  // ==========================================================================
+
+  logic [95:0] script [SCRIPT_WORDS];
+  bit          script_abort   = 1'b0;
+  bit          script_running = 1'b0;
+  int          pass_base      = 0;
+  int          pass_steps     = 0;
+  int          script_active_ends [$];
+  int          script_node_count  = 0;
+  bit          script_refac [MAX_STEPS];
+  int          script_good [$];
+  int          script_step_total  = 0;
+
+  // hooks of the current test, called by the interpreter
+  bit          spare_pending  = 1'b0;
+  int          clear_after    = -1;
+  logic [15:0] spare_addr     = '0;
+  logic [31:0] spare_value    = '0;
+
+  task automatic load_script();
+    int fd;
+    int last;
+    for (int i = 0; i < SCRIPT_WORDS; i++) script[i] = {OP_UNLOADED, 88'h0};
+    fd = $fopen(script_path, "r");
+    if (fd == 0) begin
+      fail($sformatf("script %s not found", script_path));
+      finish_bench();
+      return;
+    end
+    $fclose(fd);
+    $readmemh(script_path, script);
+
+    // sizes and line ends that the script's load sets up
+    last = -1;
+    for (int i = 0; i < SCRIPT_WORDS; i++) begin
+      logic [7:0]  op   = script[i][95:88];
+      logic [15:0] addr = script[i][79:64];
+      logic [31:0] data = script[i][31:0];
+      if (op == OP_END || op == OP_UNLOADED) begin
+        last = i;
+        break;
+      end
+      if (op == OP_WRITE && addr == ADDR_NODE_COUNT) script_node_count = int'(data[7:0]);
+      if (op == OP_WRITE && addr >= ADDR_LINE_CFG && addr < ADDR_LINE_CFG + 16 && data[31])
+        script_active_ends.push_back(int'(addr[3:0]));
+      if (op == OP_STEP) begin
+        if (script_step_total < MAX_STEPS) script_refac[script_step_total] = script[i][64];
+        script_step_total++;
+      end
+      if (op == OP_DONE && !script[i][64]) script_good.push_back(script_step_total - 1);
+    end
+    if (last < 0 || script[last][95:88] != OP_END) begin
+      fail($sformatf("script %s has no END command", script_path));
+      finish_bench();
+      return;
+    end
+    if (script_good.size() == 0) begin
+      fail($sformatf("script %s has no step that completes", script_path));
+      finish_bench();
+      return;
+    end
+    $display("INFO script %s: %0d commands, %0d steps, %0d nodes, %0d active line ends",
+             script_path, last, script_step_total, script_node_count, script_active_ends.size());
+  endtask
+
+  task automatic wait_done(input int step_number, input bit expect_error);
+    while (done_count < step_number && !script_abort) @(posedge clk);
+    if (script_abort) return;
+    if (last_error !== expect_error)
+      fail($sformatf("step_error %b at step_done, expected %b", last_error, expect_error));
+    if (expect_error) exp_error = 1'b1;
+    else begin
+      exp_factors_valid = 1'b1;
+      factors_known     = 1'b1;
+    end
+    exp_refactored = step_refac && !expect_error;
+    check_status("after step_done");
+    reg_expect(ADDR_LAST_CYCLES, last_cycles, 32'hFFFFFFFF, "LAST_CYCLES");
+  endtask
+
+  task automatic pulse_step(input logic [31:0] sw, input bit refac);
+    int accepted = accept_count;
+    pending_refac = refac;
+    @(negedge clk);
+    sw_state   = sw;
+    step_start = 1'b1;
+    @(negedge clk);
+    step_start = 1'b0;
+    if (accept_count != accepted + 1)
+      fail("step_start not accepted");
+  endtask
+
+  // Called before the interpreter and its event process are forked, so that
+  // both see the same pass.
+  task automatic start_pass();
+    script_running = 1'b1;
+    script_abort   = 1'b0;
+    pass_base      = accept_count;
+    pass_steps     = 0;
+  endtask
+
+  // Runs the script from its first command to END, or until a core reset
+  // cuts it short.
+  task automatic interpret();
+    int          step_number = 0;
+    for (script_pc = 0; script_pc < SCRIPT_WORDS && !script_abort; script_pc++) begin
+      logic [7:0]  op   = script[script_pc][95:88];
+      logic [23:0] arg  = script[script_pc][87:64];
+      logic [63:0] data = script[script_pc][63:0];
+      if (op == OP_END) break;
+      case (op)
+        OP_WRITE: reg_write(arg[15:0], data[31:0]);
+        OP_READ:  reg_expect(arg[15:0], data[31:0], 32'hFFFFFFFF, "READ");
+        OP_SRC:   src_q.push_back(data[47:0]);
+        OP_RX: begin
+          rx_q.push_back(data);
+          rx_step_q.push_back(accept_count);
+        end
+        OP_STEP: begin
+          if (spare_pending) begin
+            reg_write(spare_addr, spare_value);
+            spare_pending = 1'b0;
+          end
+          pulse_step(data[31:0], arg[0]);
+          step_number = accept_count;
+          pass_steps++;
+        end
+        OP_VOUT:  vout_exp.push_back(data);
+        OP_TX:    tx_exp.push_back(data);
+        OP_DONE: begin
+          wait_done(step_number, arg[0]);
+          if (step_number - 1 - pass_base == clear_after && !script_abort) begin
+            reg_write(ADDR_CONTROL, 32'h8);
+            check_status("after clearing overrun");
+          end
+        end
+        default: begin
+          fail($sformatf("unknown script command 0x%02h", op));
+          finish_bench();
+        end
+      endcase
+      progress();
+    end
+    script_running = 1'b0;
+  endtask
+
+  // Waits until every queued word has moved and no unexpected word follows.
+  task automatic drain(input string what);
+    int waited = 0;
+    while ((src_q.size() > 0 || src_valid || rx_q.size() > 0 || lx_rx_valid ||
+            vout_exp.size() > 0 || tx_exp.size() > 0) && waited < 200000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (waited >= 200000)
+      fail($sformatf("%s: streams not drained: %0d source, %0d line words to send, %0d vout and %0d line words awaited",
+                     what, src_q.size(), rx_q.size(), vout_exp.size(), tx_exp.size()));
+    repeat (64) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Common sequences
+  // ==========================================================================
+
+  task automatic check_identity();
+    reg_expect(ADDR_ID, ID_VALUE, 32'hFFFFFFFF, "ID");
+    check_status("after reset");
+  endtask
+
+  // A step with state_valid clear is refused and moves nothing.
+  task automatic refused_step(input string what);
+    logic [31:0] count_before;
+    int          number;
+    string       outer = stage;
+    stage = {what, ", refused step"};
+    reg_read(ADDR_STEP_COUNT, count_before);
+    pulse_step(32'h0, 1'b0);
+    number = accept_count;
+    repeat (20) if (done_count < number) @(posedge clk);
+    if (done_count < number) fail({what, ": no step_done after a step with state_valid clear"});
+    else if (last_error !== 1'b1) fail({what, ": step with state_valid clear was not refused"});
+    exp_error      = 1'b1;
+    exp_refactored = 1'b0;
+    check_status({what, ", refused step"});
+    reg_expect(ADDR_LAST_CYCLES, 32'd2, 32'hFFFFFFFF, {what, ", LAST_CYCLES of a refused step"});
+    reg_expect(ADDR_STEP_COUNT, count_before, 32'hFFFFFFFF, {what, ", STEP_COUNT after a refused step"});
+    reg_write(ADDR_CONTROL, 32'h8);
+    check_status({what, ", flags cleared"});
+    stage = outer;
+  endtask
+
+  // A register that the script leaves unused, for held-request checks.
+  task automatic pick_spare();
+    if (script_node_count > 0 && script_node_count < 128) begin
+      spare_addr = ADDR_ROW_START + 16'd127;
+      return;
+    end
+    for (int e = 15; e >= 0; e--) begin
+      bit used = 1'b0;
+      foreach (script_active_ends[i]) if (script_active_ends[i] == e) used = 1'b1;
+      if (!used) begin
+        spare_addr = ADDR_LINE_CFG + 16'(e);
+        return;
+      end
+    end
+    fail("no unused register for the held-request checks");
+    finish_bench();
+  endtask
+
+  function automatic logic [31:0] spare_word(input int which);
+    if (spare_addr >= ADDR_ROW_START) return 32'h2A5 ^ (which * 32'h1C3);
+    return 32'h52A5 ^ (which * 32'h3C3C);
+  endfunction
+
+  // Section 6 of the interface: restore the line words with their full
+  // flags, then the script rewrites branch state, STEP_COUNT and the rest
+  // and sets state_valid. Every slot of an active end is cleared first so
+  // that no full flag survives from before the reset.
+  task automatic clear_line_slots();
+    foreach (script_active_ends[i])
+      for (int slot = 0; slot < 32; slot++) begin
+        logic [15:0] addr = ADDR_LINE_MEM + 16'(2 * (16 * slot + script_active_ends[i]));
+        reg_write(addr, 32'h0);
+        reg_write(addr + 16'd1, 32'h0);
+      end
+  endtask
+
+  // The n-th step of the script that is not refused, or the last one.
+  function automatic int good_step(input int n);
+    return script_good[(n < script_good.size()) ? n : script_good.size() - 1];
+  endfunction
+
+  function automatic int pass_index(input int step);
+    return (pass_base + step) % MAX_STEPS;
+  endfunction
+
+  task automatic wait_accept(input int step);
+    while (accept_count <= pass_base + step && script_running) @(posedge clk);
+  endtask
+
+  task automatic wait_cycle(input int target);
+    while (cyc < target) @(posedge clk);
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // Script alone, with the stream behavior of the settings.
+  task automatic test_plain();
+    start_pass();
+    interpret();
+    drain("end of script");
+  endtask
+
+  task automatic test_workload();
+    test_plain();
+    $display("FIGURE step_cycles %0d", max_plain);
+    $display("FIGURE refactor_step_cycles %0d", max_refactor);
+    if (plain_steps == 0)    fail("workload has no plain step");
+    if (refac_steps == 0)    fail("workload has no refactorizing step");
+    if (max_plain > 4500)    fail($sformatf("plain step took %0d cycles, limit 4500", max_plain));
+    if (max_refactor > 9000) fail($sformatf("refactorizing step took %0d cycles, limit 9000", max_refactor));
+  endtask
+
+  // Neighbor words that arrive late, as from a neighbor that refactorizes.
+  task automatic test_late_lines();
+    if (script_active_ends.size() == 0) begin
+      fail("case has no active line end");
+      return;
+    end
+    rx_late = 1'b1;
+    test_plain();
+  endtask
+
+  // Back-pressure with long stalls on every stream.
+  task automatic test_stall();
+    bit tx_stalled = 1'b0;
+    int accepted;
+    start_pass();
+    fork
+      interpret();
+      begin
+        // stalled neighbor: lx_tx_ready low for 3000 cycles from the first
+        // line word, long enough to fill the queue and hold a later step
+        wait_accept(good_step(0));
+        while (script_running && !tx_stalled) begin
+          @(posedge clk);
+          if (lx_tx_valid === 1'b1) begin
+            tx_hold_until = cyc + 3000;
+            tx_stalled    = 1'b1;
+          end
+        end
+        if (!tx_stalled) fail("no line word to stall: case sends none");
+        wait_cycle(tx_hold_until - 1);
+        if (!step_running || cyc - step_accept < 1000 || lx_tx_valid !== 1'b1)
+          fail("stalled neighbor held no step");
+        $display("INFO line port stalled until cycle %0d, step held for %0d cycles",
+                 tx_hold_until, cyc - step_accept);
+
+        // source gap of 2000 cycles after the first word of the next step
+        accepted = accept_count;
+        while (script_running && accept_count == accepted) @(posedge clk);
+        while (script_running && step_src_words == 0) @(posedge clk);
+        src_hold_until = cyc + 2000;
+        wait_cycle(src_hold_until - 1);
+        if (script_running && (!step_running || step_src_words >= node_count))
+          fail("step did not wait for its source words");
+
+        // voltage sink stopped for 2000 cycles after the first word of the next step
+        accepted = accept_count;
+        while (script_running && accept_count == accepted) @(posedge clk);
+        while (script_running && mark_vout_last[(accept_count - 1) % MAX_STEPS] < 0) @(posedge clk);
+        vout_hold_until = cyc + 2000;
+        if (!script_running) fail("script ended before the voltage stall");
+      end
+    join
+    drain("end of script");
+  endtask
+
+  // Host access during a step, step_start while busy, refused step.
+  task automatic test_access();
+    int read_step    = good_step(0);
+    int overrun_step = good_step(1);
+    int status_step  = good_step(2);
+
+    reg_write(ADDR_STEP_COUNT, 32'h13);
+    refused_step("after power-up");
+    clear_after = overrun_step;
+
+    start_pass();
+    fork
+      interpret();
+      begin
+        logic [31:0] value;
+        bit          early;
+
+        // access raised in a step waits for step_done
+        wait_accept(read_step);
+        src_hold_until = cyc + 300;
+        while (script_running && step_src_words == 0) @(posedge clk);
+        reg_expect(ADDR_NODE_COUNT, 32'(script_node_count), 32'hFF, "NODE_COUNT read during a step");
+
+        // second step_start while busy sets overrun
+        wait_accept(overrun_step);
+        src_hold_until = cyc + 300;
+        repeat (8) @(posedge clk);
+        if (step_running) begin
+          @(negedge clk);
+          step_start = 1'b1;
+          @(negedge clk);
+          step_start = 1'b0;
+          if (!exp_overrun) fail("step_start while busy not seen as an overrun");
+        end else fail("step too short for the overrun check");
+
+        // STATUS during a step shows busy
+        wait_accept(status_step);
+        src_hold_until = cyc + 300;
+        repeat (STATUS_LAG) @(posedge cfg_clk);
+        early = step_running;
+        reg_read(ADDR_STATUS, value);
+        if (!early || !step_running) fail("step ended before the STATUS read");
+        else if (value[ST_BUSY] !== 1'b1)
+          fail($sformatf("STATUS 0x%08h during a step without busy", value));
+      end
+    join
+    drain("end of script");
+  endtask
+
+  // Core reset within each kind of traffic, a long core reset with status
+  // reads, and a configuration reset during a held request.
+  task automatic test_resets();
+    int          refac_step      = -1;
+    int          plain_inject_at = -1;
+    int          branch_step     = good_step(script_good.size() - 1);
+    int          held_step       = good_step(0);
+    int          refac_at;
+    int          branch_at;
+    logic [31:0] value;
+    bit          ok;
+
+    pick_spare();
+
+    stage = "calibration pass";
+    spare_pending = 1'b1;
+    spare_value   = spare_word(0);
+    start_pass();
+    interpret();
+    drain("calibration pass");
+    foreach (script_good[i]) begin
+      int s    = script_good[i];
+      int inject_at = mark_src_first[pass_index(s)] - accept_cyc[pass_index(s)];
+      if (script_refac[s] && refac_step < 0) begin
+        refac_step = s;
+        refac_at   = inject_at;
+      end
+      if (!script_refac[s] && (plain_inject_at < 0 || inject_at < plain_inject_at)) plain_inject_at = inject_at;
+    end
+    if (refac_step < 0) begin
+      fail("case has no refactorizing step to reset");
+      return;
+    end
+    if (plain_inject_at < 0) plain_inject_at = 0;
+    refac_at = (plain_inject_at + refac_at) / 2;
+    branch_at = (mark_vout_last[pass_index(branch_step)] + mark_done[pass_index(branch_step)]) / 2
+              - accept_cyc[pass_index(branch_step)];
+    if (mark_done[pass_index(branch_step)] - mark_vout_last[pass_index(branch_step)] < 10) begin
+      fail("branch update too short to place a core reset in it");
+      return;
+    end
+    $display("INFO reset points: refactorization at step %0d cycle %0d, branch update at step %0d cycle %0d",
+             refac_step, refac_at, branch_step, branch_at);
+
+    stage = "long core reset";
+    fork
+      core_reset(3000);
+      begin
+        repeat (8) @(posedge cfg_clk);
+        for (int i = 0; i < 6; i++) begin
+          reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID during a core reset");
+          check_status("during a long core reset", 1'b1);
+          if (i == 2) begin
+            @(negedge clk);
+            step_start = 1'b1;
+            @(negedge clk);
+            step_start = 1'b0;
+          end
+          repeat (40) @(posedge cfg_clk);
+        end
+        if (rst_n !== 1'b0) fail("long core reset ended before the status reads");
+      end
+    join
+    repeat (16) @(posedge clk);
+    if (accept_count != done_count) fail("step_start during a core reset started a step");
+    check_status("after a long core reset");
+    refused_step("after a long core reset");
+
+    stage = "core reset with a held request";
+    clear_line_slots();
+    spare_pending = 1'b1;
+    spare_value   = spare_word(0);
+    start_pass();
+    fork
+      interpret();
+      begin
+        wait_accept(held_step);
+        src_hold_until = cyc + 600;
+        while (script_running && step_src_words == 0) @(posedge clk);
+        if (!script_running) fail("held-request reset not reached");
+        host_lock();
+        fork
+          access(1'b1, spare_addr, spare_word(1), value, ok);
+          begin
+            repeat (4) @(posedge cfg_clk);
+            if (!step_running) fail("step ended before the core reset of the held request");
+            if (reg_ack === 1'b1) fail("held request acknowledged during a step");
+            core_reset(40);
+          end
+        join
+        host_unlock();
+        if (!ok) fail("held request lost over a core reset");
+      end
+    join
+    check_status("after core reset with a held request");
+    reg_expect(spare_addr, spare_word(1), 32'hFFFF_FFFF, "held write served after the core reset");
+    refused_step("after core reset with a held request");
+
+    stage = "core reset in a refactorization";
+    clear_line_slots();
+    start_pass();
+    fork
+      interpret();
+      begin
+        wait_accept(refac_step);
+        wait_cycle(accept_cyc[pass_index(refac_step)] + refac_at);
+        if (!step_running || mark_src_first[pass_index(refac_step)] >= 0)
+          fail("core reset missed the refactorization");
+        core_reset(30);
+        if (mark_done[pass_index(refac_step)] >= 0) fail("refactorizing step ended before the core reset acted");
+        reg_expect(ADDR_NODE_COUNT, 32'(script_node_count), 32'hFF, "first access after a core reset");
+      end
+    join
+    check_status("after core reset in a refactorization");
+    refused_step("after core reset in a refactorization");
+
+    stage = "core reset in the branch update";
+    clear_line_slots();
+    start_pass();
+    fork
+      interpret();
+      begin
+        wait_accept(branch_step);
+        wait_cycle(accept_cyc[pass_index(branch_step)] + branch_at);
+        if (!step_running || mark_vout_last[pass_index(branch_step)] < 0)
+          fail("core reset missed the branch update");
+        core_reset(30);
+        if (mark_done[pass_index(branch_step)] >= 0) fail("step ended in the branch update before the core reset acted");
+        reg_write(ADDR_STEP_COUNT, 32'h0BAD_0005);
+        reg_expect(ADDR_STEP_COUNT, 32'h0BAD_0005, 32'hFFFF_FFFF, "first write after a core reset");
+      end
+    join
+    check_status("after core reset in the branch update");
+    refused_step("after core reset in the branch update");
+
+    stage = "configuration reset with a held request";
+    clear_line_slots();
+    spare_pending = 1'b1;
+    spare_value   = spare_word(0);
+    start_pass();
+    fork
+      interpret();
+      begin
+        wait_accept(branch_step);
+        src_hold_until = cyc + 600;
+        repeat (4) @(posedge clk);
+        if (!step_running) fail("step too short for the configuration reset");
+        host_lock();
+        fork
+          access(1'b1, spare_addr, spare_word(2), value, ok);
+          begin
+            repeat (4) @(posedge cfg_clk);
+            if (!step_running) fail("step ended before the configuration reset");
+            cfg_reset(8);
+            if (!step_running) fail("step ended during the configuration reset");
+          end
+        join
+        if (ok) fail("write acknowledged across a configuration reset");
+        access(1'b0, spare_addr, '0, value, ok);
+        host_unlock();
+        if (!ok) fail("first access after the configuration reset abandoned");
+        if (value !== spare_word(0))
+          fail($sformatf("held write made across a configuration reset: 0x%08h, expected 0x%08h",
+                         value, spare_word(0)));
+      end
+    join
+    drain("end of script");
+  endtask
+
+  // ==========================================================================
+  // Main sequence
+  // ==========================================================================
+
+  initial begin : main
+    read_settings();
+    load_script();
+    fork
+      run_clock();
+      run_cfg_clock();
+    join_none
+    power_up();
+    check_identity();
+    stage = test_name;
+    case (test_name)
+      "workload":  test_workload();
+      "resets":    test_resets();
+      "access":    test_access();
+      "stall":     test_stall();
+      "latelines": test_late_lines();
+      "plain":     test_plain();
+      default:     fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_bench();
+  end
+
+endmodule

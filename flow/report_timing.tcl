@@ -1,0 +1,31 @@
+# ============================================================================
+# report_timing.tcl : timing of a saved stage at SS and FF
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+
+set out   $::env(FLOW_OUT)
+set stage $::env(FLOW_STAGE)
+
+estimate_parasitics -placement
+
+report_checks -scenes ss -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
+    > $out/${stage}_setup.rpt
+report_checks -scenes ss -path_delay max -group_path_count 200 -endpoint_path_count 1 -sort_by_slack \
+    -format end > $out/${stage}_setup_ends.rpt
+report_checks -scenes ff -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
+    -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
+    > $out/${stage}_hold.rpt
+
+set summary [open $out/${stage}_timing.rpt w]
+foreach {label value} [list \
+    "setup wns ss" [sta::worst_slack -max -corner ss] \
+    "setup tns ss" [sta::total_negative_slack -max -corner ss] \
+    "setup wns ff" [sta::worst_slack -max -corner ff] \
+    "hold wns ss"  [sta::worst_slack -min -corner ss] \
+    "hold wns ff"  [sta::worst_slack -min -corner ff] \
+    "hold tns ff"  [sta::total_negative_slack -min -corner ff]] {
+    puts $summary [format "%-14s %9.1f ps" $label $value]
+}
+close $summary

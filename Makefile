@@ -21,3 +21,38 @@ UNIT_TESTS := fp subst refac lanes inject top
 include $(foreach unit,$(UNIT_TESTS),tests/unit/$(unit)/$(unit).mk)
 
 units: $(addprefix unit-,$(UNIT_TESTS))
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+# Each step runs even when an earlier one fails, and the last line counts
+# them. A step that cannot run counts as failed.
+CI_OUT   := $(BUILD)/ci
+SIGNOFF  ?= signoff
+CI_STEPS := model-test cases-current units signoff-bench xcheck flow equiv signoff-early
+
+.PHONY: ci cases-current signoff-bench signoff-early
+ci:
+	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
+	        passed=$$((passed + 1)); echo "    passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "    FAILED, last lines of $(CI_OUT)/$$step.log:"; \
+	        tail -n 25 $(CI_OUT)/$$step.log | sed 's/^/    /'; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# The committed cases must be what the generator writes now.
+cases-current: cases
+	git diff --exit-code --stat -- tests/cases
+
+signoff-bench:
+	$(SIGNOFF) run signoff/emt_solver.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff
+
+signoff-early: place
+	$(SIGNOFF) run signoff/emt_solver.toml --early $(BUILD)/flow/place.def -j $(THREADS) --out $(CI_OUT)/early

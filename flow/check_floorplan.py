@@ -247,7 +247,7 @@ def check_macros(checks, design, masters):
         for second in names[index + 1:]:
             if overlap(placed[first][0], placed[second][0]):
                 faults.append(f"{first} overlaps {second}")
-    checks.record("macros", faults, f"{len(placed)} of {len(MACROS)} as planned")
+    checks.record("macros", faults, f"{len(placed)} of {len(MACROS)} found, held to the plan's places and orientations")
 
     faults = []
     for prefix, (box, orient) in placed.items():

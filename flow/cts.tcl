@@ -65,12 +65,13 @@ foreach inst [$block getInsts] {
 
 # Each memory takes a leaf buffer beside its clock pins, fed from the net that
 # feeds the nearest such leaf, so that it is clocked with the flops.
+set micron [$block getDbUnitsPerMicron]
 set count 0
 dict for {inst pins} $memory_clocks {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set box [$inst getBBox]
     set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
-    set x [expr {$x + $side * 3 * [$block getDbUnitsPerMicron]}]
+    set x [expr {$x + $side * 3 * $micron}]
 
     set distance 1e12
     foreach leaf $leaves {
@@ -81,7 +82,6 @@ dict for {inst pins} $memory_clocks {
     set feed [[$nearest findITerm A] getNet]
     foreach pin $pins { $pin connect $feed }
     set names [lmap pin $pins { string cat [$inst getName] / [[$pin getMTerm] getName] }]
-    set micron [$block getDbUnitsPerMicron]
     insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$feed getName] -load_pins $names \
         -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
         -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count

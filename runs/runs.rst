@@ -1,0 +1,36 @@
+..
+   ===========================================================================
+   runs.rst : table of layout runs
+   ===========================================================================
+
+===========
+Layout runs
+===========
+
+Every layout run of the design is listed below, newest last. Slacks are in
+ps at the slow corner (setup) and the fast corner (hold), from a fresh read
+of the saved database with estimated parasitics unless the stage says
+routed. Area is the placed standard-cell count without taps. Runs 1 to 10
+used the trial RTL snapshots of the first day; the record of each run that
+decided something is named in the last column.
+
+=====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
+Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cells   Record
+=====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
+0      place       868        n/a       n/a      n/a       n/a       n/a    2,966   stand-in netlist, scripts only
+1      place       868        -12.0     0        +1.5      0.099     n/a    40,948  ``r01_outline.rst``
+2      place       890        +16.4     0        -1.9      n/a       n/a    41,241  ``r01_outline.rst``
+3      place       868        -6.3      -6.3     -0.7      n/a       n/a    42,268
+5      place       868        -10.4     -14.4    -0.2      n/a       n/a    43,881
+6      place       868        -26.4     -110.7   -4.1      n/a       n/a    43,881
+7      place       890        -68.2     -163.7   -4.0      n/a       n/a    43,881  ``r02_placed_repair.rst``
+8      place       890        +51.3     0        -4.8      0.100     n/a    46,499  ``r02_placed_repair.rst``
+9      place       890        +51.3     0        -4.8      0.100     n/a    46,499  repeat of run 8
+10a    cts         890        +0.3      0        +5.1      n/a       n/a    n/a     ``r03_memory_clock.rst``
+10b    cts         890        +22.1     0        +5.1      n/a       n/a    n/a     ``r03_memory_clock.rst``
+=====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
+
+The cell column of runs 1 to 7 counts the synthesized netlist; from run 8 it
+counts placed cells. The overflow is global placement's final overflow until
+a run reaches global routing. Run 4 checked the equivalence proof and the
+negative tests of the flow, and changed no figure.

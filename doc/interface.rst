@@ -127,7 +127,10 @@ and not to the memory. A write to the last part writes the whole word, taking
 the lower parts from the staging register. The host therefore writes a word's
 parts in ascending order. A read reads the memory word and returns the part.
 ``LAST_CYCLES`` counts from the cycle that accepts a step to the cycle of its
-``step_done``, both included.
+``step_done``, both included, so a refused step counts 2. A core reset clears
+it. Writes to ``ID``, ``STATUS`` and ``LAST_CYCLES`` are acknowledged and
+ignored. When ``CONTROL`` bits 1 and 2 are written together, the clear wins,
+and a flag raised in the same cycle as a bit 3 clear stays set.
 
 Configuration registers (``FACTORED_SW`` to ``LU_END``, ``LINE_CFG`` and
 ``ROW_START``) and the memories keep their contents through either reset and
@@ -229,6 +232,14 @@ cfg reset, any time             ``reg_ack`` is low from the first reset cycle. T
                                 request fall or the configuration reset. A write that
                                 the core has already made stays made.
 ==============================  ==============================================================
+
+After a request has fallen before its acknowledge, or after a configuration
+reset, the front end takes a new request only once the acknowledge has been
+low for seven ``cfg_clk`` cycles, so that a late acknowledge of the old request
+is never taken for the new one. This needs ``clk`` to run at least 1.75 times
+as fast as ``cfg_clk``. A request that a core reset interrupts after the core
+has served it is served again when the reset ends; every access gives the same
+result when repeated.
 
 Because every core reset clears ``state_valid``, the host must restore the
 branch state, the line words with their full flags, ``STEP_COUNT`` and the

@@ -381,18 +381,30 @@ checked against 9,000.
 6.1 Unit list
 -------------
 
-The units and their planned sizes are listed below.
+The units, their planned sizes and their placed sizes are listed below. The
+placed count is from layout run 9 (``runs/``), with scan flops and repair
+buffers and without taps.
 
-=============================  ======================  =======  ============================================
-Unit                           Module                  Cells    Function
-=============================  ======================  =======  ============================================
-Branch-update lanes            ``branch_lane`` x 2     17,000   one FMA each, three FMAs per branch
-Injection and line unit        ``inject_unit``         5,000    FP32 adder, scatter-add, line copy and queue
-Substitution engine            ``subst_engine``        11,000   one FMA, forward and back substitution
-Refactor sequencer             ``refactor_seq``        6,000    copy, list replay, pivots, store
-Step sequencer, port, wrappers ``step_seq``,           9,000    phase control, crossing, host access
-                               ``reg_port``, wrappers
-=============================  ======================  =======  ============================================
+=============================  ======================  =======  ========  ============================================
+Unit                           Module                  Plan     Placed    Function
+=============================  ======================  =======  ========  ============================================
+Branch-update lanes            ``branch_unit``,        17,000   15,194    one FMA each, three FMAs per branch
+                               ``branch_lane`` x 2
+Injection and line unit        ``inject_unit``         5,000    4,129     FP32 adder, scatter-add, line copy and queue
+Substitution engine            ``subst_engine``,       11,000   14,073    one FMA, forward and back substitution,
+                               ``u_subst_fma``                            row table in registers
+Refactor sequencer             ``refactor_seq``        6,000    7,185     copy, list replay, pivots, store
+Step sequencer, port, wrappers ``step_seq``,           9,000    5,918     phase control, crossing, host access,
+                               ``reg_port``, wrappers                     memory owner multiplexers
+Total                                                  48,000   46,499
+=============================  ======================  =======  ========  ============================================
+
+The lane count ``LANES`` is 2. One lane would remove about 6,400 cells and
+leave the block near 40,000, further from the planned 48,000, and the branch
+phase would take 788 cycles. Three lanes are not built, because the branch
+state is split over two memories by branch parity. The substitution engine is
+over its estimate mainly through the row table: 128 registers of 11 bits with
+three read ports take about 6,600 cells.
 
 6.2 Fused multiply-add
 ----------------------
@@ -443,25 +455,35 @@ least four slots apart.
 ===============
 
 The budget below is for the stated case (128 nodes, 256 branches, 2,048 LU
-words) with two lanes. The reference model prints the same phases for every
-case it writes.
+words) with two lanes. The reference model predicts the same phases for every
+case it writes, and the measured column comes from the unit tests and the
+testbench's workload run on the model's stated network.
 
-=====================  ======  =================================================
-Phase                  Cycles  Basis
-=====================  ======  =================================================
-Line copy              20      16 line words, read and write in two memories
-Injection              660     128 source words and 512 read-modify-writes
-Injection stalls       140     node matches that forwarding cannot hide
-Forward substitution   1,088   960 L entries and 128 diagonal words
-Back substitution      1,088   960 U entries and 128 diagonal words
-Substitution stalls    300     row dependencies inside the six-cycle window
-Branch update          396     384 issue cycles and the 12-cycle tail
-Control                50      start, phase changes, done
-Total                  3,742   limit 4,500
-=====================  ======  =================================================
+=====================  ======  =========  ========================================
+Phase                  Budget  Measured   Basis
+=====================  ======  =========  ========================================
+Line copy              20      20         16 line words, the two memories alternating
+Injection              660     649        128 source words and 512 read-modify-writes
+Injection stalls       140     0          the stated branch order spaces each node
+Forward and back       2,176   2,852      1,920 LU entries and 256 diagonal words,
+substitution                              with the stalls of dependent rows
+Substitution stalls    300     (above)
+Branch update          396     406        384 issue cycles, fetch lead and tail
+Control                50      16
+Total                  3,742   3,943      limit 4,500
+=====================  ======  =========  ========================================
 
-A step with a refactorization adds the cost of section 5.3. The limit is 9,000
-cycles.
+The substitution runs over its budget because 120 of the stated factors' 128
+rows depend on the row before, with bands up to 15 wide, and a dependent row
+waits for the six-cycle result of its predecessor. The model's cost model
+predicts 698 stall cycles for these factors, against 300 budgeted. The step
+still meets its limit with 557 cycles to spare.
+
+A step with a refactorization adds the cost of section 5.3. The stated block
+(18 rows, 616 list words) takes 1,292 cycles and the step 5,236. The 64-row
+block of 32 switches on separate node pairs, chained so that every row
+depends on the one before, takes 2,762 cycles and its step 5,168. The limit is
+9,000 cycles.
 
 8. Floorplan
 ============

@@ -75,7 +75,8 @@
       "+case=lines +seed=11",
       "+test=latelines +case=lines +seed=5",
       "+case=fulllist",
-      "+case=pairs"
+      "+case=pairs",
+      "+case=hostnode"
     ],
     "timescale": "1ns/1ps"
   },

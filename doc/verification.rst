@@ -78,4 +78,7 @@ Case             Network and purpose
 ``corners``      coefficients and states that drive the FMAs and the adder through zeros,
                  flushed subnormals, cancellation, overflow, infinities and NaN.
 ``scatter``      many branches on one node, to force scatter-add forwarding and stalls.
+``hostnode``     two source words for one node, a node without a source word, host-written
+                 node voltages outside ``NODE_COUNT``, ``CONTROL`` bit 1, and zero products
+                 with huge addends in both lanes.
 ===============  ============================================================================

@@ -9,7 +9,8 @@ MODEL_LIBS    := -lm
 MODEL_CORE    := $(addprefix model/, fp32.c coverage.c words.c registers.c refactor.c step.c)
 MODEL_HOST    := $(addprefix model/, network.c factor.c cycles.c)
 MODEL_HEADERS := $(wildcard model/*.h)
-MODEL_CASES    := small stated pairs fulllist lines corners scatter
+MODEL_CASES       := small stated pairs fulllist lines corners scatter
+MODEL_EXTRA_CASES := hostnode
 
 .PHONY: model cases model-test
 
@@ -17,11 +18,15 @@ MODEL_CASES    := small stated pairs fulllist lines corners scatter
 # Programs
 # ----------------------------------------------------------------------------
 
-model: $(MODEL_BUILD)/cases $(MODEL_BUILD)/fp32_test $(MODEL_BUILD)/model_test
+model: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/fp32_test $(MODEL_BUILD)/model_test
 
 $(MODEL_BUILD)/cases: model/cases.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
 	@mkdir -p $(@D)
 	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
+
+$(MODEL_BUILD)/cases_extra: model/cases_extra.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases_extra.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
 
 $(MODEL_BUILD)/fp32_test: model/fp32_test.c model/fp32.c model/fp32.h
 	@mkdir -p $(@D)
@@ -35,9 +40,10 @@ $(MODEL_BUILD)/model_test: model/model_test.c $(MODEL_CORE) $(MODEL_HOST) $(MODE
 # Cases
 # ----------------------------------------------------------------------------
 
-cases: $(MODEL_BUILD)/cases
+cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra
 	@mkdir -p tests/cases
 	$(MODEL_BUILD)/cases tests/cases
+	$(MODEL_BUILD)/cases_extra tests/cases
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -56,7 +62,8 @@ model-test: model
 	rm -rf $(MODEL_BUILD)/regenerated
 	mkdir -p $(MODEL_BUILD)/regenerated
 	$(MODEL_BUILD)/cases $(MODEL_BUILD)/regenerated
-	for name in $(MODEL_CASES); do \
+	$(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/regenerated
+	for name in $(MODEL_CASES) $(MODEL_EXTRA_CASES); do \
 	    diff -r $(MODEL_BUILD)/regenerated/$$name tests/cases/$$name || exit 1; \
 	done
 	@echo "model self-test passed"

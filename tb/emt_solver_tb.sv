@@ -499,9 +499,16 @@ module emt_solver_tb;
   int          last_cycles    = 0;
 
   // per-step marks for placing reset events
-  int          mark_src_first [MAX_STEPS];
-  int          mark_vout_last [MAX_STEPS];
-  int          mark_done      [MAX_STEPS];
+  int          mark_src_first  [MAX_STEPS];
+  int          mark_vout_first [MAX_STEPS];
+  int          mark_vout_last  [MAX_STEPS];
+  int          mark_done       [MAX_STEPS];
+  int          step_vout_words = 0;
+  real         done_time       = 0.0;
+
+  // Steps that the testbench adds after a script have no model result, so
+  // their voltage and line words are taken without a compare.
+  bit          free_outputs    = 1'b0;
 
   bit          vout_pending   = 1'b0;
   logic [63:0] vout_last      = '0;
@@ -554,6 +561,7 @@ module emt_solver_tb;
           last_error    = step_error;
           last_cycles   = cyc - step_accept + 1;
           mark_done[index] = cyc;
+          done_time        = $realtime;
           done_count++;
           progress();
           if (step_error === 1'b1) begin
@@ -588,11 +596,13 @@ module emt_solver_tb;
           step_refac     = pending_refac;
           step_src_words = 0;
           step_outputs   = 0;
+          step_vout_words = 0;
           index          = accept_count % MAX_STEPS;
-          accept_cyc[index]     = cyc;
-          mark_src_first[index] = -1;
-          mark_vout_last[index] = -1;
-          mark_done[index]      = -1;
+          accept_cyc[index]      = cyc;
+          mark_src_first[index]  = -1;
+          mark_vout_first[index] = -1;
+          mark_vout_last[index]  = -1;
+          mark_done[index]       = -1;
           accept_count++;
         end else if (step_busy === 1'b1) exp_overrun = 1'b1;
       end
@@ -604,8 +614,14 @@ module emt_solver_tb;
       vout_last    = vout_data;
       if (vout_valid === 1'b1 && vout_ready && !streams_off) begin
         progress();
-        if (accept_count > 0) mark_vout_last[(accept_count - 1) % MAX_STEPS] = cyc;
-        if (vout_exp.size() == 0)
+        step_vout_words++;
+        if (accept_count > 0) begin
+          if (mark_vout_first[(accept_count - 1) % MAX_STEPS] < 0)
+            mark_vout_first[(accept_count - 1) % MAX_STEPS] = cyc;
+          mark_vout_last[(accept_count - 1) % MAX_STEPS] = cyc;
+        end
+        if (free_outputs) ;
+        else if (vout_exp.size() == 0)
           fail($sformatf("unexpected vout word 0x%016h", vout_data));
         else begin
           expected = vout_exp.pop_front();
@@ -622,7 +638,8 @@ module emt_solver_tb;
       tx_last    = lx_tx_data;
       if (lx_tx_valid === 1'b1 && lx_tx_ready && !streams_off) begin
         progress();
-        if (tx_exp.size() == 0)
+        if (free_outputs) ;
+        else if (tx_exp.size() == 0)
           fail($sformatf("unexpected line word 0x%016h", lx_tx_data));
         else begin
           expected = tx_exp.pop_front();
@@ -712,8 +729,13 @@ module emt_solver_tb;
         cfg_rst_n = 1'b1;
       end
     join
-    repeat (4) @(posedge cfg_clk);
     progress();
+  endtask
+
+  // Core-served write and read in the first cfg_clk cycle after power-up.
+  task automatic first_access_after_power_up();
+    reg_write(ADDR_STEP_COUNT, 32'h5A5A_0001);
+    reg_expect(ADDR_STEP_COUNT, 32'h5A5A_0001, 32'hFFFF_FFFF, "first access after power-up");
   endtask
 
   // ==========================================================================
@@ -781,6 +803,53 @@ module emt_solver_tb;
     end
     $display("INFO script %s: %0d commands, %0d steps, %0d nodes, %0d active line ends",
              script_path, last, script_step_total, script_node_count, script_active_ends.size());
+  endtask
+
+  // ==========================================================================
+  // Predicted cycles
+  // ==========================================================================
+
+  int predicted_plain    = -1;
+  int predicted_refactor = -1;
+
+  // The model's case.txt beside the script gives the cycles of a plain and
+  // of a refactorizing step.
+  task automatic load_prediction();
+    string path;
+    string line;
+    int    fd;
+    int    value;
+    if (script_path.len() < 10 || script_path.substr(script_path.len() - 10, script_path.len() - 1) != "script.hex") begin
+      fail($sformatf("no case.txt beside script %s", script_path));
+      return;
+    end
+    path = {script_path.substr(0, script_path.len() - 11), "case.txt"};
+    fd = $fopen(path, "r");
+    if (fd == 0) begin
+      fail($sformatf("%s not found", path));
+      return;
+    end
+    while ($fgets(line, fd) > 0) begin
+      if ($sscanf(line, " plain step %d", value) == 1) predicted_plain = value;
+      else if ($sscanf(line, " refactorizing step %d", value) == 1) predicted_refactor = value;
+    end
+    $fclose(fd);
+    if (predicted_plain <= 0 || predicted_refactor <= 0)
+      fail($sformatf("%s gives no predicted cycles", path));
+  endtask
+
+  // A step may run an eighth and 32 cycles over the model's cost.
+  function automatic int cycle_limit(input int predicted);
+    return predicted + predicted / 8 + 32;
+  endfunction
+
+  task automatic check_cycles();
+    $display("INFO cycles against the model: plain %0d (predicted %0d), refactorizing %0d (predicted %0d)",
+             max_plain, predicted_plain, max_refactor, predicted_refactor);
+    if (plain_steps > 0 && max_plain > cycle_limit(predicted_plain))
+      fail($sformatf("plain step took %0d cycles, model predicts %0d", max_plain, predicted_plain));
+    if (refac_steps > 0 && max_refactor > cycle_limit(predicted_refactor))
+      fail($sformatf("refactorizing step took %0d cycles, model predicts %0d", max_refactor, predicted_refactor));
   endtask
 
   task automatic wait_done(input int step_number, input bit expect_error);
@@ -932,6 +1001,11 @@ module emt_solver_tb;
     return 32'h52A5 ^ (which * 32'h3C3C);
   endfunction
 
+  // bits that the spare register keeps
+  function automatic logic [31:0] spare_mask();
+    return spare_addr >= ADDR_ROW_START ? 32'h0000_07FF : 32'h8001_FFFF;
+  endfunction
+
   // Section 6 of the interface: restore the line words with their full
   // flags, then the script rewrites branch state, STEP_COUNT and the rest
   // and sets state_valid. Every slot of an active end is cleared first so
@@ -963,6 +1037,179 @@ module emt_solver_tb;
   endtask
 
   // ==========================================================================
+  // Reset and access sequences
+  // ==========================================================================
+
+  // Core reset in forward or in back substitution of a script step. The
+  // forward point comes from a calibration pass, the back point is half way
+  // through the step's voltage words.
+  task automatic reset_in_substitution(input int step, input int at, input bit forward);
+    string what = forward ? "forward substitution" : "back substitution";
+    stage = {"core reset in ", what};
+    clear_line_slots();
+    start_pass();
+    fork
+      interpret();
+      begin
+        wait_accept(step);
+        if (forward) wait_cycle(accept_cyc[pass_index(step)] + at);
+        else while (script_running && step_running && step_vout_words < node_count / 2) @(posedge clk);
+        if (!step_running || step_src_words != node_count ||
+            (forward ? step_vout_words != 0 : step_vout_words == 0 || step_vout_words >= node_count))
+          fail($sformatf("core reset missed the %s: %0d source and %0d voltage words moved",
+                         what, step_src_words, step_vout_words));
+        core_reset(20);
+        if (mark_done[pass_index(step)] >= 0) fail({"step ended in ", what, " before the core reset acted"});
+        reg_expect(ADDR_NODE_COUNT, 32'(script_node_count), 32'hFF, {"first access after a core reset in ", what});
+      end
+    join
+    check_status({"after core reset in ", what});
+    refused_step({"after core reset in ", what});
+  endtask
+
+  // Core reset at every cycle of a NODE_COUNT read, so that some land while
+  // the acknowledge crosses. The read is either answered before the reset
+  // or held and served after it, and never returns another value.
+  task automatic reset_during_read_ack();
+    stage = "core reset during a read acknowledge";
+    for (int delay = 0; delay < 32; delay++) begin
+      logic [31:0] value;
+      bit          ok;
+      host_lock();
+      fork
+        access(1'b0, ADDR_NODE_COUNT, '0, value, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (delay) @(posedge clk);
+          core_reset(4);
+        end
+      join
+      host_unlock();
+      if (!ok) fail($sformatf("read abandoned over a core reset %0d cycles after the request", delay));
+      else if (value !== 32'(script_node_count))
+        fail($sformatf("read over a core reset %0d cycles after the request gave 0x%08h, expected 0x%08h",
+                       delay, value, script_node_count));
+    end
+    check_status("after core resets during read acknowledges");
+  endtask
+
+  // Step after the script with the line ends off, one source word per node
+  // and no model result.
+  task automatic free_step(input logic [31:0] sw);
+    for (int n = 0; n < node_count; n++) src_q.push_back({9'd0, 7'(n), 32'h3F80_0000});
+    pulse_step(sw, 1'b0);
+  endtask
+
+  task automatic lines_off();
+    foreach (script_active_ends[i]) reg_write(ADDR_LINE_CFG + 16'(script_active_ends[i]), 32'h0);
+  endtask
+
+  // Configuration reset near the end of a step while a write of the spare
+  // register waits for it, at every lead from 4 to 40 cycles, so that the
+  // dropped request meets the core's start of service. Afterwards the spare
+  // register holds the old or the new word, and address 0 still reads ID.
+  task automatic cfg_reset_at_service();
+    logic [31:0] held;
+    logic [31:0] factored;
+    int          length;
+    int          made = 0;
+    stage = "configuration reset as a held write is served";
+    lines_off();
+    reg_read(ADDR_FACTORED_SW, factored);
+    reg_read(spare_addr, held);
+    free_outputs = 1'b1;
+    free_step(factored);
+    while (done_count < accept_count) @(posedge clk);
+    length = mark_done[(accept_count - 1) % MAX_STEPS] - accept_cyc[(accept_count - 1) % MAX_STEPS];
+
+    for (int lead = 4; lead <= 40; lead++) begin
+      logic [31:0] word = spare_word(40 + lead) & spare_mask();
+      logic [31:0] value;
+      bit          ok;
+      int          number;
+      host_lock();
+      free_step(factored);
+      number = accept_count - 1;
+      fork
+        access(1'b1, spare_addr, word, value, ok);
+        begin
+          wait_cycle(accept_cyc[number % MAX_STEPS] + length - lead);
+          cfg_reset(3);
+        end
+      join
+      access(1'b0, spare_addr, '0, value, ok);
+      if (!ok) fail("first access after a configuration reset abandoned");
+      else if (value !== held && value !== word)
+        fail($sformatf("spare register 0x%08h after a configuration reset %0d cycles before step end, expected 0x%08h or 0x%08h",
+                       value, lead, held, word));
+      else if (value === word) begin
+        held = word;
+        made++;
+      end
+      access(1'b0, ADDR_ID, '0, value, ok);
+      if (!ok || value !== ID_VALUE)
+        fail($sformatf("address 0 read 0x%08h after a configuration reset", value));
+      host_unlock();
+      while (done_count < accept_count) @(posedge clk);
+    end
+    $display("INFO configuration resets before step end: %0d of 37 held writes made", made);
+    if (made == 0 || made == 37) fail("configuration resets never met both outcomes of a held write");
+    drain("free steps");
+    free_outputs = 1'b0;
+  endtask
+
+  // Interface section 7: step_start in the cycles around a read of
+  // STEP_COUNT, in steps that follow the script with the line ends off. A
+  // read acknowledged before step_done gives the count before the step, one
+  // acknowledged after it the count after the step.
+  task automatic start_meets_access();
+    logic [31:0] count;
+    logic [31:0] factored;
+    int          began  = 0;
+    int          waited = 0;
+    stage = "step_start with a host request";
+    lines_off();
+    reg_read(ADDR_FACTORED_SW, factored);
+    reg_read(ADDR_STEP_COUNT, count);
+    free_outputs = 1'b1;
+    for (int delay = 0; delay < 24; delay++) begin
+      logic [31:0] value;
+      bit          ok;
+      real         ack_time = 0.0;
+      host_lock();
+      fork
+        access(1'b0, ADDR_STEP_COUNT, '0, value, ok);
+        begin
+          wait (reg_req === 1'b1);
+          repeat (delay) @(posedge clk);
+          free_step(factored);
+        end
+        begin
+          wait (reg_ack === 1'b1);
+          ack_time = $realtime;
+        end
+      join
+      host_unlock();
+      while (done_count < accept_count) @(posedge clk);
+      if (!ok) fail($sformatf("read with step_start %0d cycles later abandoned", delay));
+      else if (ack_time < done_time) begin
+        began++;
+        if (value !== count)
+          fail($sformatf("read served ahead of a step gave 0x%08h, expected 0x%08h", value, count));
+      end else begin
+        waited++;
+        if (value !== count + 1)
+          fail($sformatf("read held over a step gave 0x%08h, expected 0x%08h", value, count + 1));
+      end
+      count = count + 1;
+    end
+    $display("INFO step_start against a read: %0d reads served first, %0d held over the step", began, waited);
+    if (began == 0 || waited == 0) fail("step_start never met both outcomes of a host read");
+    drain("free steps");
+    free_outputs = 1'b0;
+  endtask
+
+  // ==========================================================================
   // Tests
   // ==========================================================================
 
@@ -971,6 +1218,7 @@ module emt_solver_tb;
     start_pass();
     interpret();
     drain("end of script");
+    if (!random_flow && !rx_late) check_cycles();
   endtask
 
   task automatic test_workload();
@@ -1085,6 +1333,7 @@ module emt_solver_tb;
       end
     join
     drain("end of script");
+    start_meets_access();
   endtask
 
   // Core reset within each kind of traffic, a long core reset with status
@@ -1096,6 +1345,8 @@ module emt_solver_tb;
     int          held_step       = good_step(0);
     int          refac_at;
     int          branch_at;
+    int          subst_step      = good_step(1);
+    int          forward_at;
     logic [31:0] value;
     bit          ok;
 
@@ -1121,6 +1372,7 @@ module emt_solver_tb;
       return;
     end
     if (plain_inject_at < 0) plain_inject_at = 0;
+    forward_at = mark_vout_first[pass_index(subst_step)] - accept_cyc[pass_index(subst_step)] - 10;
     refac_at = (plain_inject_at + refac_at) / 2;
     branch_at = (mark_vout_last[pass_index(branch_step)] + mark_done[pass_index(branch_step)]) / 2
               - accept_cyc[pass_index(branch_step)];
@@ -1222,6 +1474,10 @@ module emt_solver_tb;
     check_status("after core reset in the branch update");
     refused_step("after core reset in the branch update");
 
+    reset_in_substitution(subst_step, forward_at, 1'b1);
+    reset_in_substitution(subst_step, 0, 1'b0);
+    reset_during_read_ack();
+
     stage = "configuration reset with a held request";
     clear_line_slots();
     spare_pending = 1'b1;
@@ -1246,14 +1502,19 @@ module emt_solver_tb;
         join
         if (ok) fail("write acknowledged across a configuration reset");
         access(1'b0, spare_addr, '0, value, ok);
-        host_unlock();
         if (!ok) fail("first access after the configuration reset abandoned");
         if (value !== spare_word(0))
           fail($sformatf("held write made across a configuration reset: 0x%08h, expected 0x%08h",
                          value, spare_word(0)));
+        access(1'b0, ADDR_ID, '0, value, ok);
+        host_unlock();
+        if (!ok || value !== ID_VALUE)
+          fail($sformatf("address 0 read 0x%08h after a configuration reset", value));
       end
     join
     drain("end of script");
+
+    cfg_reset_at_service();
   endtask
 
   // ==========================================================================
@@ -1263,11 +1524,13 @@ module emt_solver_tb;
   initial begin : main
     read_settings();
     load_script();
+    load_prediction();
     fork
       run_clock();
       run_cfg_clock();
     join_none
     power_up();
+    first_access_after_power_up();
     check_identity();
     stage = test_name;
     case (test_name)

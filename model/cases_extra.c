@@ -1,0 +1,390 @@
+/* ==========================================================================
+ * cases_extra.c : writes the host-node verification case
+ * ========================================================================== */
+
+#include <errno.h>
+#include <stdio.h>
+#include <string.h>
+#include <sys/stat.h>
+
+#include "cycles.h"
+#include "fp32.h"
+#include "network.h"
+#include "solver.h"
+
+#define GENERATOR_COMMAND   "make cases"
+#define CASE_NAME           "hostnode"
+#define HOST_STEPS          5
+
+enum command_op {
+    CMD_END   = 0x00,
+    CMD_WRITE = 0x01,
+    CMD_READ  = 0x02,
+    CMD_SRC   = 0x03,
+    CMD_STEP  = 0x05,
+    CMD_VOUT  = 0x06,
+    CMD_DONE  = 0x08
+};
+
+/* ==========================================================================
+ * Script
+ * ========================================================================== */
+
+static FILE          *script_file;
+static struct solver  model;
+static long           script_commands;
+
+static void command(unsigned op, uint32_t arg, uint64_t data)
+{
+    fprintf(script_file, "%02X%06X%016llX\n", op & 0xFF, arg & 0xFFFFFF,
+            (unsigned long long)data);
+    script_commands++;
+}
+
+static void reg_write(unsigned address, uint32_t data)
+{
+    command(CMD_WRITE, address, data);
+    solver_write(&model, address, data);
+}
+
+static void reg_read(unsigned address)
+{
+    command(CMD_READ, address, solver_read(&model, address));
+}
+
+static void write_pair(unsigned base, uint64_t word)
+{
+    reg_write(base, (uint32_t)word);
+    reg_write(base + 1, (uint32_t)(word >> 32));
+}
+
+static uint32_t float_bits(float value)
+{
+    uint32_t bits;
+
+    memcpy(&bits, &value, 4);
+    return bits;
+}
+
+/* ==========================================================================
+ * Network
+ * ========================================================================== */
+
+/* Nodes 0 to 7 are solved, with 6 and 7 in the trailing block. Branches 18
+ * and 19 have a zero conductance, a grounded first end and a second end on
+ * nodes 126 and 127, outside NODE_COUNT, whose voltages the host writes into
+ * the node memories. Their branch update multiplies zero by a voltage near
+ * 1e20 and adds a history near the smallest normal, which must come back
+ * exactly. Branch 1 has a grounded first end and normal values. */
+#define OUTER_FIRST     126
+#define OUTER_BRANCH    18
+
+static int branch(struct network *net, int type, int node1, int node2, double conductance)
+{
+    struct net_branch *b = &net->branch[net->branches];
+
+    b->type        = type;
+    b->node1       = node1;
+    b->node2       = node2;
+    b->conductance = conductance;
+    b->voltage     = 100.0 * (double)(net->branches % 7) - 250.0;
+    b->history     = type == TYPE_INDUCTOR  ? 3.0 + net->branches
+                   : type == TYPE_CAPACITOR ? -1.5 * net->branches : 0.0;
+    return net->branches++;
+}
+
+static void network_hostnode(struct network *net)
+{
+    static const uint32_t tiny_history[2] = { 0x00800001u, 0x00C00005u };
+    int k;
+
+    memset(net, 0, sizeof *net);
+    net->name     = CASE_NAME;
+    net->purpose  = "host-written node words, repeated source words, factors set valid";
+    net->nodes    = 8;
+    net->neighbor = "none, the case has no line ends";
+    net->keep_branch_order = 1;
+
+    branch(net, TYPE_RESISTOR,  0,      GROUND, 1.0 / 50.0);
+    branch(net, TYPE_INDUCTOR,  GROUND, 1,      50e-6 / 0.1);
+    branch(net, TYPE_INDUCTOR,  0,      1,      50e-6 / 0.1);
+    branch(net, TYPE_CAPACITOR, 1,      GROUND, 2.0 * 1e-6 / 50e-6);
+    branch(net, TYPE_RESISTOR,  1,      2,      1.0 / 5.0);
+    branch(net, TYPE_RESISTOR,  2,      GROUND, 1.0 / 1000.0);
+    branch(net, TYPE_INDUCTOR,  2,      3,      50e-6 / 0.2);
+    branch(net, TYPE_CAPACITOR, 3,      GROUND, 2.0 * 0.5e-6 / 50e-6);
+    branch(net, TYPE_RESISTOR,  3,      4,      1.0 / 8.0);
+    branch(net, TYPE_CAPACITOR, 4,      GROUND, 2.0 * 1e-6 / 50e-6);
+    branch(net, TYPE_INDUCTOR,  4,      5,      50e-6 / 0.06);
+    branch(net, TYPE_RESISTOR,  5,      GROUND, 1.0 / 400.0);
+    branch(net, TYPE_CAPACITOR, 5,      GROUND, 2.0 * 0.3e-6 / 50e-6);
+    branch(net, TYPE_RESISTOR,  5,      6,      1.0 / 10.0);
+    branch(net, TYPE_SWITCH,    6,      7,      1e3);
+    branch(net, TYPE_SWITCH,    7,      GROUND, 1e3);
+    branch(net, TYPE_RESISTOR,  6,      GROUND, 1.0 / 300.0);
+    branch(net, TYPE_RESISTOR,  7,      GROUND, 1.0 / 500.0);
+    net->branch[14].open = 1e-6;
+    net->branch[14].sw   = 0;
+    net->branch[15].open = 1e-6;
+    net->branch[15].sw   = 1;
+
+    for (k = 0; k < 2; k++) {
+        int b = branch(net, TYPE_INDUCTOR, GROUND, GROUND, 0.0);
+        net->branch[b].raw         = 1;
+        net->branch[b].raw_history = tiny_history[k];
+    }
+    net->trailing[6] = net->trailing[7] = 1;
+}
+
+/* The outer branches take their second end outside the network. */
+static void attach_outer_nodes(struct image *image)
+{
+    int k;
+
+    for (k = 0; k < 2; k++) {
+        struct coef_word coef;
+        coef_unpack(image->coef[OUTER_BRANCH + k], &coef);
+        coef.ground2 = 0;
+        coef.node2   = OUTER_FIRST + (unsigned)k;
+        coef_pack(&coef, image->coef[OUTER_BRANCH + k]);
+    }
+}
+
+/* ==========================================================================
+ * Load
+ * ========================================================================== */
+
+static void load(const struct image *image)
+{
+    unsigned address;
+    int k, e;
+
+    reg_read(0x0000);
+    reg_write(0x0005, (uint32_t)image->nodes);
+    reg_write(0x0006, (uint32_t)image->branches);
+    reg_write(0x0007, (uint32_t)image->refac_row);
+    reg_write(0x0008, (uint32_t)image->lu_end);
+    reg_write(0x0004, 0);
+    reg_write(0x0003, 0);
+    for (e = 0; e < LINE_ENDS; e++)
+        reg_write(0x0010 + (unsigned)e, 0);
+    for (k = 0; k < image->nodes; k++)
+        reg_write(0x0100 + (unsigned)k, image->row_start[k]);
+    for (address = 0; address < (unsigned)image->lu_end; address++)
+        write_pair(0x1000 + 2 * address, image->lu[address]);
+    for (address = image->row_start[image->refac_row]; address < (unsigned)image->lu_end; address++)
+        write_pair(0x2000 + 2 * address, image->ybase[address]);
+    for (address = 0; address < (unsigned)image->elim_count; address++)
+        write_pair(0x3000 + 2 * address, image->elim[address]);
+    for (k = 0; k < image->branches; k++) {
+        unsigned p;
+        for (p = 0; p < 4; p++)
+            reg_write(0x4000 + 4 * (unsigned)k + p, image->coef[k][p]);
+    }
+    for (k = 0; k < image->branches; k++)
+        write_pair(0x4400 + 2 * (unsigned)k, image->bstate[k]);
+}
+
+/* node word {rhs, voltage} through both parts, then read back */
+static void node_word(unsigned node, float voltage, float rhs)
+{
+    write_pair(0x4C00 + 2 * node, (uint64_t)float_bits(voltage) | ((uint64_t)float_bits(rhs) << 32));
+    reg_read(0x4C00 + 2 * node);
+    reg_read(0x4C00 + 2 * node + 1);
+}
+
+/* ==========================================================================
+ * Steps
+ * ========================================================================== */
+
+/* Source order of each step, by row. A row given twice takes the later
+ * word, and a row left out keeps the right-hand side the host wrote. */
+static const struct {
+    uint32_t sw_state;
+    int      repeated;          /* row sent twice, -1 for none */
+    int      skipped;           /* row left out, with repeated */
+    int      first;             /* the repeated row's first word leads */
+} plan[HOST_STEPS] = {
+    { 0x3, -1, -1, 0 },
+    { 0x3,  2,  4, 0 },
+    { 0x3,  7,  0, 1 },
+    { 0x3,  0,  7, 1 },
+    { 0x3,  5,  6, 0 },
+};
+
+/* The stored factors are declared valid for the switch state of every step,
+ * so that no step refactorizes. A refactorization uses the node memories
+ * for its work row, which would leave a skipped row's right-hand side and
+ * the outer voltages unspecified. */
+static int run_steps(const struct image *image, int *refactorized)
+{
+    struct step_result result;
+    uint64_t source[MAX_NODES];
+    int n, k, count;
+
+    reg_write(0x0002, 0x1);
+    reg_write(0x0003, plan[0].sw_state);
+    reg_write(0x0002, 0x2);
+    for (n = 0; n < HOST_STEPS; n++) {
+        int repeated = plan[n].repeated, skipped = plan[n].skipped;
+
+        /* CONTROL: clear factors_valid, then set it again, so that the
+         * step keeps the stored factors */
+        if (n == 2) {
+            reg_write(0x0002, 0x4);
+            reg_write(0x0002, 0x2);
+        }
+        if (n == 3)
+            node_word(OUTER_FIRST + 1, -3.5e19f, 2.0f);
+        if (skipped >= 0)
+            node_word((unsigned)skipped, 0.0f, 125.0f * (float)(n + 1));
+
+        count = 0;
+        if (repeated >= 0 && plan[n].first)
+            source[count++] = (uint64_t)float_bits(-7777.0f) | ((uint64_t)repeated << 32);
+        for (k = 0; k < image->nodes; k++) {
+            float value = 40.0f * (float)(k + 1) * (float)(n % 2 ? -1 : 1) + 3.0f * (float)n;
+            if (k == skipped)
+                continue;
+            if (k == repeated && !plan[n].first) {
+                source[count++] = (uint64_t)float_bits(9999.0f) | ((uint64_t)k << 32);
+                continue;
+            }
+            source[count++] = (uint64_t)float_bits(value) | ((uint64_t)k << 32);
+        }
+        if (repeated >= 0 && !plan[n].first)
+            source[count++] = (uint64_t)float_bits(-61.25f) | ((uint64_t)repeated << 32);
+
+        if (solver_step(&model, plan[n].sw_state, source, count, &result) != 0)
+            return -1;
+        refactorized[n] = result.refactorized;
+
+        for (k = 0; k < count; k++)
+            command(CMD_SRC, 0, source[k]);
+        command(CMD_STEP, (uint32_t)result.refactorized, plan[n].sw_state);
+        for (k = 0; k < result.vout_count; k++)
+            command(CMD_VOUT, 0, result.vout[k]);
+        command(CMD_DONE, 0, 0);
+    }
+    return 0;
+}
+
+static void read_back(const struct image *image)
+{
+    int k;
+
+    for (k = 0; k < image->branches; k++) {
+        reg_read(0x4400 + 2 * (unsigned)k);
+        reg_read(0x4400 + 2 * (unsigned)k + 1);
+    }
+    reg_read(0x4C00 + 2 * OUTER_FIRST);
+    reg_read(0x4C00 + 2 * (OUTER_FIRST + 1));
+    reg_read(0x4C00);
+    reg_read(0x0004);
+    reg_read(0x0003);
+    reg_read(0x0001);
+    command(CMD_END, 0, 0);
+}
+
+/* ==========================================================================
+ * Case description
+ * ========================================================================== */
+
+static void describe(FILE *file, const struct network *net, const struct image *image,
+                     const struct cycles *cycles, const int *refactorized)
+{
+    int n;
+
+    fprintf(file, "Generated by the reference model (%s), do not edit.\n\n", GENERATOR_COMMAND);
+    fprintf(file, "case             %s\n", net->name);
+    fprintf(file, "purpose          %s\n\n", net->purpose);
+
+    fprintf(file, "Network\n");
+    fprintf(file, "  nodes          %d\n", image->nodes);
+    fprintf(file, "  branches       %d\n", image->branches);
+    fprintf(file, "  outer nodes    %d and %d, voltages written by the host\n",
+            OUTER_FIRST, OUTER_FIRST + 1);
+    fprintf(file, "  LU words       %d\n", image->lu_end);
+    fprintf(file, "  REFAC_ROW      %d\n", image->refac_row);
+    fprintf(file, "  list words     %d\n", image->elim_count);
+
+    fprintf(file, "\nPredicted cycles\n");
+    fprintf(file, "  plain step           %6d  limit %d\n", cycles->total, STEP_LIMIT);
+    fprintf(file, "  refactorizing step   %6d  limit %d\n", cycles->refactor_total, REFACTOR_LIMIT);
+
+    fprintf(file, "\nSteps\n");
+    for (n = 0; n < HOST_STEPS; n++) {
+        fprintf(file, "  step %-7d sw_state %08X%s", n, plan[n].sw_state,
+                refactorized[n] ? "  refactorizes" : "");
+        if (plan[n].repeated >= 0)
+            fprintf(file, "  row %d twice", plan[n].repeated);
+        if (plan[n].skipped >= 0)
+            fprintf(file, "  row %d from the node memory", plan[n].skipped);
+        fprintf(file, "%s\n", n == 2 ? "  (CONTROL clears and sets factors_valid before)" : "");
+    }
+    fprintf(file, "\nScript\n");
+    fprintf(file, "  commands       %ld\n", script_commands);
+}
+
+/* ==========================================================================
+ * Main
+ * ========================================================================== */
+
+int main(int argc, char **argv)
+{
+    static struct network net;
+    static struct image image;
+    struct cycles cycles;
+    int refactorized[HOST_STEPS];
+    char path[512], message[256];
+    FILE *file;
+
+    if (argc < 2) {
+        fprintf(stderr, "usage: %s folder\n", argv[0]);
+        return 2;
+    }
+    network_hostnode(&net);
+    if (build_image(&net, &image, message) != 0) {
+        fprintf(stderr, "%s: %s\n", net.name, message);
+        return 1;
+    }
+    attach_outer_nodes(&image);
+    predict_cycles(&net, &image, &cycles);
+
+    snprintf(path, sizeof path, "%s/%s", argv[1], net.name);
+    if (mkdir(path, 0755) != 0 && errno != EEXIST) {
+        fprintf(stderr, "%s: cannot make %s\n", net.name, path);
+        return 1;
+    }
+    snprintf(path, sizeof path, "%s/%s/script.hex", argv[1], net.name);
+    script_file = fopen(path, "w");
+    if (!script_file) {
+        fprintf(stderr, "%s: cannot write %s\n", net.name, path);
+        return 1;
+    }
+    solver_power_up(&model);
+    load(&image);
+    node_word(OUTER_FIRST, 1.0e20f, -4.0f);
+    node_word(OUTER_FIRST + 1, 2.5e20f, 8.0f);
+    if (run_steps(&image, refactorized) != 0 || model.fault[0]) {
+        fprintf(stderr, "%s: %s\n", net.name, model.fault);
+        fclose(script_file);
+        return 1;
+    }
+    read_back(&image);
+    fclose(script_file);
+
+    snprintf(path, sizeof path, "%s/%s/case.txt", argv[1], net.name);
+    file = fopen(path, "w");
+    if (!file) {
+        fprintf(stderr, "%s: cannot write %s\n", net.name, path);
+        return 1;
+    }
+    describe(file, &net, &image, &cycles, refactorized);
+    fclose(file);
+
+    printf("%-9s nodes %3d  branches %3d  LU %4d  plain %5d  with refactor %5d\n",
+           net.name, image.nodes, image.branches, image.lu_end, cycles.total,
+           cycles.refactor_total);
+    return 0;
+}

@@ -12,6 +12,7 @@ include tools/tools.mk
 include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
+include checks/checks.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

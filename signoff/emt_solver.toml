@@ -128,3 +128,49 @@ scheme = "reset"
 from   = ["rst_n", "cfg_rst_n"]
 modes  = ["func"]
 reason = "both resets are asynchronous at the pins and enter two-stage synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "cfg_rst_n"]
+modes  = ["shift"]
+reason = "in shift mode the resets still enter their synchronizers; scan holds no bypass around them"
+
+# Register port crossing
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.cross_req", "u_step_seq.core_ack", "u_step_seq.error", "u_step_seq.factors_valid",
+          "u_step_seq.overrun", "u_step_seq.refactored", "u_step_seq.state_valid", "u_step_seq.step_busy"]
+reason = "four-phase request and acknowledge, and the status levels that the front end answers from, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_sync_cfg_rst.held", "u_sync_core_rst.held"]
+reason = "each domain's synchronized reset state is passed to the other domain through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_port.cross_we", "u_reg_port.cross_addr", "u_reg_port.cross_wdata"]
+to     = ["u_step_seq.we_r", "u_step_seq.addr_r", "u_step_seq.data_r"]
+reason = "request payload, held stable by the front end until the core's acknowledge has fallen, sampled under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_step_seq.core_rdata"]
+to     = ["u_reg_port.reg_rdata"]
+reason = "read data, held by the core until the request falls, sampled by the front end under the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["lx_tx_data[41]", "lx_tx_data[42]", "lx_tx_data[43]", "lx_tx_data[44]", "lx_tx_data[45]", "lx_tx_data[46]", "lx_tx_data[47]", "lx_tx_data[48]", "lx_tx_data[49]", "lx_tx_data[50]", "lx_tx_data[51]", "lx_tx_data[52]", "lx_tx_data[53]", "lx_tx_data[54]", "lx_tx_data[55]", "lx_tx_data[56]", "lx_tx_data[57]", "lx_tx_data[58]", "lx_tx_data[59]", "lx_tx_data[60]", "lx_tx_data[61]", "lx_tx_data[62]", "lx_tx_data[63]",
+          "vout_data[39]", "vout_data[40]", "vout_data[41]", "vout_data[42]", "vout_data[43]", "vout_data[44]", "vout_data[45]", "vout_data[46]", "vout_data[47]", "vout_data[48]", "vout_data[49]", "vout_data[50]", "vout_data[51]", "vout_data[52]", "vout_data[53]", "vout_data[54]", "vout_data[55]", "vout_data[56]", "vout_data[57]", "vout_data[58]", "vout_data[59]", "vout_data[60]", "vout_data[61]", "vout_data[62]", "vout_data[63]"]
+reason = "fields that the word formats write as zero"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lx_rx_data[41]", "lx_rx_data[42]", "lx_rx_data[43]", "lx_rx_data[44]", "lx_rx_data[45]", "lx_rx_data[46]", "lx_rx_data[47]", "lx_rx_data[48]", "lx_rx_data[49]", "lx_rx_data[50]", "lx_rx_data[51]", "lx_rx_data[52]", "lx_rx_data[53]", "lx_rx_data[54]", "lx_rx_data[55]", "lx_rx_data[56]", "lx_rx_data[57]", "lx_rx_data[58]", "lx_rx_data[59]", "lx_rx_data[60]", "lx_rx_data[61]", "lx_rx_data[62]", "lx_rx_data[63]",
+          "src_data[39]", "src_data[40]", "src_data[41]", "src_data[42]", "src_data[43]", "src_data[44]", "src_data[45]", "src_data[46]", "src_data[47]"]
+reason = "fields that the word formats ignore on read"

@@ -1,13 +1,32 @@
 # ============================================================================
-# cts.tcl : clock trees, memories on the register tree, repair
+# cts.tcl : clock trunk, trees below its taps, repair
 # ============================================================================
 
 source $::env(FLOW_DIR)/setup.tcl
 source $::env(FLOW_DIR)/supply.tcl
 source $::env(FLOW_DIR)/scan_trace.tcl
 
-set out   $::env(FLOW_OUT)
-set block [ord::get_db_block]
+set out    $::env(FLOW_OUT)
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+proc microns {value} {
+    expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# Mean place of a list of iterms, each with a weight.
+proc centroid {weighted} {
+    set sum_x 0.0
+    set sum_y 0.0
+    set total 0.0
+    foreach {iterm weight} $weighted {
+        lassign [$iterm getAvgXY] found x y
+        set sum_x [expr {$sum_x + $weight * $x}]
+        set sum_y [expr {$sum_y + $weight * $y}]
+        set total [expr {$total + $weight}]
+    }
+    list [expr {round($sum_x / $total)}] [expr {round($sum_y / $total)}]
+}
 
 # ============================================================================
 # Memories off the tree
@@ -28,22 +47,158 @@ foreach inst [$block getInsts] {
 }
 
 # ============================================================================
-# Trees
+# Clock gates at their registers
+# ============================================================================
+
+# The placer leaves each unit's clock gate beside its enable logic in the
+# north band, while its registers spread over the die. Each gate moves to the
+# middle of its registers, so that its tree starts there.
+set gates {}
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        list $load 1
+    }]
+    lassign [centroid [join $loads]] x y
+    $inst setLocation $x $y
+    dict set gates $inst [llength $loads]
+    puts [format "gate %-24s %4d registers, moved to %6.1f %6.1f" [$inst getName] \
+        [llength $loads] [microns $x] [microns $y]]
+}
+detailed_placement
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# The main region holds the rows up to the top of u_bstate_mem1, the north
+# band the rest. Each trunk tap stands at the mean place of the registers it
+# serves, a gate counting once for each of its registers.
+set band_floor [expr {167.0 * $micron}]
+set sinks {main {} north {}}
+foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] found x y
+    set region [expr {$y < $band_floor ? "main" : "north"}]
+    set weight [expr {[dict exists $gates $inst] ? [dict get $gates $inst] : 1}]
+    dict lappend sinks $region $iterm $weight
+}
+lassign [centroid [dict get $sinks main]]  main_x  main_y
+lassign [centroid [dict get $sinks north]] north_x north_y
+
+# The root stands at the pin in the southwest corner. Repeaters at most 75 um
+# apart carry the trunk to a split buffer in the middle of the main region,
+# which feeds both taps.
+lassign [[lindex [[$block findNet clk] getBTerms] 0] getFirstPinLocation] found pin_x pin_y
+set pin_y      $micron
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set trunk_nets [list clk]
+
+set driver [insert_buffer -buffer_cell $trunk_cell -net clk \
+    -location [list [microns $pin_x] [microns $pin_y]] -buffer_name clk_trunk_root -net_name clk_trunk]
+set span   [expr {abs($main_x - $pin_x) + abs($main_y - $pin_y)}]
+set stages [expr {int(ceil($span / (75.0 * $micron)))}]
+for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$pin_x + ($main_x - $pin_x) * $stage / double($stages)}]
+    set y [expr {$pin_y + ($main_y - $pin_y) * $stage / double($stages)}]
+    set name [expr {$stage == $stages ? "clk_trunk_split" : "clk_trunk_repeater"}]
+    set driver [insert_buffer -buffer_cell $trunk_cell -net [[[$driver findITerm Y] getNet] getName] \
+        -location [list [microns $x] [microns $y]] -buffer_name $name -net_name clk_trunk]
+    lappend trunk_nets [[[$driver findITerm A] getNet] getName]
+}
+set trunk_net [[$driver findITerm Y] getNet]
+lappend trunk_nets [$trunk_net getName]
+
+set taps {}
+foreach {region x y} [list main $main_x $main_y north $north_x $north_y] {
+    set names [lmap {iterm weight} [dict get $sinks $region] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+    set tap [insert_buffer -buffer_cell $trunk_cell -net [$trunk_net getName] -load_pins $names \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name clk_tap_$region -net_name clk_tap_$region]
+    dict set taps $region [[$tap findITerm Y] getNet]
+    dict set tap_cells $region $tap
+    puts [format "tap %-6s %5d sinks at %6.1f %6.1f" $region [llength $names] [microns $x] [microns $y]]
+}
+detailed_placement
+
+# ============================================================================
+# Trees below the taps
 # ============================================================================
 
 # Clock cells are LVT or SLVT.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
-    -apply_ndr none {*}$::env(FLOW_CTS_OPTIONS)
+set tree_options [list -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers -apply_ndr none \
+    {*}$::env(FLOW_CTS_OPTIONS)]
 
-# The trunk, from the pin down to the first branches, gets double width and
-# spacing; the tree below its taps keeps the plain rule.
-create_ndr -name clock_trunk -width {M4:M7 *2} -spacing {M4:M7 *2}
-foreach net [$block getNets] {
-    if {[regexp {^(clk|clknet_0_clk|clknet_1_\w*clk)$} [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-        puts "trunk net [$net getName]"
+# The tree builder works only on the nets listed. The gated trees come first,
+# so that the main tap's tree sees the time behind each gate and balances
+# its own registers against them.
+set gated_nets [lmap inst [dict keys $gates] { [[$inst findITerm GCLK] getNet] getName }]
+clock_tree_synthesis -clk_nets [concat $gated_nets cfg_clk] {*}$tree_options
+clock_tree_synthesis -clk_nets [lmap region {main north} { [dict get $taps $region] getName }] {*}$tree_options
+
+# Registers behind a clock net, through buffers and gates.
+proc registers_below {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} {
+            lappend found $iterm
+        } elseif {[regexp "$::pass_through|^ICG" [[$inst getMaster] getName]]} {
+            foreach out [$inst getITerms] {
+                if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+                    lappend found {*}[registers_below [$out getNet]]
+                }
+            }
+        }
     }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set pin [get_pins [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    expr {$sum / [llength $iterms]}
+}
+
+# The north tap serves ungated registers alone, which its tree reaches well
+# before the main tap's tree reaches the gated ones. Buffers in front of the
+# north tap close the gap of the mean arrivals at SS to under one buffer.
+set ::clock_tree_built 1
+read_constraints $::env(FLOW_SDC)
+estimate_parasitics -placement
+
+set main_registers  [registers_below [dict get $taps main]]
+set north_registers [registers_below [dict get $taps north]]
+set north_tap [dict get $tap_cells north]
+for {set pad 0} {$pad < 16} {incr pad} {
+    set gap [expr {[mean_arrival $main_registers] - [mean_arrival $north_registers]}]
+    puts [format "north tap, %d pad buffers: %.1f ps behind the main tap" $pad $gap]
+    if {$gap < 12.0} break
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -load_pins [list [$north_tap getName]/A] \
+        -location [list [microns $north_x] [microns $north_y]] \
+        -buffer_name clk_tap_north_pad -net_name clk_tap_north_pad
+    estimate_parasitics -placement
+}
+detailed_placement
+
+# The trunk, from the pin to the taps, gets wide wires at double spacing; the
+# trees below keep the plain rule. The kit's width tables have no double
+# width (M4 and M5 take 0.024 or 0.12 um, M6 and M7 0.032 or 0.16 um), and the
+# router drew a width off the table at the least width, so the trunk takes
+# the next width on each table.
+create_ndr -name clock_trunk -width {M4:M5 0.12 M6:M7 0.16} -spacing {M4:M7 *2}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+    puts "trunk net $net"
 }
 
 # ============================================================================
@@ -65,8 +220,8 @@ foreach inst [$block getInsts] {
 
 # Each memory takes a leaf buffer beside its clock pins, fed from the net that
 # feeds the nearest such leaf, so that it is clocked with the flops.
-set micron [$block getDbUnitsPerMicron]
 set count 0
+set memory_leaves {}
 dict for {inst pins} $memory_clocks {
     lassign [[lindex $pins 0] getAvgXY] found x y
     set box [$inst getBBox]
@@ -82,25 +237,60 @@ dict for {inst pins} $memory_clocks {
     set feed [[$nearest findITerm A] getNet]
     foreach pin $pins { $pin connect $feed }
     set names [lmap pin $pins { string cat [$inst getName] / [[$pin getMTerm] getName] }]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$feed getName] -load_pins $names \
-        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count
-    puts "[$inst getName]: leaf clkbuf_memory_$count, fed beside [$nearest getName]"
+    set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$feed getName] -load_pins $names \
+        -location [list [microns $x] [microns $y]] \
+        -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count]
+    puts "[$inst getName]: leaf [$leaf getName], fed beside [$nearest getName]"
+    lappend memory_leaves $leaf
     incr count
 }
 detailed_placement
+
+# A memory far from the nearest leaf arrived up to 50 ps after the registers
+# through the long wire to its own leaf. Such a leaf is fed one level higher
+# in the tree, up to the tap, until its memory is within 10 ps of the
+# registers' mean arrival at SS.
+estimate_parasitics -placement
+set register_mean [mean_arrival [concat $main_registers $north_registers]]
+foreach leaf $memory_leaves {
+    set input [$leaf findITerm A]
+    while {1} {
+        set load [lindex [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }] 0]
+        set arrival [mean_arrival [list $load]]
+        lassign [driver_of [$input getNet]] kind term
+        if {$arrival <= $register_mean + 10.0 || $kind ne "iterm"} break
+        if {[string match clk_tap* [[$term getInst] getName]]} break
+        set upper [[[$term getInst] findITerm A] getNet]
+        $input disconnect
+        $input connect $upper
+        estimate_parasitics -placement
+    }
+    puts [format "%s: %.1f ps at SS, registers' mean %.1f ps" [$leaf getName] $arrival $register_mean]
+}
+
+# Repair would size or drop the buffers that were put in by hand.
+foreach inst [$block getInsts] {
+    if {[regexp {^clk_(trunk|tap)|^clkbuf_memory} [$inst getName]]} {
+        set_dont_touch [$inst getName]
+    }
+}
 
 # ============================================================================
 # Repair behind the tree
 # ============================================================================
 
 # Port budgets now follow the measured mean arrival of the registers.
-set ::clock_tree_built 1
-read_sdc $::env(FLOW_SDC)
+read_constraints $::env(FLOW_SDC)
+add_shift_mode
 estimate_parasitics -placement
 
+report_clock_latency > $out/cts_latency_built.rpt
+
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 10
 detailed_placement
 
 check_placement -verbose

@@ -28,7 +28,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # ============================================================================
 
 # Heights are kept on the M4 pitch (0.048 um), so that the memories' pins lie
-# on tracks. The line memories stand against the north edge.
+# on tracks. The line memories stand against the north edge. The branch state
+# memories stand 0.48 um clear of u_coef_mem: a register file's lowest pin is
+# 0.048 um above its edge, and a wire into it that ran along the wider macro's
+# top broke the M4 spacing to that macro.
 set top_row [expr {floor(($height - 42.0) / 0.048) * 0.048}]
 
 set plan [list \
@@ -36,8 +39,8 @@ set plan [list \
     u_ybase_mem     98.33    0.00  MY \
     u_elim_mem     139.67    0.00  R0 \
     u_coef_mem       0.00   15.84  MY \
-    u_bstate_mem0    0.00   99.84  MY \
-    u_bstate_mem1    0.00  133.44  MY \
+    u_bstate_mem0    0.00  100.32  MY \
+    u_bstate_mem1    0.00  133.92  MY \
     u_node_mem0     44.00    0.00  MY \
     u_node_mem1     44.00   33.60  MY \
     u_line_mem0     90.56 $top_row MY \
@@ -95,7 +98,17 @@ set_io_pin_constraint -region right:170-232  -pin_names [get_ports $east]
 set_io_pin_constraint -region bottom:16-42   -pin_names [get_ports $south]
 set_io_pin_constraint -region bottom:2-8     -pin_names [get_ports clk]
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1
+# Pins on the north and south edges are M5, which also carries the supply
+# straps to the die's edge (pdn.tcl: a pair every 5.40 um from 0.30 um, 0.12
+# wide, 0.072 apart). Those stretches, with a spacing either side, take no pin.
+set strap_stretches {}
+for {set x 0.30} {$x < $width} {set x [expr {$x + 5.40}]} {
+    set from [format %.3f [expr {max(0.0, $x - 0.06 - 0.20)}]]
+    set to   [format %.3f [expr {min($width, $x + 0.192 + 0.06 + 0.20)}]]
+    lappend strap_stretches -exclude top:$from-$to -exclude bottom:$from-$to
+}
+
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}$strap_stretches
 
 # ============================================================================
 # Save

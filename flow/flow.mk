@@ -10,6 +10,7 @@ FLOW_DENSITY ?= 0.60
 FLOW_OUT     := $(BUILD)/flow
 FLOW_TOP     := emt_solver
 FLOW_SDC     := constraints/func.sdc
+FLOW_SHIFT   := constraints/shift.sdc
 
 FLOW_OUT_DIR := $(abspath $(FLOW_OUT))
 
@@ -22,11 +23,15 @@ content_sum = { sha256sum $(1) && echo '$(2)'; } > $@.new \
               && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
 FLOW_NETLIST ?= $(FLOW_OUT)/synth.v
-FLOW_COMMON  := flow/setup.tcl flow/supply.tcl $(FLOW_SDC) flow/flow.mk
+FLOW_COMMON  := flow/setup.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk
 
 # ============================================================================
 # Stages
 # ============================================================================
+
+# Stages that start behind the clock tree read the constraints with
+# propagated clocks and port budgets at the mean arrival.
+FLOW_BUILT_STAGES := route finish eco
 
 # stage name, its own scripts, the stage or netlist it starts from, and the
 # settings that count as inputs beside the files
@@ -36,9 +41,10 @@ $(FLOW_OUT)/$(1).sum: flow_always | $(FLOW_OUT) $(3)
 
 $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
 	cd $(FLOW_OUT) && \
-	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) \
+	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_ROWS=$(FLOW_ROWS) FLOW_DENSITY=$(FLOW_DENSITY) \
-	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" \
+	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_TREE_BUILT=$(if $(filter $(FLOW_BUILT_STAGES),$(1)),1,0) \
+	FLOW_ECO_PARASITICS=$(if $(FLOW_ECO_PARASITICS),$(abspath $(FLOW_ECO_PARASITICS))) \
 	$(if $(filter %.odb,$(3)),FLOW_DB=$(abspath $(3))) \
 	$(PNR) $(FLOW_DIR)/$(1).tcl > $(1).log 2>&1 \
 	|| { rm -f $(1).odb; tail -20 $(1).log; exit 1; }
@@ -49,13 +55,59 @@ $(eval $(call flow_stage,pdn,flow/pdn.tcl,$(FLOW_OUT)/floorplan.odb,))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl flow/scan_trace.tcl,$(FLOW_OUT)/pdn.odb,))
 $(eval $(call flow_stage,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl,$(FLOW_OUT)/scan_swap.odb,density=$(FLOW_DENSITY)))
 $(eval $(call flow_stage,cts,flow/cts.tcl flow/scan_trace.tcl,$(FLOW_OUT)/place.odb,options=$(PNR_CTS_OPTIONS)))
+$(eval $(call flow_stage,route,flow/route.tcl,$(FLOW_OUT)/cts.odb,))
+$(eval $(call flow_stage,finish,flow/finish.tcl,$(FLOW_OUT)/route.odb,))
+
+# The ECO repairs the finished layout on the parasitics of a sign-off run
+# (its parasitics folder, with SS.spef and FF.spef), or on its own
+# extraction where none is named.
+FLOW_ECO_PARASITICS ?=
+FLOW_ECO_SPEF        = $(if $(FLOW_ECO_PARASITICS),$(FLOW_ECO_PARASITICS)/SS.spef $(FLOW_ECO_PARASITICS)/FF.spef)
+$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF),$(FLOW_OUT)/finish.odb,))
+
+# ============================================================================
+# Final views and GDS
+# ============================================================================
+
+# The last stage's database, DEF and netlist are the final ones.
+FLOW_LAST ?= finish
+
+$(FLOW_OUT)/final.sum: flow_always | $(FLOW_OUT)/$(FLOW_LAST).odb
+	@$(call content_sum,$(FLOW_OUT)/$(FLOW_LAST).odb,$(FLOW_LAST))
+
+$(FLOW_OUT)/final.odb: $(FLOW_OUT)/final.sum
+	for kind in odb def v; do cp -f $(FLOW_OUT)/$(FLOW_LAST).$$kind $(FLOW_OUT)/final.$$kind; done
+
+$(FLOW_OUT)/final.def $(FLOW_OUT)/final.v: $(FLOW_OUT)/final.odb ;
+
+# KLayout finds the LEFs of a .lyt from the DEF's folder, so both lie in the
+# build folder; streamed from elsewhere the GDS would lose its vias.
+FLOW_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(foreach macro,fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64, \
+              $(PLATFORM_DIR)/lef/$(macro).lef)
+FLOW_GDS  = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_OUT)/klayout.lyt: flow/flow.mk | $(FLOW_OUT)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $@ --lef-files $(FLOW_LEFS) --reference-dir $(FLOW_OUT)
+
+# The memories come as abstracts with no layout, so their cells stay empty.
+$(FLOW_OUT)/final.gds: $(FLOW_OUT)/final.def $(FLOW_OUT)/klayout.lyt
+	cd $(FLOW_OUT) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) \
+	    -rd in_def=final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd layer_map="" \
+	    -rd tech_file=klayout.lyt -rd out_file=final_stream.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > final_gds.log 2>&1 \
+	    || { tail -20 final_gds.log; rm -f final_stream.gds; exit 1; }
+	mv -f $(FLOW_OUT)/final_stream.gds $@
 
 # Timing from a fresh read of a saved stage, as a later session sees it.
 $(FLOW_OUT)/place_timing.rpt: TREE_BUILT = 0
 $(FLOW_OUT)/cts_timing.rpt:   TREE_BUILT = 1
 $(FLOW_OUT)/%_timing.rpt: $(FLOW_OUT)/%.odb flow/report_timing.tcl
 	cd $(FLOW_OUT) && \
-	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_DB=$(FLOW_OUT_DIR)/$*.odb FLOW_STAGE=$* \
+	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
+	FLOW_DB=$(FLOW_OUT_DIR)/$*.odb FLOW_STAGE=$* \
 	FLOW_TREE_BUILT=$(TREE_BUILT) $(PNR) $(FLOW_DIR)/report_timing.tcl > $*_timing.log 2>&1 \
 	|| { rm -f $@; tail -20 $*_timing.log; exit 1; }
 	cat $@
@@ -84,7 +136,7 @@ PICTURE_SUPPLY  ?= off
 $(FLOW_OUT):
 	mkdir -p $@
 
-.PHONY: flow_always floorplan pdn scan_swap place cts flow check_floorplan
+.PHONY: flow_always floorplan pdn scan_swap place cts route finish eco layout signoff flow check_floorplan
 flow_always:
 
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -92,5 +144,33 @@ pdn:       $(FLOW_OUT)/pdn.odb
 scan_swap: $(FLOW_OUT)/scan_swap.odb
 place:     $(FLOW_OUT)/place.odb $(FLOW_OUT)/place_timing.rpt $(FLOW_OUT)/place_units.rpt
 cts:       $(FLOW_OUT)/cts.odb $(FLOW_OUT)/cts_timing.rpt
+route:     $(FLOW_OUT)/route.odb
+finish:    $(FLOW_OUT)/finish.odb
+eco:       $(FLOW_OUT)/eco.odb
+layout:    $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
 check_floorplan: $(FLOW_OUT)/check_floorplan.txt
 flow:      place check_floorplan $(FLOW_OUT)/place.png
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Every result is rebuilt as far as the GDS, then the whole sign-off and the
+# project's own checks run. Each of them runs even when an earlier one fails.
+# The own checks read the final layout, and the clock check the sign-off
+# run's slow parasitics.
+SIGNOFF_OUT    := $(BUILD)/signoff/emt_solver
+SIGNOFF_CHECKS := check-scan check-clock check-vt check-ir
+SIGNOFF_LAYOUT := CHECK_DEF=$(FLOW_OUT)/final.def VT_DEF=$(FLOW_OUT)/final.def \
+                  SCAN_NETLIST=$(FLOW_OUT)/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef
+
+signoff: layout
+	@status=0; \
+	$(SIGNOFF) run signoff/emt_solver.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	if [ -f checks/checks.mk ]; then \
+	    $(MAKE) --no-print-directory $(if $(filter checks/checks.mk,$(MAKEFILE_LIST)),,-f Makefile -f checks/checks.mk) \
+	        -k $(SIGNOFF_LAYOUT) $(SIGNOFF_CHECKS) || status=1; \
+	else \
+	    echo "checks/checks.mk is missing, so the own checks did not run"; status=1; \
+	fi; \
+	exit $$status

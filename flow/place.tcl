@@ -17,6 +17,11 @@ global_placement -timing_driven -routability_driven -density $::env(FLOW_DENSITY
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $::env(FLOW_DENSITY)
 
+# Every port that switches gets a buffer of its own. Clock inputs and
+# scan_en, which case analysis holds, are left out; scan_en gets its buffer
+# tree below.
+buffer_ports -inputs -outputs
+
 # scan_en is held by case analysis, which would keep its net out of the
 # repair: it is let go for the repair, so that it gets a buffer tree.
 estimate_parasitics -placement

@@ -13,16 +13,20 @@ set lef      $platform/lef
 define_corners ss ff
 
 # LVT first, as in synthesis; the memories have one typical view for both.
+set corner_libraries {}
 foreach {corner tag} {ss SS ff FF} {
     foreach vt {LVT RVT SLVT} {
         foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                        AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
                        SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty -corner $corner $nldm/asap7sc7p5t_[format $group $vt $tag]
+            set file $nldm/asap7sc7p5t_[format $group $vt $tag]
+            read_liberty -corner $corner $file
+            dict lappend corner_libraries $corner $file
         }
     }
     foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
         read_liberty -corner $corner $nldm/$macro.lib
+        dict lappend corner_libraries $corner $nldm/$macro.lib
     }
 }
 
@@ -52,12 +56,32 @@ if {[info exists ::env(FLOW_TREE_BUILT)]} {
 
 # A name in the constraints that matches nothing is only a warning of the
 # reader; here it stops the run.
-tee -quiet -variable sdc_messages [list read_sdc $::env(FLOW_SDC)]
-puts $sdc_messages
-foreach line [split $sdc_messages \n] {
-    if {[regexp {^\[WARNING [^]]*\].* not found} $line]} {
-        error "constraints name what the design lacks: $line"
+proc read_constraints {file args} {
+    tee -quiet -variable messages [list read_sdc {*}$args $file]
+    puts $messages
+    foreach line [split $messages \n] {
+        if {[regexp {^\[WARNING [^]]*\].* not found} $line]} {
+            error "constraints name what the design lacks: $line"
+        }
     }
+}
+
+set_mode func
+read_constraints $::env(FLOW_SDC)
+
+# Behind the tree the shift mode is timed beside the functional one, at both
+# corners, so that repair sees the scan enable's paths, which the functional
+# mode holds still.
+proc add_shift_mode {} {
+    read_constraints $::env(FLOW_SHIFT_SDC) -mode shift
+    if {"ss_shift" in [lmap scene [sta::scenes] { $scene name }]} return
+    foreach corner {ss ff} {
+        define_scene ${corner}_shift -mode shift -liberty [dict get $::corner_libraries $corner]
+    }
+    set_mode func
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    add_shift_mode
 }
 
 # ============================================================================

@@ -13,6 +13,7 @@ include model/model.mk
 include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/release.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

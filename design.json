@@ -76,7 +76,8 @@
       "+test=latelines +case=lines +seed=5",
       "+case=fulllist",
       "+case=pairs",
-      "+case=hostnode"
+      "+case=hostnode",
+      "+case=infinity"
     ],
     "timescale": "1ns/1ps"
   },

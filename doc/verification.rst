@@ -81,4 +81,6 @@ Case             Network and purpose
 ``hostnode``     two source words for one node, a node without a source word, host-written
                  node voltages outside ``NODE_COUNT``, ``CONTROL`` bit 1, and zero products
                  with huge addends in both lanes.
+``infinity``     branches with both ends grounded whose histories are infinite, in both
+                 lanes.
 ===============  ============================================================================

@@ -10,7 +10,7 @@ MODEL_CORE    := $(addprefix model/, fp32.c coverage.c words.c registers.c refac
 MODEL_HOST    := $(addprefix model/, network.c factor.c cycles.c)
 MODEL_HEADERS := $(wildcard model/*.h)
 MODEL_CASES       := small stated pairs fulllist lines corners scatter
-MODEL_EXTRA_CASES := hostnode
+MODEL_EXTRA_CASES := hostnode infinity
 
 .PHONY: model cases model-test
 

@@ -241,6 +241,9 @@ module emt_solver_tb;
   bit core_seen_reset = 1'b0;
   bit cfg_seen_reset  = 1'b0;
 
+  bit          read_acked = 1'b0;
+  logic [31:0] read_data  = '0;
+
   always @(posedge cfg_clk) begin : cfg_monitor
     bit cfg_quiet;
     bit cfg_judge;
@@ -250,6 +253,17 @@ module emt_solver_tb;
       fail($sformatf("reg_ack is %b during the configuration reset", reg_ack));
     if (cfg_judge && $isunknown(reg_ack))
       fail("reg_ack is unknown");
+
+    // read data held for as long as reg_ack stays high
+    if (cfg_judge && reg_ack === 1'b1 && !reg_we) begin
+      if (read_acked && reg_rdata !== read_data)
+        fail($sformatf("reg_rdata of the read of 0x%04h changed from 0x%08h to 0x%08h while reg_ack was high",
+                       reg_addr, read_data, reg_rdata));
+      read_acked = 1'b1;
+      read_data  = reg_rdata;
+    end else if (reg_ack !== 1'b1) begin
+      read_acked = 1'b0;
+    end
     if (!cfg_rst_n) begin
       cfg_high_edges = 0;
       if (cfg_low_edges < 1000000) cfg_low_edges++;
@@ -345,7 +359,70 @@ module emt_solver_tb;
     progress();
   endtask
 
+  // ==========================================================================
+  // Memory words written by the host
+  // ==========================================================================
+
+  // Parts of a memory word at each address, and the bits that the memory
+  // keeps in each part.
+  function automatic int word_parts(input logic [15:0] addr);
+    if (addr >= 16'h1000 && addr < 16'h4000) return 2;
+    if (addr >= 16'h4000 && addr < 16'h4400) return 4;
+    if (addr >= 16'h4400 && addr < 16'h4600) return 2;
+    if (addr >= 16'h4800 && addr < 16'h4D00) return 2;
+    return 0;
+  endfunction
+
+  function automatic int memory_base(input logic [15:0] addr);
+    if (addr >= 16'h4800) return 'h4800;
+    if (addr >= 16'h4400) return 'h4400;
+    if (addr >= 16'h4000) return 'h4000;
+    return int'(addr & 16'hF000);
+  endfunction
+
+  function automatic logic [31:0] part_mask(input logic [15:0] addr);
+    if (addr < 16'h4000 && addr[0]) return 32'h0000_007F;
+    if (addr >= 16'h4800 && addr < 16'h4C00 && addr[0]) return 32'h0000_0001;
+    return 32'hFFFF_FFFF;
+  endfunction
+
+  logic [31:0] staged [3];
+  logic [31:0] written [logic [15:0]];
+  bit          memories_checked = 1'b0;
+
+  // The last part writes the word, with the lower parts from staging.
+  function automatic void note_memory_write(input logic [15:0] addr, input logic [31:0] data);
+    int parts = word_parts(addr);
+    int part;
+    if (parts == 0) return;
+    part = int'(addr) % parts;
+    if (part < parts - 1) begin
+      staged[parts == 4 ? part : 0] = data;
+      return;
+    end
+    for (int p = 0; p < parts - 1; p++)
+      written[addr - 16'(parts - 1 - p)] = staged[parts == 4 ? p : 0];
+    written[addr] = data;
+  endfunction
+
+  // Read back the first two words and every 32nd word of each memory as the
+  // script loaded them, part by part in ascending order. This runs before
+  // the first stream word is queued, because a received line word changes
+  // the line memory.
+  task automatic check_memories();
+    int count = 0;
+    memories_checked = 1'b1;
+    foreach (written[addr]) begin
+      int word = (int'(addr) - memory_base(addr)) / word_parts(addr);
+      if ((word % 32) >= 2 || $isunknown(written[addr])) continue;
+      reg_expect(addr, written[addr], part_mask(addr), "memory word read back after loading");
+      count++;
+    end
+    $display("INFO %0d memory parts read back after loading", count);
+  endtask
+
   function automatic void note_write(input logic [15:0] addr, input logic [31:0] data);
+    note_memory_write(addr, data);
     if (addr == ADDR_NODE_COUNT)
       node_count = int'(data[7:0]);
     if (addr == ADDR_CONTROL) begin
@@ -526,10 +603,14 @@ module emt_solver_tb;
     index = (accept_count - 1) % MAX_STEPS;
 
     // outputs held low by a core reset
-    if (core_quiet) begin
-      if ({step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready} !== 7'b0)
-        fail($sformatf("outputs not low in core reset: busy %b done %b error %b src_ready %b vout_valid %b tx_valid %b rx_ready %b",
-                       step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready));
+    if (core_quiet &&
+        {step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready} !== 7'b0)
+      fail($sformatf("outputs not low in core reset: busy %b done %b error %b src_ready %b vout_valid %b tx_valid %b rx_ready %b",
+                     step_busy, step_done, step_error, src_ready, vout_valid, lx_tx_valid, lx_rx_ready));
+
+    // A reset of one cycle at the pin still resets the core, so the step
+    // is over from the first low edge.
+    if (!rst_n) begin
       if (step_running) begin
         step_running = 1'b0;
         step_epoch++;
@@ -705,13 +786,23 @@ module emt_solver_tb;
     progress();
   endtask
 
+  // A raised request stays up until the second cfg_clk edge after the pin
+  // falls, so that the synchronized reset meets it in the front end.
   task automatic cfg_reset(input int cycles);
     @(negedge cfg_clk);
-    cfg_rst_n  = 1'b0;
-    host_abort = 1'b1;
-    repeat (cycles) @(posedge cfg_clk);
-    #(0.2 * cfg_period_ns);
-    cfg_rst_n  = 1'b1;
+    cfg_rst_n = 1'b0;
+    fork
+      begin
+        repeat (cycles) @(posedge cfg_clk);
+        #(0.2 * cfg_period_ns);
+        cfg_rst_n = 1'b1;
+      end
+      begin
+        @(negedge cfg_clk);
+        host_abort = 1'b1;
+      end
+    join
+    @(negedge cfg_clk);
     host_abort = 1'b0;
     progress();
   endtask
@@ -897,6 +988,7 @@ module emt_solver_tb;
       logic [23:0] arg  = script[script_pc][87:64];
       logic [63:0] data = script[script_pc][63:0];
       if (op == OP_END) break;
+      if (!memories_checked && (op == OP_SRC || op == OP_RX || op == OP_STEP)) check_memories();
       case (op)
         OP_WRITE: reg_write(arg[15:0], data[31:0]);
         OP_READ:  reg_expect(arg[15:0], data[31:0], 32'hFFFFFFFF, "READ");
@@ -1067,6 +1159,28 @@ module emt_solver_tb;
     refused_step({"after core reset in ", what});
   endtask
 
+  // Core reset of a single cycle at the pin in a script step, then a
+  // refused step. The synchronized reset then lasts one cycle, and the
+  // steps of the next pass show any state of the cut step that it missed.
+  task automatic short_core_reset(input int step, input int at, input string what);
+    stage = {"one-cycle core reset in ", what};
+    clear_line_slots();
+    start_pass();
+    fork
+      interpret();
+      begin
+        wait_accept(step);
+        wait_cycle(accept_cyc[pass_index(step)] + at);
+        if (!step_running) fail({"one-cycle core reset missed the ", what});
+        core_reset(1);
+        reg_expect(ADDR_NODE_COUNT, 32'(script_node_count), 32'hFF,
+                   {"first access after a one-cycle core reset in ", what});
+      end
+    join
+    check_status({"after a one-cycle core reset in ", what});
+    refused_step({"after a one-cycle core reset in ", what});
+  endtask
+
   // Core reset at every cycle of a NODE_COUNT read, so that some land while
   // the acknowledge crosses. The read is either answered before the reset
   // or held and served after it, and never returns another value.
@@ -1105,14 +1219,21 @@ module emt_solver_tb;
   endtask
 
   // Configuration reset near the end of a step while a write of the spare
-  // register waits for it, at every lead from 4 to 40 cycles, so that the
-  // dropped request meets the core's start of service. Afterwards the spare
-  // register holds the old or the new word, and address 0 still reads ID.
+  // register waits for it. The step starts 0 to 8 core cycles after a
+  // cfg_clk edge and the reset falls 4 to 24 cycles before the step's end,
+  // so that the reset meets the start of service at every half-cycle phase
+  // of the two clocks. The first access after each reset is raised so that
+  // the front end sees it at its first edge out of reset. It reads
+  // NODE_COUNT, so that an acknowledge left over from the write would return
+  // the wrong word. The spare register
+  // must then hold the old or the new word, never a cleared one, and
+  // address 0 must still read ID.
   task automatic cfg_reset_at_service();
     logic [31:0] held;
     logic [31:0] factored;
     int          length;
-    int          made = 0;
+    int          made  = 0;
+    int          tries = 0;
     stage = "configuration reset as a held write is served";
     lines_off();
     reg_read(ADDR_FACTORED_SW, factored);
@@ -1122,40 +1243,122 @@ module emt_solver_tb;
     while (done_count < accept_count) @(posedge clk);
     length = mark_done[(accept_count - 1) % MAX_STEPS] - accept_cyc[(accept_count - 1) % MAX_STEPS];
 
-    for (int lead = 4; lead <= 40; lead++) begin
-      logic [31:0] word = spare_word(40 + lead) & spare_mask();
-      logic [31:0] value;
-      bit          ok;
-      int          number;
-      host_lock();
-      free_step(factored);
-      number = accept_count - 1;
-      fork
-        access(1'b1, spare_addr, word, value, ok);
-        begin
-          wait_cycle(accept_cyc[number % MAX_STEPS] + length - lead);
-          cfg_reset(3);
+    for (int shift = 0; shift < 9; shift++) begin
+      for (int lead = 4; lead <= 24; lead++) begin
+        logic [31:0] word = (spare_word(40 + tries) & spare_mask()) | 32'h1;
+        logic [31:0] value;
+        bit          ok;
+        int          number;
+        tries++;
+        host_lock();
+        @(posedge cfg_clk);
+        repeat (shift) @(posedge clk);
+        free_step(factored);
+        number = accept_count - 1;
+        fork
+          access(1'b1, spare_addr, word, value, ok);
+          begin
+            wait_cycle(accept_cyc[number % MAX_STEPS] + length - lead);
+            cfg_reset(1 + lead % 2);
+          end
+        join
+
+        access(1'b0, ADDR_NODE_COUNT, '0, value, ok);
+        if (!ok) fail("first access after a configuration reset abandoned");
+        else if (value !== 32'(script_node_count))
+          fail($sformatf("first read after a configuration reset %0d cycles before step end gave 0x%08h, NODE_COUNT is 0x%08h",
+                         lead, value, script_node_count));
+
+        access(1'b0, spare_addr, '0, value, ok);
+        if (!ok) fail("spare read after a configuration reset abandoned");
+        else if (value !== held && value !== word)
+          fail($sformatf("spare register 0x%08h after a configuration reset %0d cycles before step end, expected 0x%08h or 0x%08h",
+                         value, lead, held, word));
+        else if (value === word) begin
+          held = word;
+          made++;
         end
-      join
-      access(1'b0, spare_addr, '0, value, ok);
-      if (!ok) fail("first access after a configuration reset abandoned");
-      else if (value !== held && value !== word)
-        fail($sformatf("spare register 0x%08h after a configuration reset %0d cycles before step end, expected 0x%08h or 0x%08h",
-                       value, lead, held, word));
-      else if (value === word) begin
-        held = word;
-        made++;
+
+        access(1'b0, ADDR_ID, '0, value, ok);
+        if (!ok || value !== ID_VALUE)
+          fail($sformatf("address 0 read 0x%08h after a configuration reset", value));
+        host_unlock();
+        while (done_count < accept_count) @(posedge clk);
       end
-      access(1'b0, ADDR_ID, '0, value, ok);
-      if (!ok || value !== ID_VALUE)
-        fail($sformatf("address 0 read 0x%08h after a configuration reset", value));
-      host_unlock();
-      while (done_count < accept_count) @(posedge clk);
     end
-    $display("INFO configuration resets before step end: %0d of 37 held writes made", made);
-    if (made == 0 || made == 37) fail("configuration resets never met both outcomes of a held write");
+    $display("INFO configuration resets before step end: %0d of %0d held writes made", made, tries);
+    if (made == 0 || made == tries) fail("configuration resets never met both outcomes of a held write");
     drain("free steps");
     free_outputs = 1'b0;
+  endtask
+
+  // A write raised in a step and withdrawn before its acknowledge is
+  // dropped, because the core serves no request while a step runs. The
+  // next access waits out the quiet period and gets its own answer.
+  task automatic withdrawn_write();
+    logic [31:0] held;
+    logic [31:0] factored;
+    stage = "write withdrawn in a step";
+    reg_read(ADDR_FACTORED_SW, factored);
+    reg_read(spare_addr, held);
+    free_outputs = 1'b1;
+    host_lock();
+    free_step(factored);
+    @(negedge cfg_clk);
+    reg_we    = 1'b1;
+    reg_addr  = spare_addr;
+    reg_wdata = (~held & spare_mask()) | 32'h1;
+    reg_req   = 1'b1;
+    repeat (6) @(posedge cfg_clk);
+    if (!step_running || reg_ack !== 1'b0) fail("step too short to withdraw a write in it");
+    @(negedge cfg_clk);
+    reg_req = 1'b0;
+    host_unlock();
+    reg_expect(ADDR_NODE_COUNT, 32'(script_node_count), 32'hFFFF_FFFF, "first read after a withdrawn write");
+    reg_expect(spare_addr, held, 32'hFFFF_FFFF, "spare register after a withdrawn write");
+    while (done_count < accept_count) @(posedge clk);
+    drain("free step");
+    free_outputs = 1'b0;
+  endtask
+
+  // Configuration reset while reg_ack is high and reg_req is still raised,
+  // for a front-end read and for a core read. The acknowledge must fall in
+  // the reset, and the same read afterwards gives the same value.
+  task automatic cfg_reset_in_ack();
+    logic [15:0] addrs    [2] = '{ADDR_ID, ADDR_NODE_COUNT};
+    logic [31:0] expected [2];
+    expected[0] = ID_VALUE;
+    expected[1] = 32'(script_node_count);
+    stage = "configuration reset during an acknowledge";
+    for (int i = 0; i < 2; i++) begin
+      int waited = 0;
+      host_lock();
+      @(negedge cfg_clk);
+      reg_we   = 1'b0;
+      reg_addr = addrs[i];
+      reg_req  = 1'b1;
+      while (reg_ack !== 1'b1) begin
+        @(posedge cfg_clk);
+        if (++waited > ACCESS_LIMIT) begin
+          fail($sformatf("no reg_ack for the read of 0x%04h", addrs[i]));
+          finish_bench();
+        end
+      end
+      repeat (3) @(posedge cfg_clk);
+      if (reg_ack !== 1'b1) fail($sformatf("reg_ack of 0x%04h fell with reg_req high", addrs[i]));
+      fork
+        cfg_reset(6);
+        begin
+          repeat (5) @(posedge cfg_clk);
+          if (reg_ack !== 1'b0)
+            fail($sformatf("reg_ack of 0x%04h still high in a configuration reset", addrs[i]));
+          @(negedge cfg_clk);
+          reg_req = 1'b0;
+        end
+      join
+      host_unlock();
+      reg_expect(addrs[i], expected[i], 32'hFFFF_FFFF, "read after a configuration reset in its acknowledge");
+    end
   endtask
 
   // Interface section 7: step_start in the cycles around a read of
@@ -1347,6 +1550,7 @@ module emt_solver_tb;
     int          branch_at;
     int          subst_step      = good_step(1);
     int          forward_at;
+    int          back_at;
     logic [31:0] value;
     bit          ok;
 
@@ -1373,6 +1577,8 @@ module emt_solver_tb;
     end
     if (plain_inject_at < 0) plain_inject_at = 0;
     forward_at = mark_vout_first[pass_index(subst_step)] - accept_cyc[pass_index(subst_step)] - 10;
+    back_at    = (mark_vout_first[pass_index(subst_step)] + mark_vout_last[pass_index(subst_step)]) / 2
+               - accept_cyc[pass_index(subst_step)];
     refac_at = (plain_inject_at + refac_at) / 2;
     branch_at = (mark_vout_last[pass_index(branch_step)] + mark_done[pass_index(branch_step)]) / 2
               - accept_cyc[pass_index(branch_step)];
@@ -1478,6 +1684,12 @@ module emt_solver_tb;
     reset_in_substitution(subst_step, 0, 1'b0);
     reset_during_read_ack();
 
+    // one-cycle resets, each checked by the steps of the next pass
+    short_core_reset(subst_step, forward_at, "forward substitution");
+    short_core_reset(subst_step, back_at, "back substitution");
+    for (int offset = -6; offset <= 6; offset += 6)
+      short_core_reset(branch_step, branch_at + offset, "the branch update");
+
     stage = "configuration reset with a held request";
     clear_line_slots();
     spare_pending = 1'b1;
@@ -1514,7 +1726,9 @@ module emt_solver_tb;
     join
     drain("end of script");
 
+    cfg_reset_in_ack();
     cfg_reset_at_service();
+    withdrawn_write();
   endtask
 
   // ==========================================================================

@@ -6,7 +6,7 @@
 # Runs and their plusargs
 # ----------------------------------------------------------------------------
 
-TB_RUNS := workload resets access stall corners scatter lines latelines fulllist pairs hostnode
+TB_RUNS := workload resets access stall corners scatter lines latelines fulllist pairs hostnode infinity
 
 TB_ARGS_workload  := +test=workload +case=stated
 TB_ARGS_resets    := +test=resets +case=small
@@ -19,6 +19,7 @@ TB_ARGS_latelines := +test=latelines +case=lines +seed=5
 TB_ARGS_fulllist  := +case=fulllist
 TB_ARGS_pairs     := +case=pairs
 TB_ARGS_hostnode  := +case=hostnode
+TB_ARGS_infinity  := +case=infinity
 
 TB_PERIOD_NS := 1.111
 

@@ -5,6 +5,9 @@
 BUILD   ?= build
 THREADS ?= 4
 
+# The final views come from the Vt recovery of flow/release.mk.
+FLOW_LAST := vt
+
 .PHONY: all units
 all: cases sim
 
@@ -54,7 +57,7 @@ cases-current: cases
 	git diff --exit-code --stat -- tests/cases
 
 signoff-bench:
-	$(SIGNOFF) run signoff/emt_solver.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff
+	$(SIGNOFF) run signoff/emt_solver.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff
 
 signoff-early: place
 	$(SIGNOFF) run signoff/emt_solver.toml --early $(BUILD)/flow/place.def -j $(THREADS) --out $(CI_OUT)/early

@@ -73,6 +73,30 @@ R15    medium    A configuration reset clears the crossing's address     The cro
 3. Results
 ==========
 
-The runs named above and their results are recorded in the run records under
-``runs/``. A finding whose run has not yet passed is listed in the pending
-files of the testbench or of sign-off.
+Every run named above exists and has run. The results below come from the
+testbench under the whole sign-off of the final layout (run 17), from the
+unit tests and from the layout's own checks.
+
+=====  =====================================================================  ======
+ID     Result                                                                 Status
+=====  =====================================================================  ======
+R1     refactorizing step 5,236 cycles (stated), 4,354 (2,048-word list)      pass
+R2     ``lines`` and ``latelines`` runs, delays 1 and 32, late neighbor        pass
+R3     resets in a refactorization and in the branch update, then restore     pass
+R4     stream and register-port outputs low from the first reset cycle        pass
+R5     held request through a configuration reset, first access after it,     pass
+       status read during a long core reset
+R6     plain step 3,943 cycles against 4,500                                  pass
+R7     ``scatter`` run; stalls at distances 1 to 4 are 381, 126, 42 and 0      pass
+       in the unit test, as the model predicts
+R8     branch phase 406 cycles for 256 branches (unit test), step within      pass
+       4,500
+R9     46,499 placed cells (run 9), utilization 55.2% in the floorplan check  pass
+R10    legal macros in the floorplan check and in sign-off placement          pass
+R11    insertion 344.9 ps at SS, skew 57.5 ps, port registers within 8.9 ps   pass
+R12    ``pairs`` run, 64-row chained block, step 5,168 cycles                 pass
+R13    ``latelines`` run: line copy waits for a late word                     pass
+R14    core reset in forward and in back substitution, then a refused step    pass
+R15    configuration reset while a write waits, core reset during a read      pass
+       acknowledge
+=====  =====================================================================  ======

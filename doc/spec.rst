@@ -381,23 +381,28 @@ checked against 9,000.
 6.1 Unit list
 -------------
 
-The units, their planned sizes and their placed sizes are listed below. The
-placed count is from layout run 9 (``runs/``), with scan flops and repair
-buffers and without taps.
+The units, their planned sizes and their sizes at the first synthesis and
+the first placement are listed below. The counts are from layout run 9
+(``runs/``): the synthesized netlist, and the placed one with scan flops and
+repair buffers and without taps.
 
-=============================  ======================  =======  ========  ============================================
-Unit                           Module                  Plan     Placed    Function
-=============================  ======================  =======  ========  ============================================
-Branch-update lanes            ``branch_unit``,        17,000   15,194    one FMA each, three FMAs per branch
+=============================  ======================  =======  ========  ========  ============================================
+Unit                           Module                  Plan     Synth     Placed    Function
+=============================  ======================  =======  ========  ========  ============================================
+Branch-update lanes            ``branch_unit``,        17,000   14,474    15,194    one FMA each, three FMAs per branch
                                ``branch_lane`` x 2
-Injection and line unit        ``inject_unit``         5,000    4,129     FP32 adder, scatter-add, line copy and queue
-Substitution engine            ``subst_engine``,       11,000   14,073    one FMA, forward and back substitution,
-                               ``u_subst_fma``                            row table in registers
-Refactor sequencer             ``refactor_seq``        6,000    7,185     copy, list replay, pivots, store
-Step sequencer, port, wrappers ``step_seq``,           9,000    5,918     phase control, crossing, host access,
-                               ``reg_port``, wrappers                     memory owner multiplexers
-Total                                                  48,000   46,499
-=============================  ======================  =======  ========  ============================================
+Injection and line unit        ``inject_unit``         5,000    3,809     4,129     FP32 adder, scatter-add, line copy and queue
+Substitution engine            ``subst_engine``,       11,000   13,577    14,073    one FMA, forward and back substitution,
+                               ``u_subst_fma``                                      row table in registers
+Refactor sequencer             ``refactor_seq``        6,000    6,730     7,185     copy, list replay, pivots, store
+Step sequencer, port, wrappers ``step_seq``,           9,000    5,291     5,918     phase control, crossing, host access,
+                               ``reg_port``, wrappers                               memory owner multiplexers
+Total                                                  48,000   43,881    46,499
+=============================  ======================  =======  ========  ========  ============================================
+
+The routed final layout holds 49,155 cells without taps and fill, the 1,328
+hold buffers and 304 port buffers of the clock-tree and routing stages
+included.
 
 The lane count ``LANES`` is 2. One lane would remove about 6,400 cells and
 leave the block near 40,000, further from the planned 48,000, and the branch
@@ -595,3 +600,15 @@ Port delays count from the mean clock arrival at the registers: 600 ps for
 on ``clk``, and 2.0 ns for ``reg_`` on ``cfg_clk``, with a minimum of 0 ps.
 Scan ports use 3.0 ns in shift. Crossings between the clocks are bounded by
 one core period with ``set_max_delay`` and have no hold check.
+
+11. RTL freeze
+==============
+
+The RTL was frozen at commit ``d94584f``, after the first full pass of
+synthesis, placement, routing and sign-off called for no change to it. The
+testbench reaches 99% of its lines and branches, the first draw of mutants
+catches 29 of 30, and the three draws tried all pass both bars. A later
+change to the RTL needs a reason from a report, a review or a failing test.
+The outline is frozen with it: core and die of 160.0 x 240.30 um (890 rows),
+38,448 um2, aspect 1.50.
+

@@ -8,12 +8,14 @@ include tools/release_tools.mk
 # Threshold voltage recovery
 # ============================================================================
 
-VT_OUT     := $(BUILD)/vt
+VT_OUT     := $(FLOW_OUT)
 VT_OUT_DIR := $(abspath $(VT_OUT))
 
-# The routed database once the router has written it, the tree's until then.
-# It is copied first, so that a stage rerun beside this one cannot change it.
-VT_DB ?= $(firstword $(wildcard $(FLOW_OUT)/final.odb $(FLOW_OUT)/route.odb) $(FLOW_OUT)/cts.odb)
+# The finished (or ECO) database. It is copied first, so that a stage rerun
+# beside this one cannot change it. The recovered database is the last
+# stage of the layout, so the flow's final views are taken from it.
+VT_FROM ?= finish
+VT_DB   ?= $(FLOW_OUT)/$(VT_FROM).odb
 
 # A SPEF given here replaces the extraction.
 VT_SPEF ?=
@@ -73,7 +75,7 @@ $(VIEWS_OUT)/$(FLOW_TOP).lef: $(VIEWS_OUT)/views.sum
 	$(if $(VIEWS_GDS),cp $(VIEWS_GDS) $(VIEWS_OUT)/$(FLOW_TOP).gds,@echo "views: no final GDS yet, none copied")
 	ls -l $(VIEWS_OUT)
 
-$(VT_OUT) $(VIEWS_OUT):
+$(VIEWS_OUT):
 	mkdir -p $@
 
 .PHONY: vt views

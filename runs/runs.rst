@@ -28,9 +28,18 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 9      place       890        +51.3     0        -4.8      0.100     n/a    46,499  repeat of run 8
 10a    cts         890        +0.3      0        +5.1      n/a       n/a    n/a     ``r03_memory_clock.rst``
 10b    cts         890        +22.1     0        +5.1      n/a       n/a    n/a     ``r03_memory_clock.rst``
+11     route       890        +36.7     0        +10.1     1 edge    11     n/a     ``r05_routing.rst``
+12     groute      890        n/a       n/a      n/a       2 edges   n/a    n/a     ``r05_routing.rst``
+13     GDS         890        +38.7     0        +8.9      0         0      49,607  ``r04_first_signoff.rst``
+14     route       890        +32.8     0        +10.0     0         255    n/a     ``r05_routing.rst``
+15     GDS         890        +40.7     0        +3.8      0         0      49,155  ``r05_routing.rst``
+16     GDS         890        +40.7     0        +3.8      0         0      49,155  rebuild of run 15, same DEF
+17     final mix   890        see rec.  0        see rec.  0         0      49,155  ``r06_final_mix.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
-The cell column of runs 1 to 7 counts the synthesized netlist; from run 8 it
-counts placed cells. The overflow is global placement's final overflow until
+The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
+count placed cells without taps, and runs 13 to 17 the routed standard cells
+without taps and fill (hold buffers and port buffers included). Slacks of
+runs 13, 15 and 16 are sign-off's, with hold over both modes. The overflow is global placement's final overflow until
 a run reaches global routing. Run 4 checked the equivalence proof and the
 negative tests of the flow, and changed no figure.

@@ -34,7 +34,7 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 14     route       890        +32.8     0        +10.0     0         255    n/a     ``r05_routing.rst``
 15     GDS         890        +40.7     0        +3.8      0         0      49,155  ``r05_routing.rst``
 16     GDS         890        +40.7     0        +3.8      0         0      49,155  rebuild of run 15, same DEF
-17     final mix   890        see rec.  0        see rec.  0         0      49,155  ``r06_final_mix.rst``
+17     final mix   890        +31.0     0        +3.8      0         0      49,155  ``r06_final_mix.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9

@@ -3,9 +3,9 @@
    interface.rst : ports, registers and protocols of emt_solver
    ===========================================================================
 
-==================================
+===================================
 emt_solver: interface specification
-==================================
+===================================
 
 1. Ports
 ========

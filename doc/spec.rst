@@ -3,9 +3,9 @@
    spec.rst : emt_solver specification and plan
    ===========================================================================
 
-===========================================
+============================================
 emt_solver: electromagnetic-transient solver
-===========================================
+============================================
 
 1. Design
 =========
@@ -144,20 +144,20 @@ Bits     Field       Meaning
 Branch ``k`` has its coefficient word at address ``k``. The word is 128 bits
 wide.
 
-=======  ==========  ========================================================
-Bits     Field       Meaning
-=======  ==========  ========================================================
-31:0     conductance companion conductance G; closed conductance of a switch
-63:32    open        open conductance of a switch (switch type only)
-70:64    node1       first node n1
-71       ground1     n1 is ground (voltage +0.0, no injection)
-78:72    node2       second node n2
-79       ground2     n2 is ground
-82:80    type        0 resistor, 1 inductor, 2 capacitor, 3 switch,
-                     4 line end, 5 to 7 as resistor
-87:83    switch      switch number, bit of ``sw_state`` (switch type only)
-91:88    line        line end number 0 to 15 (line-end type only)
-=======  ==========  ========================================================
+=======  ===========  ========================================================
+Bits     Field        Meaning
+=======  ===========  ========================================================
+31:0     conductance  companion conductance G; closed conductance of a switch
+63:32    open         open conductance of a switch (switch type only)
+70:64    node1        first node n1
+71       ground1      n1 is ground (voltage +0.0, no injection)
+78:72    node2        second node n2
+79       ground2      n2 is ground
+82:80    type         0 resistor, 1 inductor, 2 capacitor, 3 switch,
+                      4 line end, 5 to 7 as resistor
+87:83    switch       switch number, bit of ``sw_state`` (switch type only)
+91:88    line         line end number 0 to 15 (line-end type only)
+=======  ===========  ========================================================
 
 The sign ``s`` of a branch is +1 for an inductor, -1 for a capacitor and a line
 end, and 0 for the other types. A switch uses the closed conductance when its
@@ -395,7 +395,7 @@ Injection and line unit        ``inject_unit``         5,000    3,809     4,129 
 Substitution engine            ``subst_engine``,       11,000   13,577    14,073    one FMA, forward and back substitution,
                                ``u_subst_fma``                                      row table in registers
 Refactor sequencer             ``refactor_seq``        6,000    6,730     7,185     copy, list replay, pivots, store
-Step sequencer, port, wrappers ``step_seq``,           9,000    5,291     5,918     phase control, crossing, host access,
+Sequencer, port, wrappers      ``step_seq``,           9,000    5,291     5,918     phase control, crossing, host access,
                                ``reg_port``, wrappers                               memory owner multiplexers
 Total                                                  48,000   43,881    46,499
 =============================  ======================  =======  ========  ========  ============================================

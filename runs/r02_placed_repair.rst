@@ -3,9 +3,9 @@
    r02_placed_repair.rst : placed timing after the scan stitch
    ===========================================================================
 
-=======================================
+=========================================
 Run 7 and 8: timing after the scan stitch
-=======================================
+=========================================
 
 Run 7 missed the placed-timing goal of -56 ps by a wide margin::
 

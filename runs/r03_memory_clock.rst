@@ -3,9 +3,9 @@
    r03_memory_clock.rst : memory clock pins on leaves of their own
    ===========================================================================
 
-=========================================
+==========================================
 Run 10: memory clock pins and hold buffers
-=========================================
+==========================================
 
 The first clock tree (run 10a) met setup (+0.3 ps) but needed 4,385 hold
 buffers, nearly all on the memories' inputs (916 endpoints, worst -130 ps

@@ -15,16 +15,16 @@ modes with a setup margin of 25 ps and taking back any swap that cut a
 scene's slack below its floor. Clock buffers, inverters and gates kept their
 LVT and SLVT cells. The recovered database is the final one.
 
-==================  ==============  ==============
-Figure              Before (run 15)  After (run 17)
-==================  ==============  ==============
-SLVT cells          1,481 (3.0%)    689 (1.4%)
-LVT cells           2,621 (5.3%)    594 (1.2%)
-RVT cells           45,053 (91.7%)  47,872 (97.4%)
-Leakage at TT       55.14 uW        41.18 uW
-Setup at SS         +32.8 ps        +25.0 ps
-Hold at FF          +10.3 ps        +10.4 ps
-==================  ==============  ==============
+==================  ================  ================
+Figure              Before (run 15)   After (run 17)
+==================  ================  ================
+SLVT cells          1,481 (3.0%)      689 (1.4%)
+LVT cells           2,621 (5.3%)      594 (1.2%)
+RVT cells           45,053 (91.7%)    47,872 (97.4%)
+Leakage at TT       55.14 uW          41.18 uW
+Setup at SS         +32.8 ps          +25.0 ps
+Hold at FF          +10.3 ps          +10.4 ps
+==================  ================  ================
 
 The leakage is the standard cells' at TT, each cell at its Liberty mean; the
 memories add about 1.29 mW. Of the 41.18 uW left, 29.07 uW is the 351 clock

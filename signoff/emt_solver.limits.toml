@@ -99,3 +99,10 @@ max = 4500
 [[goal]]
 figure = "bench_refactor_step_cycles"
 max = 9000
+
+# Outline at 54% utilization of the frozen netlist's placed area (about
+# 21,220 um2 of cells, taps and macros before the clock tree): 53.5% to 54.5%.
+[[goal]]
+figure = "die_area_um2"
+min = 38950
+max = 39650

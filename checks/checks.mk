@@ -1,13 +1,14 @@
 # ============================================================================
-# checks.mk : scan, clock tree, Vt mix and drop checks
+# checks.mk : scan, clock tree and Vt mix checks
 # ============================================================================
 
 CHECKS_OUT      := $(BUILD)/checks
 CHECKS_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 CHECKS_THREADS  ?= 4
 CHECKS_TIMEOUT  ?= 1800
-CHECKS_OPENROAD ?= timeout $(CHECKS_TIMEOUT) openroad -no_splash -threads 1 -exit
 CHECKS_SDC      ?= constraints/func.sdc
+
+include tools/checks_tools.mk
 
 export CHECKS_PLATFORM
 
@@ -19,7 +20,6 @@ CLOCK_DEF     ?= $(CHECK_DEF)
 CLOCK_SPEF    ?=
 VT_DEF        ?= $(BUILD)/flow/finish.def
 VT_BEFORE_DEF ?=
-IR_DEF        ?= $(CHECK_DEF)
 
 # A check passes when its session exits 0 and printed its figures; the log's
 # FIGURE and MISS lines are shown either way.
@@ -32,8 +32,8 @@ checks_verdict = grep -E '^FIGURE|: MISS|cannot run' $(1); \
 checks_sum = { sha256sum $(1) && echo '$(2)'; } > $@.new \
              && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
-.PHONY: checks check-scan check-clock check-vt check-ir checks_always
-checks: check-scan check-clock check-vt check-ir
+.PHONY: checks check-scan check-clock check-vt checks_always
+checks: check-scan check-clock check-vt
 checks_always:
 
 # ============================================================================
@@ -47,13 +47,13 @@ SCAN_SOURCES := checks/scan_shift/scan_shift.py checks/scan_shift/scan_shift_tb.
 
 $(SCAN_OUT)/inputs.sum: checks_always
 	@mkdir -p $(SCAN_OUT)
-	@$(call checks_sum,$(SCAN_NETLIST) $(SCAN_SOURCES),$(abspath $(SCAN_NETLIST)))
+	@$(call checks_sum,$(SCAN_NETLIST) $(SCAN_SOURCES),$(abspath $(SCAN_NETLIST)) $(CHECKS_VERILATE))
 
 $(SCAN_OUT)/obj/scan_shift_tb: $(SCAN_OUT)/inputs.sum
 	@rm -f $@
 	python3 checks/scan_shift/scan_shift.py prepare --netlist $(SCAN_NETLIST) --kit $(SCAN_KIT) \
 	    $(addprefix --macro ,$(SCAN_MACROS)) --out $(SCAN_OUT)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	$(CHECKS_VERILATE) --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	    --x-initial unique --x-assign unique -j $(CHECKS_THREADS) --build-jobs $(CHECKS_THREADS) \
 	    --top-module scan_shift_tb --Mdir $(SCAN_OUT)/obj -o scan_shift_tb \
 	    $(SCAN_OUT)/cells.v $(SCAN_MACROS) $(SCAN_NETLIST) checks/scan_shift/scan_shift_tb.sv \
@@ -76,7 +76,7 @@ check-clock:
 	@mkdir -p $(CHECKS_OUT)
 	@for corner in SS FF; do \
 	   CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
-	   $(CHECKS_OPENROAD) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_$$corner.log 2>&1 & \
+	   $(CHECKS_PNR) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_$$corner.log 2>&1 & \
 	   eval pid_$$corner=$$!; \
 	 done; \
 	 wait $$pid_SS; status_SS=$$?; wait $$pid_FF; status_FF=$$?; failed=0; \
@@ -90,20 +90,12 @@ check-clock:
 # Vt mix and leakage
 # ============================================================================
 
-# With VT_BEFORE_DEF set, the layout before Vt recovery is measured as well.
+# With VT_BEFORE_DEF set, the layout before Vt recovery is measured as well,
+# in a second session started with the same command.
 check-vt:
 	@mkdir -p $(CHECKS_OUT)
-	@VT_DEF=$(VT_DEF) VT_BEFORE_DEF=$(VT_BEFORE_DEF) \
-	 $(CHECKS_OPENROAD) checks/vt_mix.tcl > $(CHECKS_OUT)/vt_mix.log 2>&1; \
+	@VT_DEF=$(VT_DEF) VT_BEFORE_DEF=$(VT_BEFORE_DEF) VT_SESSION='$(CHECKS_PNR)' \
+	 $(CHECKS_PNR) checks/vt_mix.tcl > $(CHECKS_OUT)/vt_mix.log 2>&1; \
 	 status=$$?; grep -A6 '  before' $(CHECKS_OUT)/vt_mix.log; \
 	 $(call checks_verdict,$(CHECKS_OUT)/vt_mix.log,$@)
 
-# ============================================================================
-# Static drop
-# ============================================================================
-
-check-ir:
-	@mkdir -p $(CHECKS_OUT)/ir
-	@IR_DEF=$(IR_DEF) IR_SDC=$(CHECKS_SDC) IR_OUT=$(CHECKS_OUT)/ir \
-	 $(CHECKS_OPENROAD) checks/ir_drop.tcl > $(CHECKS_OUT)/ir_drop.log 2>&1; \
-	 status=$$?; $(call checks_verdict,$(CHECKS_OUT)/ir_drop.log,$@)

@@ -55,13 +55,25 @@ run_check clock_tree {
     }
 
     set macros {}
+    set unclocked_macros {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
+        set clock_pins 0
         foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
             if {![sta::is_clock $pin]} continue
             if {$clock ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
             dict set macros [get_full_name $pin] [expr {[arrival_ps $pin] - $edge}]
+            incr clock_pins
         }
+        if {!$clock_pins} { lappend unclocked_macros [$inst getName] }
+    }
+
+    # Registers and memories that no clock reaches, as after a lost tree
+    # buffer, would drop out of the sinks above unseen. They are counted
+    # apart and fail the check.
+    set unclocked {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        if {![llength [get_property $pin clocks]]} { lappend unclocked [get_full_name $pin] }
     }
 
     # ========================================================================
@@ -112,6 +124,8 @@ run_check clock_tree {
 
     puts [format "%s at %s: %d registers, %d memory clock pins, %d registers on port paths" \
         $clock $corner [dict size $registers] [dict size $macros] [dict size $port_registers]]
+    puts [format "  unclocked %d register clock pins, %d memories" \
+        [llength $unclocked] [llength $unclocked_macros]]
     puts [format "  port     %7.1f ps  taken off every arrival" $edge]
     puts [format "  latest   %7.1f ps  %s" $insertion $latest]
     puts [format "  earliest %7.1f ps  %s" [dict get $sinks $earliest] $earliest]
@@ -127,6 +141,12 @@ run_check clock_tree {
     if {$insertion > $insertion_limit_ps} { lappend misses "insertion delay over $insertion_limit_ps ps" }
     if {$skew > $skew_limit_ps}           { lappend misses "skew over $skew_limit_ps ps" }
     if {$spread > $spread_limit_ps}       { lappend misses "port register spread over $spread_limit_ps ps" }
+    if {[llength $unclocked]} {
+        lappend misses "[llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
+    }
+    if {[llength $unclocked_macros]} {
+        lappend misses "memories without $clock: [join $unclocked_macros {, }]"
+    }
     foreach miss $misses { puts "clock_tree $corner: MISS $miss" }
     set ::clock_misses [llength $misses]
 }

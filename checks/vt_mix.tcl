@@ -64,7 +64,7 @@ proc measure {def} {
 # One session holds one layout, so the earlier one is measured by a second
 # session of this script, started first so that both run side by side.
 proc start_elsewhere {def} {
-    set session [list env VT_DEF=$def VT_BEFORE_DEF= [info nameofexecutable] -no_splash -exit [info script]]
+    set session [list env VT_DEF=$def VT_BEFORE_DEF= {*}$::env(VT_SESSION) [info script]]
     open "|$session 2>@1" r
 }
 

@@ -20,21 +20,23 @@ import sys
 # ============================================================================
 
 UTILIZATION = 54.0
-# The outline moves in steps of one row (about 0.1 point), so two points
-# leave room for the estimate's error without re-deriving after every run,
-# and still catch a netlist or an outline that is off by a tenth.
-UTILIZATION_TOLERANCE = 2.0
+# The outline moves in steps of one row (about 0.1 point).
+UTILIZATION_TOLERANCE = 0.5
 ASPECT = (1.3, 1.6)
 HALO = 2.0
 CHANNEL = 15.0
+# u_ybase_mem and u_elim_mem face each other across a channel for pin access
+# alone, which must stay free of rows.
+ROUTING_CHANNEL = 8.0
+ROUTING_FACES = ("u_ybase_mem", "u_elim_mem")
 TAP_REACH = 30.0
 POSITION_TOLERANCE = 0.01
 
 # instance prefix, x, y, orientation (DEF names), or None for a position that
 # follows the outline
 MACROS = {
-    "u_lu_mem": (78.00, 0.00, "N"),
-    "u_ybase_mem": (98.33, 0.00, "FN"),
+    "u_lu_mem": (91.00, 0.00, "N"),
+    "u_ybase_mem": (111.33, 0.00, "FN"),
     "u_elim_mem": (139.67, 0.00, "N"),
     "u_coef_mem": (0.00, 15.84, "FN"),
     "u_bstate_mem0": (0.00, 100.32, "FN"),
@@ -252,13 +254,21 @@ def check_macros(checks, design, masters):
     faults = []
     for prefix, (box, orient) in placed.items():
         side = pin_face(box, orient)
-        channel = (box[0] - CHANNEL, box[1], box[0], box[3]) if side == "west" else (box[2], box[1], box[2] + CHANNEL, box[3])
+        width = ROUTING_CHANNEL if prefix in ROUTING_FACES else CHANNEL
+        channel = (box[0] - width, box[1], box[0], box[3]) if side == "west" else (box[2], box[1], box[2] + width, box[3])
         if channel[0] < die[0] - 1e-6 or channel[2] > die[2] + 1e-6:
             faults.append(f"{prefix}: pins face the die edge")
         for other, (other_box, _) in placed.items():
             if other != prefix and overlap(channel, other_box):
-                faults.append(f"{prefix}: {other} lies in the {CHANNEL:g} um channel before its pins")
-    checks.record("pin channels", faults, f"{CHANNEL:g} um before every pin face")
+                faults.append(f"{prefix}: {other} lies in the {width:g} um channel before its pins")
+        if prefix in ROUTING_FACES:
+            for x, y, length in design["rows"]:
+                if overlap(channel, (x, y, x + length, y + 0.27)):
+                    faults.append(f"{prefix}: a row at {x:.2f} {y:.2f} lies in its routing channel")
+                    break
+    checks.record("pin channels", faults,
+                  f"{CHANNEL:g} um before every pin face, {ROUTING_CHANNEL:g} um without rows between "
+                  + " and ".join(ROUTING_FACES))
     return placed
 
 

@@ -88,9 +88,10 @@ foreach iterm [[$block findNet clk] getITerms] {
 lassign [centroid [dict get $sinks main]]  main_x  main_y
 lassign [centroid [dict get $sinks north]] north_x north_y
 
-# The root stands at the pin in the southwest corner. Repeaters at most 75 um
-# apart carry the trunk to a split buffer in the middle of the main region,
-# which feeds both taps.
+# The root stands at the pin in the southwest corner and drives the trunk to a
+# split buffer in the middle of the main region, which feeds both taps. The
+# trunk's wide wire (0.12 um on M4 and M5, 0.16 um on M6 and M7) has a fifth
+# of the plain wire's resistance, so a repeater is needed only beyond 200 um.
 lassign [[lindex [[$block findNet clk] getBTerms] 0] getFirstPinLocation] found pin_x pin_y
 set pin_y      $micron
 set trunk_cell BUFx16f_ASAP7_75t_SL
@@ -99,7 +100,7 @@ set trunk_nets [list clk]
 set driver [insert_buffer -buffer_cell $trunk_cell -net clk \
     -location [list [microns $pin_x] [microns $pin_y]] -buffer_name clk_trunk_root -net_name clk_trunk]
 set span   [expr {abs($main_x - $pin_x) + abs($main_y - $pin_y)}]
-set stages [expr {int(ceil($span / (75.0 * $micron)))}]
+set stages [expr {int(ceil($span / (200.0 * $micron)))}]
 for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$pin_x + ($main_x - $pin_x) * $stage / double($stages)}]
     set y [expr {$pin_y + ($main_y - $pin_y) * $stage / double($stages)}]

@@ -116,16 +116,4 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/eco.spef
 read_spef  $out/eco.spef
 
-set summary [open $out/eco_timing.rpt w]
-foreach {label value} [list \
-    "setup wns ss"  [sta::worst_slack -max -corner ss] \
-    "setup tns ss"  [sta::total_negative_slack -max -corner ss] \
-    "setup wns ff"  [sta::worst_slack -max -corner ff] \
-    "hold wns ss"   [sta::worst_slack -min -corner ss] \
-    "hold wns ff"   [sta::worst_slack -min -corner ff] \
-    "hold tns ff"   [sta::total_negative_slack -min -corner ff] \
-    "hold shift ss" [sta::worst_slack -min -corner ss_shift] \
-    "hold shift ff" [sta::worst_slack -min -corner ff_shift]] {
-    puts $summary [format "%-14s %9.1f ps" $label $value]
-}
-close $summary
+write_summary $out/eco_timing.rpt

@@ -48,16 +48,4 @@ report_checks -scenes ff -path_delay min -group_path_count 20 -endpoint_path_cou
     > $out/finish_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/finish_electrical.rpt
 
-set summary [open $out/finish_timing.rpt w]
-foreach {label value} [list \
-    "setup wns ss"  [sta::worst_slack -max -corner ss] \
-    "setup tns ss"  [sta::total_negative_slack -max -corner ss] \
-    "setup wns ff"  [sta::worst_slack -max -corner ff] \
-    "hold wns ss"   [sta::worst_slack -min -corner ss] \
-    "hold wns ff"   [sta::worst_slack -min -corner ff] \
-    "hold tns ff"   [sta::total_negative_slack -min -corner ff] \
-    "hold shift ss" [sta::worst_slack -min -corner ss_shift] \
-    "hold shift ff" [sta::worst_slack -min -corner ff_shift]] {
-    puts $summary [format "%-14s %9.1f ps" $label $value]
-}
-close $summary
+write_summary $out/finish_timing.rpt

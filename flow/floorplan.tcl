@@ -35,8 +35,8 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set top_row [expr {floor(($height - 42.0) / 0.048) * 0.048}]
 
 set plan [list \
-    u_lu_mem        78.00    0.00  R0 \
-    u_ybase_mem     98.33    0.00  MY \
+    u_lu_mem        91.00    0.00  R0 \
+    u_ybase_mem    111.33    0.00  MY \
     u_elim_mem     139.67    0.00  R0 \
     u_coef_mem       0.00   15.84  MY \
     u_bstate_mem0    0.00  100.32  MY \

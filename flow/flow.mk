@@ -2,10 +2,9 @@
 # flow.mk : layout stages, each redone when its inputs change
 # ============================================================================
 
-# The outline height is given in rows of 0.27 um. It was re-derived from the
-# first placement for 54% (cells, taps and macros over the core) and grows
-# only in y.
-FLOW_ROWS    ?= 890
+# The outline height is given in rows of 0.27 um, for 54% of the core under
+# the frozen netlist's cells, taps and macros. It grows only in y.
+FLOW_ROWS    ?= 910
 FLOW_DENSITY ?= 0.60
 FLOW_OUT     := $(BUILD)/flow
 FLOW_TOP     := emt_solver
@@ -157,10 +156,10 @@ flow:      place check_floorplan $(FLOW_OUT)/place.png
 
 # Every result is rebuilt as far as the GDS, then the whole sign-off and the
 # project's own checks run. Each of them runs even when an earlier one fails.
-# The own checks read the final layout, and the clock check the sign-off
-# run's slow parasitics.
+# The own checks read the final layout, the clock check the sign-off run's
+# slow parasitics, and the floorplan check the placed layout.
 SIGNOFF_OUT    := $(BUILD)/signoff/emt_solver
-SIGNOFF_CHECKS := check-scan check-clock check-vt check-ir
+SIGNOFF_CHECKS := check-scan check-clock check-vt xcheck check_floorplan
 SIGNOFF_LAYOUT := CHECK_DEF=$(FLOW_OUT)/final.def VT_DEF=$(FLOW_OUT)/final.def \
                   SCAN_NETLIST=$(FLOW_OUT)/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef
 

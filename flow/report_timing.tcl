@@ -18,14 +18,4 @@ report_checks -scenes ff -path_delay min -group_path_count 20 -endpoint_path_cou
     -format full_clock_expanded -fields {slew capacitance fanout input_pin} -digits 1 \
     > $out/${stage}_hold.rpt
 
-set summary [open $out/${stage}_timing.rpt w]
-foreach {label value} [list \
-    "setup wns ss" [sta::worst_slack -max -corner ss] \
-    "setup tns ss" [sta::total_negative_slack -max -corner ss] \
-    "setup wns ff" [sta::worst_slack -max -corner ff] \
-    "hold wns ss"  [sta::worst_slack -min -corner ss] \
-    "hold wns ff"  [sta::worst_slack -min -corner ff] \
-    "hold tns ff"  [sta::total_negative_slack -min -corner ff]] {
-    puts $summary [format "%-14s %9.1f ps" $label $value]
-}
-close $summary
+write_summary $out/${stage}_timing.rpt

@@ -7,21 +7,6 @@ source $::env(FLOW_DIR)/supply.tcl
 
 set out $::env(FLOW_OUT)
 
-proc write_summary {file} {
-    set summary [open $file w]
-    foreach {label value} [list \
-        "setup wns ss"  [sta::worst_slack -max -corner ss] \
-        "setup tns ss"  [sta::total_negative_slack -max -corner ss] \
-        "hold wns ss"   [sta::worst_slack -min -corner ss] \
-        "hold wns ff"   [sta::worst_slack -min -corner ff] \
-        "hold tns ff"   [sta::total_negative_slack -min -corner ff] \
-        "hold shift ss" [sta::worst_slack -min -corner ss_shift] \
-        "hold shift ff" [sta::worst_slack -min -corner ff_shift]] {
-        puts $summary [format "%-14s %9.1f ps" $label $value]
-    }
-    close $summary
-}
-
 # ============================================================================
 # Global route
 # ============================================================================

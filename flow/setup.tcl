@@ -85,6 +85,29 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ============================================================================
+# Timing summary
+# ============================================================================
+
+proc write_summary {file} {
+    set figures [list \
+        "setup wns ss" [sta::worst_slack -max -corner ss] \
+        "setup tns ss" [sta::total_negative_slack -max -corner ss] \
+        "setup wns ff" [sta::worst_slack -max -corner ff] \
+        "hold wns ss"  [sta::worst_slack -min -corner ss] \
+        "hold wns ff"  [sta::worst_slack -min -corner ff] \
+        "hold tns ff"  [sta::total_negative_slack -min -corner ff]]
+    if {"ss_shift" in [lmap scene [sta::scenes] { $scene name }]} {
+        lappend figures "hold shift ss" [sta::worst_slack -min -corner ss_shift] \
+                        "hold shift ff" [sta::worst_slack -min -corner ff_shift]
+    }
+    set summary [open $file w]
+    foreach {label value} $figures {
+        puts $summary [format "%-14s %9.1f ps" $label $value]
+    }
+    close $summary
+}
+
+# ============================================================================
 # Wires
 # ============================================================================
 

@@ -17,6 +17,7 @@ include tb/tb.mk
 include flow/flow.mk
 include checks/checks.mk
 include flow/release.mk
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

@@ -1,5 +1,5 @@
 # ============================================================================
-# sim.mk : four-state runs of the testbench under Poppy
+# sim.mk : simulator commands of the testbench and the unit tests
 # ============================================================================
 
 # The run list, plusargs and source lists come from tb/tb.mk, which the top
@@ -9,6 +9,10 @@ POPPY      := poppy
 POPPY_OPTS := --threads 2 --build-threads 2
 SIM4_DIR    = $(BUILD)/tb/sim4
 SIM4_SEED  ?= 1
+
+# Two-state builds of the testbench and the unit tests, which take
+# Verilator's options and C++ harnesses
+VERILATE   := $(POPPY) verilate
 
 .PHONY: sim4 xcheck
 
@@ -40,7 +44,7 @@ sim4-%:
 
 xcheck:
 	@mkdir -p $(SIM4_DIR)
-	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/xcheck_tb.sv > $(SIM4_DIR)/xcheck.f
+	@printf '%s\n' $(TB_MODELS) $(TB_RTL) tb/xcheck_tb.sv tb/tb_driver.sv > $(SIM4_DIR)/xcheck.f
 	@$(POPPY) sim -f $(SIM4_DIR)/xcheck.f --top xcheck_tb --seed $(SIM4_SEED) $(POPPY_OPTS) \
 	    > $(SIM4_DIR)/xcheck.log 2>&1; \
 	 status=$$?; \

@@ -58,7 +58,8 @@
   "bench": {
     "top": "emt_solver_tb",
     "files": [
-      "tb/emt_solver_tb.sv"
+      "tb/emt_solver_tb.sv",
+      "tb/tb_driver.sv"
     ],
     "inc": [],
     "data": [
@@ -76,7 +77,7 @@
       "+test=latelines +case=lines +seed=5",
       "+case=fulllist",
       "+case=pairs",
-      "+case=hostnode",
+      "+test=ratio +case=hostnode +period_ns=1.112 +cfg_period_ns=1.946",
       "+case=infinity"
     ],
     "timescale": "1ns/1ps"

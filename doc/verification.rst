@@ -84,3 +84,97 @@ Case             Network and purpose
 ``infinity``     branches with both ends grounded whose histories are infinite, in both
                  lanes.
 ===============  ============================================================================
+
+4. Register port at the clock bound
+===================================
+
+The front end takes a new request only after the acknowledge has been low
+for seven ``cfg_clk`` cycles, which needs ``clk`` to run at least 1.75 times
+as fast as ``cfg_clk`` (Interface, section 6). The testbench run ``ratio``
+(``+test=ratio +case=hostnode +period_ns=1.112 +cfg_period_ns=1.946``) holds
+the two clocks at exactly that ratio, 1,112 ps against 1,946 ps. Its own
+``+period_ns`` comes ahead of the one that every run is given, and the first
+one counts.
+
+The run checks the ratio and then makes the sequences below in order, every
+access back to back. The phase of ``cfg_clk`` against ``clk`` is set by
+lengthening one low phase of ``cfg_clk`` by less than a ``clk`` period, so
+``cfg_clk`` never runs faster than the bound.
+
+======================  ==================================================================
+Sequence                Accesses
+======================  ==================================================================
+back to back            16 rounds of a ``ROW_START`` write, an ``ID`` read, a read of the
+                        written register, a ``STATUS`` read, and a write and read of
+                        ``LINE_CFG``. Then a coefficient word and an LU word part by
+                        part, and every register read back again.
+withdrawn requests      320 requests, reads of ``FACTORED_SW`` and writes of
+                        ``STEP_COUNT``, withdrawn 0 to 9 cycles after they were raised,
+                        at 16 phases. Each is followed at once by a read of the other
+                        register.
+configuration resets    128 writes of ``STEP_COUNT`` met by a configuration reset 0 to 7
+                        cycles after they were raised, at 16 phases. Each is followed at
+                        once by a read of ``FACTORED_SW``.
+script                  the ``hostnode`` case, as in its own run
+held requests           a configuration reset during an acknowledge, and a write
+                        withdrawn during a step
+======================  ==================================================================
+
+A read that follows a withdrawn request or a reset must return its own
+register, and a withdrawn or reset write must leave either the old or the new
+word.
+
+The run passes. Of the 320 withdrawn requests, 250 fell before their
+acknowledge, and 109 of the 128 reset writes lost their acknowledge. Every
+write was still made, because the idle core serves a request within a few
+cycles. The run fails at its first phase when the quiet period is removed or
+cut to one cycle in a scratch copy of ``reg_port.v``, with reads that return
+the answer to the withdrawn request. It passes with a quiet period of two to
+four cycles. With the real RTL, the run's register checks also passed with
+the ratio at 1.25, 1.0 and 0.5, where only its ratio check failed. The run
+therefore shows that the port works at the bound, but not that the bound is
+tight.
+
+5. Mutants answered by proof
+============================
+
+The sign-off mutant check left the two survivors below in the
+refactorization sequencer. Neither can change a port of the block, so each is
+answered by a proof instead of a test. The proofs were run with SymbiYosys
+(k-induction, yices) on ``refactor_seq`` with every input free, on copies of
+the RTL with the assertions added. The copies and scripts are not kept in the
+repository. Each mutant was also built into the testbench from a copy of
+``rtl/``, and every run passed with the same log as the unchanged RTL.
+
+=====================  ============================================  ======================================
+Mutant                 Change                                        Result
+=====================  ============================================  ======================================
+``refac_chain.v:77``   ``running`` stuck at 1 in ``recip_granted``   equal in every state after a reset,
+                       (``chain[1]``)                                proved
+``refac_colq.v:95``    ``push`` stuck at 1 in the ``entry`` update   equal at the ports of
+                                                                     ``refactor_seq``, proved
+=====================  ============================================  ======================================
+
+``step_count`` leaves zero only at a start, which also sets ``running``, or
+at a grant, and a chain is granted only while it runs or in the cycle of its
+start. A clear or a reset zeroes both. So ``step_count[2]`` implies
+``running`` in every state after a reset, and the mutant's ``recip_granted``
+equals the original's. The proof asserted ``!step_count[2] || running`` in
+both chains from any start state with a reset in the first cycle, and passed.
+Without the reset it fails at step 1.
+
+Without a push, the ``refac_colq`` mutant writes the incoming word into
+``entry[queue_count]``, or into ``entry[queue_count - 1]`` with a pop, which
+lies outside the queue after that cycle. It changes ``head_column``,
+``head_addr`` and ``head_last`` only while ``head_valid`` is low.
+``refactor_seq`` reads them only under ``store_open`` or ``grant_store``, or
+through the ``load_store`` registers, which reach the FMA only when
+``load_source`` is ``SRC_STORE``. The proof kept the mutant's queue beside the
+original's from one common start state and proved four properties. Every
+entry below ``queue_count`` is equal in both queues, a pop never finds the
+queue empty, ``store_open`` and ``grant_store`` imply ``column_valid``, and
+``SRC_STORE`` in the load stage follows a cycle with ``column_valid`` high.
+Asserting equal heads while the queue is empty fails at step 1, which shows
+the change at the unit's own outputs. The places that read the head
+(``refactor_seq.v`` lines 394 to 398, 472 to 478, 549 to 556, 711, 718 and
+763) were taken from the source and are not part of the proof.

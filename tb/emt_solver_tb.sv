@@ -52,14 +52,14 @@ module emt_solver_tb;
   // Design under test
   // ==========================================================================
 
-  logic        clk         = 1'b0;
-  logic        rst_n       = 1'b0;
-  logic        cfg_clk     = 1'b0;
-  logic        cfg_rst_n   = 1'b0;
-  logic        reg_req     = 1'b0;
-  logic        reg_we      = 1'b0;
-  logic [15:0] reg_addr    = '0;
-  logic [31:0] reg_wdata   = '0;
+  wire         clk;
+  wire         rst_n;
+  wire         cfg_clk;
+  wire         cfg_rst_n;
+  wire         reg_req;
+  wire         reg_we;
+  wire  [15:0] reg_addr;
+  wire  [31:0] reg_wdata;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   logic        step_start  = 1'b0;
@@ -116,6 +116,19 @@ module emt_solver_tb;
     .scan_out    (scan_out)
   );
 
+  tb_driver u_driver (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
+
   // ==========================================================================
   // Run settings
   // ==========================================================================
@@ -139,6 +152,7 @@ module emt_solver_tb;
 
   task automatic read_settings();
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cfg_period_ns=%f", cfg_period_ns));
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("late_cycles=%d", late_cycles));
@@ -207,23 +221,12 @@ module emt_solver_tb;
   // Clocks
   // ==========================================================================
 
-  task automatic run_clock();
-    int period_ps = $rtoi(period_ns * 1000.0 + 0.5);
-    int high_ps   = period_ps / 2;
-    forever begin
-      #(high_ps / 1000.0)               clk = 1'b1;
-      #((period_ps - high_ps) / 1000.0) clk = 1'b0;
-    end
-  endtask
-
-  task automatic run_cfg_clock();
-    #(cfg_phase_ns);
-    forever begin
-      cfg_clk = 1'b1;
-      #(cfg_period_ns / 2.0);
-      cfg_clk = 1'b0;
-      #(cfg_period_ns / 2.0);
-    end
+  task automatic start_clocks();
+    u_driver.period_ns     = period_ns;
+    u_driver.cfg_period_ns = cfg_period_ns;
+    u_driver.cfg_phase_ns  = cfg_phase_ns;
+    u_driver.access_limit  = ACCESS_LIMIT;
+    u_driver.start_clocks();
   endtask
 
   // ==========================================================================
@@ -279,7 +282,6 @@ module emt_solver_tb;
   // ==========================================================================
 
   bit          host_owned  = 1'b0;
-  bit          host_abort  = 1'b0;
   int          step_epoch  = 0;
 
   int          node_count  = 0;
@@ -311,50 +313,32 @@ module emt_solver_tb;
                         input  logic [31:0] wdata,
                         output logic [31:0] rdata,
                         output bit          ok);
-    int waited = 0;
     bit raised_in_step;
     int epoch;
-    ok    = 1'b0;
+    bit released;
+    bit timed_out;
     rdata = '0;
 
-    @(negedge cfg_clk);
-    reg_we         = we;
-    reg_addr       = addr;
-    reg_wdata      = wdata;
-    reg_req        = 1'b1;
+    u_driver.raise(we, addr, wdata);
     raised_in_step = step_running;
     epoch          = step_epoch;
 
-    forever begin
-      @(posedge cfg_clk);
-      if (host_abort) break;
-      if (reg_ack === 1'b1) begin
-        ok = 1'b1;
-        break;
-      end
-      waited++;
-      if (waited > ACCESS_LIMIT) begin
-        fail($sformatf("no reg_ack for %s of 0x%04h", we ? "write" : "read", addr));
-        finish_bench();
-      end
+    u_driver.await_ack(1'b1, ok, timed_out);
+    if (timed_out) begin
+      fail($sformatf("no reg_ack for %s of 0x%04h", we ? "write" : "read", addr));
+      finish_bench();
     end
     rdata = reg_rdata;
     if (ok && raised_in_step && epoch == step_epoch && !front_end_read(we, addr))
       fail($sformatf("access to 0x%04h acknowledged during a step", addr));
 
-    @(negedge cfg_clk);
-    reg_req = 1'b0;
+    u_driver.lower();
     if (!ok) return;
 
-    waited = 0;
-    forever begin
-      @(posedge cfg_clk);
-      if (host_abort || reg_ack === 1'b0) break;
-      waited++;
-      if (waited > ACCESS_LIMIT) begin
-        fail($sformatf("reg_ack stays high after the access to 0x%04h", addr));
-        finish_bench();
-      end
+    u_driver.await_ack(1'b0, released, timed_out);
+    if (timed_out) begin
+      fail($sformatf("reg_ack stays high after the access to 0x%04h", addr));
+      finish_bench();
     end
     progress();
   endtask
@@ -461,10 +445,10 @@ module emt_solver_tb;
                      what, addr, value, expected, mask));
   endtask
 
-  task automatic check_status(input string what, input bit in_reset = 1'b0);
+  task automatic check_status(input string what, input bit in_reset = 1'b0, input int lag = STATUS_LAG);
     logic [31:0] expected;
     logic [31:0] mask = 32'h7F;
-    repeat (STATUS_LAG) @(posedge cfg_clk);
+    repeat (lag) @(posedge cfg_clk);
     expected = '0;
     expected[ST_CORE_RESET]    = in_reset;
     expected[ST_FACTORS_VALID] = exp_factors_valid;
@@ -766,10 +750,8 @@ module emt_solver_tb;
   // Resets
   // ==========================================================================
 
-  // A pin changes away from both clocks' rising edges.
   task automatic core_reset(input int cycles);
-    @(negedge clk);
-    rst_n        = 1'b0;
+    u_driver.core_reset_begin();
     streams_off  = 1'b1;
     script_abort = 1'b1;
     flush_streams();
@@ -779,47 +761,18 @@ module emt_solver_tb;
     exp_error         = 1'b0;
     exp_refactored    = 1'b0;
     factors_known     = 1'b1;
-    repeat (cycles) @(posedge clk);
-    #(0.3 * period_ns);
-    rst_n        = 1'b1;
+    u_driver.core_reset_end(cycles);
     streams_off  = 1'b0;
     progress();
   endtask
 
-  // A raised request stays up until the second cfg_clk edge after the pin
-  // falls, so that the synchronized reset meets it in the front end.
   task automatic cfg_reset(input int cycles);
-    @(negedge cfg_clk);
-    cfg_rst_n = 1'b0;
-    fork
-      begin
-        repeat (cycles) @(posedge cfg_clk);
-        #(0.2 * cfg_period_ns);
-        cfg_rst_n = 1'b1;
-      end
-      begin
-        @(negedge cfg_clk);
-        host_abort = 1'b1;
-      end
-    join
-    @(negedge cfg_clk);
-    host_abort = 1'b0;
+    u_driver.cfg_reset(cycles);
     progress();
   endtask
 
   task automatic power_up();
-    fork
-      begin
-        repeat (24) @(posedge clk);
-        #(0.3 * period_ns);
-        rst_n = 1'b1;
-      end
-      begin
-        repeat (6) @(posedge cfg_clk);
-        #(0.2 * cfg_period_ns);
-        cfg_rst_n = 1'b1;
-      end
-    join
+    u_driver.power_up();
     progress();
   endtask
 
@@ -1304,15 +1257,10 @@ module emt_solver_tb;
     free_outputs = 1'b1;
     host_lock();
     free_step(factored);
-    @(negedge cfg_clk);
-    reg_we    = 1'b1;
-    reg_addr  = spare_addr;
-    reg_wdata = (~held & spare_mask()) | 32'h1;
-    reg_req   = 1'b1;
+    u_driver.raise(1'b1, spare_addr, (~held & spare_mask()) | 32'h1);
     repeat (6) @(posedge cfg_clk);
     if (!step_running || reg_ack !== 1'b0) fail("step too short to withdraw a write in it");
-    @(negedge cfg_clk);
-    reg_req = 1'b0;
+    u_driver.lower();
     host_unlock();
     reg_expect(ADDR_NODE_COUNT, 32'(script_node_count), 32'hFFFF_FFFF, "first read after a withdrawn write");
     reg_expect(spare_addr, held, 32'hFFFF_FFFF, "spare register after a withdrawn write");
@@ -1333,10 +1281,7 @@ module emt_solver_tb;
     for (int i = 0; i < 2; i++) begin
       int waited = 0;
       host_lock();
-      @(negedge cfg_clk);
-      reg_we   = 1'b0;
-      reg_addr = addrs[i];
-      reg_req  = 1'b1;
+      u_driver.raise(1'b0, addrs[i], reg_wdata);
       while (reg_ack !== 1'b1) begin
         @(posedge cfg_clk);
         if (++waited > ACCESS_LIMIT) begin
@@ -1352,8 +1297,7 @@ module emt_solver_tb;
           repeat (5) @(posedge cfg_clk);
           if (reg_ack !== 1'b0)
             fail($sformatf("reg_ack of 0x%04h still high in a configuration reset", addrs[i]));
-          @(negedge cfg_clk);
-          reg_req = 1'b0;
+          u_driver.lower();
         end
       join
       host_unlock();
@@ -1410,6 +1354,162 @@ module emt_solver_tb;
     if (began == 0 || waited == 0) fail("step_start never met both outcomes of a host read");
     drain("free steps");
     free_outputs = 1'b0;
+  endtask
+
+  // ==========================================================================
+  // Register port at the clock bound
+  // ==========================================================================
+
+  // Interface section 6 needs clk at least 1.75 times as fast as cfg_clk.
+  // The run gives both periods (+period_ns=1.112 +cfg_period_ns=1.946), so
+  // that the ratio is exact in whole picoseconds.
+  task automatic check_clock_ratio();
+    int  period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    int  cfg_ps    = 2 * $rtoi(cfg_period_ns * 500.0 + 0.5);
+    real ratio     = real'(cfg_ps) / real'(period_ps);
+    $display("INFO clk period %0d ps, cfg_clk period %0d ps, ratio %0.4f", period_ps, cfg_ps, ratio);
+    if (cfg_ps * 4 != period_ps * 7)
+      fail($sformatf("clock ratio %0.4f, this test needs exactly 1.75", ratio));
+  endtask
+
+  // Core and front-end accesses back to back, each value read at once and
+  // again after the burst. The script loads its own values afterwards.
+  task automatic back_to_back();
+    logic [31:0] row_words  [16];
+    logic [31:0] line_words [16];
+    logic [31:0] coef_word  [4];
+    stage = "back-to-back accesses";
+    for (int i = 0; i < 16; i++) begin
+      row_words[i]  = (32'h9E37_79B9 * (i + 1)) & 32'h7FF;
+      line_words[i] = (32'h7F4A_7C15 * (i + 3)) & 32'h0001_FFFF;
+      reg_write(ADDR_ROW_START + 16'(i), row_words[i]);
+      reg_expect(ADDR_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after a core write");
+      reg_expect(ADDR_ROW_START + 16'(i), row_words[i], 32'h7FF, "ROW_START after a front-end read");
+      check_status("between core accesses", 1'b0, 0);
+      reg_write(ADDR_LINE_CFG + 16'(i), line_words[i]);
+      reg_expect(ADDR_LINE_CFG + 16'(i), line_words[i], 32'h8001_FFFF, "LINE_CFG written just before");
+    end
+    for (int p = 0; p < 4; p++) begin
+      coef_word[p] = 32'hA5A5_0000 ^ (32'h0101_0101 << p);
+      reg_write(16'h4000 + 16'(4 * 255 + p), coef_word[p]);
+    end
+    for (int p = 0; p < 4; p++)
+      reg_expect(16'h4000 + 16'(4 * 255 + p), coef_word[p], 32'hFFFF_FFFF, "coefficient word part");
+    reg_write(16'h1000 + 16'(2 * 2047), 32'h1357_9BDF);
+    reg_write(16'h1000 + 16'(2 * 2047 + 1), 32'h5B);
+    reg_expect(16'h1000 + 16'(2 * 2047), 32'h1357_9BDF, 32'hFFFF_FFFF, "LU word part 0");
+    reg_expect(16'h1000 + 16'(2 * 2047 + 1), 32'h5B, 32'h7F, "LU word part 1");
+    for (int i = 0; i < 16; i++) begin
+      reg_expect(ADDR_ROW_START + 16'(i), row_words[i], 32'h7FF, "ROW_START after the burst");
+      reg_expect(ADDR_LINE_CFG + 16'(i), line_words[i], 32'h8001_FFFF, "LINE_CFG after the burst");
+    end
+  endtask
+
+  // A request withdrawn before its acknowledge, then at once a read of
+  // another register, at every delay of the withdrawal and at 16 phases of
+  // cfg_clk against clk. The read must return its own register, never the
+  // answer to the withdrawn request. A withdrawn write is made or not made.
+  task automatic withdrawn_requests();
+    logic [31:0] factored = 32'hC3A5_0F1E;
+    logic [31:0] count    = 32'h0123_4567;
+    int          made     = 0;
+    int          writes   = 0;
+    int          trials   = 0;
+    int          early    = 0;
+    int          period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    stage = "requests withdrawn at the clock bound";
+    reg_write(ADDR_FACTORED_SW, factored);
+    reg_write(ADDR_STEP_COUNT, count);
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int delay = 0; delay < 10; delay++) begin
+        for (int write = 0; write < 2; write++) begin
+          logic [31:0] word = count ^ 32'h5A00_0000 ^ 32'(trials);
+          logic [31:0] value;
+          bit          ok;
+          bit          seen;
+          bit          timed_out;
+          trials++;
+          host_lock();
+          u_driver.align_cfg_clock((phase * period_ps / 16) / 1000.0);
+          if (write) u_driver.raise(1'b1, ADDR_STEP_COUNT, word);
+          else       u_driver.raise(1'b0, ADDR_FACTORED_SW, '0);
+          repeat (delay) @(posedge cfg_clk);
+          if (reg_ack !== 1'b1) early++;
+          u_driver.lower();
+          u_driver.await_ack(1'b0, seen, timed_out);
+          if (!seen) fail("reg_ack stays high after a withdrawn request");
+          access(1'b0, write ? ADDR_FACTORED_SW : ADDR_STEP_COUNT, '0, value, ok);
+          host_unlock();
+          if (!ok) fail("read after a withdrawn request abandoned");
+          else if (write && value !== factored)
+            fail($sformatf("FACTORED_SW read after a withdrawn write, %0d cycles in, phase %0d/16: 0x%08h, expected 0x%08h",
+                           delay, phase, value, factored));
+          else if (!write && value !== count)
+            fail($sformatf("STEP_COUNT read after a withdrawn read, %0d cycles in, phase %0d/16: 0x%08h, expected 0x%08h",
+                           delay, phase, value, count));
+          if (write) begin
+            writes++;
+            reg_read(ADDR_STEP_COUNT, value);
+            if (value === word) begin
+              made++;
+              count = word;
+            end else if (value !== count)
+              fail($sformatf("STEP_COUNT 0x%08h after a withdrawn write of 0x%08h, held 0x%08h", value, word, count));
+          end
+        end
+      end
+    end
+    $display("INFO withdrawn requests: %0d trials, %0d withdrawn before reg_ack, %0d of %0d writes made",
+             trials, early, made, writes);
+    if (early == 0) fail("no request withdrawn before its acknowledge");
+  endtask
+
+  // A configuration reset while a write waits for its acknowledge, then at
+  // once a read of another register, at 8 delays and 16 phases.
+  task automatic cfg_resets_in_access();
+    logic [31:0] factored = 32'h3C5A_F0E1;
+    logic [31:0] count    = 32'h7654_3210;
+    int          made      = 0;
+    int          trials    = 0;
+    int          abandoned = 0;
+    int          period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    stage = "configuration resets at the clock bound";
+    reg_write(ADDR_FACTORED_SW, factored);
+    reg_write(ADDR_STEP_COUNT, count);
+    for (int phase = 0; phase < 16; phase++) begin
+      for (int delay = 0; delay < 8; delay++) begin
+        logic [31:0] word = count ^ 32'h00A5_0000 ^ 32'(trials);
+        logic [31:0] value;
+        bit          ok;
+        trials++;
+        host_lock();
+        u_driver.align_cfg_clock((phase * period_ps / 16) / 1000.0);
+        fork
+          access(1'b1, ADDR_STEP_COUNT, word, value, ok);
+          begin
+            repeat (delay) @(posedge cfg_clk);
+            cfg_reset(1 + delay % 2);
+          end
+        join
+        if (!ok) abandoned++;
+        access(1'b0, ADDR_FACTORED_SW, '0, value, ok);
+        host_unlock();
+        if (!ok) fail("read after a configuration reset abandoned");
+        else if (value !== factored)
+          fail($sformatf("FACTORED_SW read after a configuration reset %0d cycles into a write, phase %0d/16: 0x%08h, expected 0x%08h",
+                         delay, phase, value, factored));
+        reg_read(ADDR_STEP_COUNT, value);
+        if (value === word) begin
+          made++;
+          count = word;
+        end else if (value !== count)
+          fail($sformatf("STEP_COUNT 0x%08h after a configuration reset in a write of 0x%08h, held 0x%08h",
+                         value, word, count));
+      end
+    end
+    $display("INFO configuration resets in a write: %0d trials, %0d abandoned, %0d writes made",
+             trials, abandoned, made);
+    if (abandoned == 0) fail("no write abandoned by a configuration reset");
   endtask
 
   // ==========================================================================
@@ -1537,6 +1637,20 @@ module emt_solver_tb;
     join
     drain("end of script");
     start_meets_access();
+  endtask
+
+  // Register port with clk exactly 1.75 times as fast as cfg_clk, then the
+  // case's script and the withdrawn and reset accesses that need the bound.
+  task automatic test_ratio();
+    check_clock_ratio();
+    back_to_back();
+    withdrawn_requests();
+    cfg_resets_in_access();
+    test_plain();
+    pick_spare();
+    cfg_reset_in_ack();
+    lines_off();
+    withdrawn_write();
   endtask
 
   // Core reset within each kind of traffic, a long core reset with status
@@ -1739,10 +1853,7 @@ module emt_solver_tb;
     read_settings();
     load_script();
     load_prediction();
-    fork
-      run_clock();
-      run_cfg_clock();
-    join_none
+    start_clocks();
     power_up();
     first_access_after_power_up();
     check_identity();
@@ -1754,6 +1865,7 @@ module emt_solver_tb;
       "stall":     test_stall();
       "latelines": test_late_lines();
       "plain":     test_plain();
+      "ratio":     test_ratio();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_bench();

@@ -6,7 +6,7 @@
 # Runs and their plusargs
 # ----------------------------------------------------------------------------
 
-TB_RUNS := workload resets access stall corners scatter lines latelines fulllist pairs hostnode infinity
+TB_RUNS := workload resets access stall corners scatter lines latelines fulllist pairs hostnode infinity ratio
 
 TB_ARGS_workload  := +test=workload +case=stated
 TB_ARGS_resets    := +test=resets +case=small
@@ -20,6 +20,10 @@ TB_ARGS_fulllist  := +case=fulllist
 TB_ARGS_pairs     := +case=pairs
 TB_ARGS_hostnode  := +case=hostnode
 TB_ARGS_infinity  := +case=infinity
+
+# The first +period_ns on the command line counts, so the ratio run keeps
+# its own core period ahead of the one that every run is given.
+TB_ARGS_ratio     := +test=ratio +case=hostnode +period_ns=1.112 +cfg_period_ns=1.946
 
 TB_PERIOD_NS := 1.111
 
@@ -36,7 +40,7 @@ TB_SOURCES  := $(TB_MODELS) $(TB_RTL) $(TB_BENCH)
 
 $(TB_BIN): $(TB_SOURCES) tb/tb.mk
 	@mkdir -p $(TB_DIR)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
+	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
 	    --top-module emt_solver_tb --Mdir $(TB_DIR)/obj -o emt_solver_tb \
 	    $(TB_SOURCES) > $(TB_DIR)/build.log 2>&1 || { tail -40 $(TB_DIR)/build.log; exit 1; }
 

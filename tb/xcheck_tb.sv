@@ -6,22 +6,21 @@
 
 module xcheck_tb;
 
-  localparam real PERIOD_NS     = 1.111;
-  localparam real CFG_PERIOD_NS = 5.0;
-  localparam int  RUN_CYCLES    = 3000;
+  localparam int RUN_CYCLES   = 3000;
+  localparam int ACCESS_LIMIT = 200;    // cfg_clk cycles
 
   // ==========================================================================
   // Design under test, every input driven
   // ==========================================================================
 
-  logic        clk         = 1'b0;
-  logic        rst_n       = 1'b0;
-  logic        cfg_clk     = 1'b0;
-  logic        cfg_rst_n   = 1'b0;
-  logic        reg_req     = 1'b0;
-  logic        reg_we      = 1'b0;
-  logic [15:0] reg_addr    = '0;
-  logic [31:0] reg_wdata   = '0;
+  wire         clk;
+  wire         rst_n;
+  wire         cfg_clk;
+  wire         cfg_rst_n;
+  wire         reg_req;
+  wire         reg_we;
+  wire  [15:0] reg_addr;
+  wire  [31:0] reg_wdata;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   logic        step_start  = 1'b0;
@@ -78,12 +77,18 @@ module xcheck_tb;
     .scan_out    (scan_out)
   );
 
-  always #(PERIOD_NS / 2.0) clk = ~clk;
-
-  initial begin
-    #(0.3137);
-    forever #(CFG_PERIOD_NS / 2.0) cfg_clk = ~cfg_clk;
-  end
+  tb_driver u_driver (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .cfg_clk   (cfg_clk),
+    .cfg_rst_n (cfg_rst_n),
+    .reg_req   (reg_req),
+    .reg_we    (reg_we),
+    .reg_addr  (reg_addr),
+    .reg_wdata (reg_wdata),
+    .reg_ack   (reg_ack),
+    .reg_rdata (reg_rdata)
+  );
 
   // ==========================================================================
   // Checks, armed once each reset has reached its domain
@@ -119,34 +124,19 @@ module xcheck_tb;
   // ==========================================================================
 
   task automatic access(input bit we, input logic [15:0] addr, input logic [31:0] data);
-    int waited = 0;
-    @(negedge cfg_clk);
-    reg_we    = we;
-    reg_addr  = addr;
-    reg_wdata = data;
-    reg_req   = 1'b1;
-    while (reg_ack !== 1'b1 && waited < 200) begin
-      @(posedge cfg_clk);
-      waited++;
-    end
-    @(negedge cfg_clk);
-    reg_req = 1'b0;
-    while (reg_ack !== 1'b0 && waited < 400) begin
-      @(posedge cfg_clk);
-      waited++;
-    end
-    if (waited >= 200) begin
+    logic [31:0] unused;
+    bit          ok;
+    u_driver.access(we, addr, data, unused, ok);
+    if (!ok) begin
       bad++;
       $error("register access to 0x%04h not completed", addr);
     end
   endtask
 
   initial begin
-    repeat (24) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
+    u_driver.access_limit = ACCESS_LIMIT;
+    u_driver.start_clocks();
+    u_driver.power_up();
     repeat (8) @(posedge cfg_clk);
 
     // front-end reads, a core write and read, a refused step
@@ -161,16 +151,8 @@ module xcheck_tb;
 
     // a core reset and a configuration reset on their own
     repeat (20) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b0;
-    repeat (20) @(posedge clk);
-    @(negedge clk);
-    rst_n = 1'b1;
-    @(negedge cfg_clk);
-    cfg_rst_n = 1'b0;
-    repeat (6) @(posedge cfg_clk);
-    @(negedge cfg_clk);
-    cfg_rst_n = 1'b1;
+    u_driver.core_reset(20);
+    u_driver.cfg_reset(6);
 
     repeat (RUN_CYCLES) @(posedge clk);
     if (!core_armed || !cfg_armed) begin

@@ -19,6 +19,6 @@ $(FP_BUILD)/fp32.o: model/fp32.c model/fp32.h
 	$(CC) -O2 -std=c99 -Wall -c -o $@ model/fp32.c
 
 $(FP_BUILD)/obj/Vfp_bench: $(FP_SOURCES) tests/unit/fp/fp_bench.cpp $(FP_BUILD)/fp32.o
-	verilator --cc --exe --build -j 2 -O3 -Wall --top-module fp_bench \
+	$(VERILATE) --cc --exe --build -j 2 -O3 -Wall --top-module fp_bench \
 	    --Mdir $(FP_BUILD)/obj -CFLAGS "-O2 -I$(abspath model)" \
 	    $(FP_SOURCES) $(abspath tests/unit/fp/fp_bench.cpp) $(FP_BUILD)/fp32.o

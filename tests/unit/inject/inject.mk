@@ -19,6 +19,6 @@ $(INJECT_BUILD)/fp32.o: model/fp32.c model/fp32.h
 
 $(INJECT_BUILD)/obj/Vinject_unit: $(INJECT_SOURCES) tests/unit/inject/inject_bench.cpp \
         $(INJECT_BUILD)/fp32.o
-	verilator --cc --exe --build -j 2 -O3 -Wall -Wno-UNUSEDSIGNAL --top-module inject_unit \
+	$(VERILATE) --cc --exe --build -j 2 -O3 -Wall -Wno-UNUSEDSIGNAL --top-module inject_unit \
 	    --Mdir $(@D) -CFLAGS "-O2 -I$(CURDIR)/model" \
-	    $(INJECT_SOURCES) $(CURDIR)/tests/unit/inject/inject_bench.cpp $(CURDIR)/$(INJECT_BUILD)/fp32.o
+	    $(INJECT_SOURCES) $(CURDIR)/tests/unit/inject/inject_bench.cpp $(abspath $(INJECT_BUILD))/fp32.o

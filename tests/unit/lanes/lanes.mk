@@ -24,6 +24,6 @@ $(LANES_BUILD)/one/Vbranch_unit: LANE_COUNT := 1
 
 $(LANES_BUILD)/two/Vbranch_unit $(LANES_BUILD)/one/Vbranch_unit: $(LANES_SOURCES) \
         tests/unit/lanes/lanes_bench.cpp $(LANES_BUILD)/fp32.o
-	verilator --cc --exe --build -j 2 -O3 -Wall -Wno-UNUSEDSIGNAL --top-module branch_unit \
+	$(VERILATE) --cc --exe --build -j 2 -O3 -Wall -Wno-UNUSEDSIGNAL --top-module branch_unit \
 	    -GLANES=$(LANE_COUNT) --Mdir $(@D) -CFLAGS "-O2 -DLANES=$(LANE_COUNT) -I$(CURDIR)/model" \
-	    $(LANES_SOURCES) $(CURDIR)/tests/unit/lanes/lanes_bench.cpp $(CURDIR)/$(LANES_BUILD)/fp32.o
+	    $(LANES_SOURCES) $(CURDIR)/tests/unit/lanes/lanes_bench.cpp $(abspath $(LANES_BUILD))/fp32.o

@@ -3,7 +3,6 @@
 # ============================================================================
 
 BUILD         ?= build
-VERILATOR     ?= verilator
 REFAC_DIR     := tests/unit/refac
 REFAC_OUT     := $(BUILD)/refac/unit
 REFAC_CASES   ?= 200
@@ -26,7 +25,7 @@ unit-refac: $(REFAC_OUT)/Vrefac_tb
 # name on the search path.
 $(REFAC_OUT)/Vrefac_tb: $(REFAC_DEPENDS)
 	@mkdir -p $(REFAC_OUT)
-	$(VERILATOR) --cc --exe --build -j 2 -O2 --top-module refac_tb \
+	$(VERILATE) --cc --exe --build -j 2 -O2 --top-module refac_tb \
 	    -Wno-fatal -Wno-WIDTH -Wno-UNUSED --x-assign unique --x-initial unique \
 	    $(REFAC_SEARCH) -CFLAGS "-O2 -I$(abspath model) -I$(abspath $(REFAC_DIR))" \
 	    --Mdir $(REFAC_OUT) -o Vrefac_tb $(REFAC_TOP) $(REFAC_C)

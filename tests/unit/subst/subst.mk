@@ -3,7 +3,6 @@
 # ============================================================================
 
 BUILD         ?= build
-VERILATOR     ?= verilator
 
 SUBST_TEST    := tests/unit/subst
 SUBST_OBJ     := $(BUILD)/unit/subst
@@ -20,7 +19,7 @@ unit-subst: $(SUBST_RTL) $(SUBST_FMA) $(SUBST_FP32) $(SUBST_TEST)/subst_tb.v $(S
 	rm -rf $(SUBST_OBJ)
 	mkdir -p $(SUBST_OBJ)
 	$(CC) -O1 -c $(SUBST_FP32) -o $(SUBST_OBJ)/fp32.o
-	$(VERILATOR) --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATE) --cc --exe --build -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module subst_tb -y rtl --Mdir $(SUBST_OBJ) \
 	    -CFLAGS "-O1 -I$(abspath $(dir $(SUBST_FP32)))" \
 	    $(SUBST_TEST)/subst_tb.v $(SUBST_RTL) $(SUBST_FMA) \

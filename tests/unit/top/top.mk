@@ -15,8 +15,12 @@ TOP_MODELS  := tb/models/fakeram7_2048x39.v tb/models/fakeram_256x128.v \
 unit-top: $(TOP_BUILD)/obj/Vtop_tb
 	$(TOP_BUILD)/obj/Vtop_tb
 
-$(TOP_BUILD)/obj/Vtop_tb: $(TOP_SOURCES) $(TOP_MODELS) tests/unit/top/top_tb.sv
+# The driver sets its own time unit, so it comes after the bench, whose
+# delays are in picoseconds.
+TOP_BENCH   := tests/unit/top/top_tb.sv tb/tb_driver.sv
+
+$(TOP_BUILD)/obj/Vtop_tb: $(TOP_SOURCES) $(TOP_MODELS) $(TOP_BENCH)
 	@mkdir -p $(TOP_BUILD)
-	verilator --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	$(VERILATE) --binary --timing --timescale 1ps/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
 	    --top-module top_tb --Mdir $(TOP_BUILD)/obj \
-	    $(TOP_SOURCES) $(TOP_MODELS) tests/unit/top/top_tb.sv
+	    $(TOP_SOURCES) $(TOP_MODELS) $(TOP_BENCH)

@@ -4,20 +4,18 @@
 
 module top_tb;
 
-    localparam CORE_HALF = 556;
-    localparam CFG_HALF  = 2500;
     localparam ID_VALUE  = 32'h454D5401;
     localparam TIMEOUT   = 400;
 
-    reg         clk       = 1'b0;
-    reg         cfg_clk   = 1'b0;
-    reg         rst_n     = 1'b0;
-    reg         cfg_rst_n = 1'b0;
+    wire        clk;
+    wire        cfg_clk;
+    wire        rst_n;
+    wire        cfg_rst_n;
 
-    reg         reg_req   = 1'b0;
-    reg         reg_we    = 1'b0;
-    reg  [15:0] reg_addr  = 16'd0;
-    reg  [31:0] reg_wdata = 32'd0;
+    wire        reg_req;
+    wire        reg_we;
+    wire [15:0] reg_addr;
+    wire [31:0] reg_wdata;
     wire        reg_ack;
     wire [31:0] reg_rdata;
 
@@ -35,8 +33,18 @@ module top_tb;
     wire        lx_rx_ready;
     wire [7:0]  scan_out;
 
-    always #CORE_HALF clk = ~clk;
-    always #CFG_HALF cfg_clk = ~cfg_clk;
+    tb_driver u_driver (
+        .clk       (clk),
+        .rst_n     (rst_n),
+        .cfg_clk   (cfg_clk),
+        .cfg_rst_n (cfg_rst_n),
+        .reg_req   (reg_req),
+        .reg_we    (reg_we),
+        .reg_addr  (reg_addr),
+        .reg_wdata (reg_wdata),
+        .reg_ack   (reg_ack),
+        .reg_rdata (reg_rdata)
+    );
 
     emt_solver dut (
         .clk         (clk),
@@ -91,40 +99,26 @@ module top_tb;
     // Register port host
     // ========================================================================
 
-    // The host drives just after the rising edge of cfg_clk and samples on it.
     task automatic request(input logic we, input logic [15:0] addr, input logic [31:0] data);
-        integer waited;
-        waited = 0;
-        while (reg_ack !== 1'b0 && waited < TIMEOUT) begin
-            @(posedge cfg_clk);
-            waited = waited + 1;
-        end
-        #100;
-        reg_we    = we;
-        reg_addr  = addr;
-        reg_wdata = data;
-        reg_req   = 1'b1;
+        bit seen;
+        bit timed_out;
+        if (reg_ack !== 1'b0)
+            u_driver.await_ack(1'b0, seen, timed_out);
+        u_driver.raise(we, addr, data);
     endtask
 
     task automatic finish_request(input string what, output logic [31:0] data);
-        integer waited;
-        waited = 0;
-        while (reg_ack !== 1'b1 && waited < TIMEOUT) begin
-            @(posedge cfg_clk);
-            waited = waited + 1;
-        end
-        if (reg_ack !== 1'b1) begin
+        bit acked;
+        bit released;
+        bit timed_out;
+        u_driver.await_ack(1'b1, acked, timed_out);
+        if (!acked) begin
             failed = failed + 1;
             $display("FAIL %s: no acknowledge", what);
         end
         data = reg_rdata;
-        #100;
-        reg_req = 1'b0;
-        waited  = 0;
-        while (reg_ack !== 1'b0 && waited < TIMEOUT) begin
-            @(posedge cfg_clk);
-            waited = waited + 1;
-        end
+        u_driver.lower();
+        u_driver.await_ack(1'b0, released, timed_out);
     endtask
 
     task automatic reg_write(input logic [15:0] addr, input logic [31:0] data);
@@ -181,9 +175,10 @@ module top_tb;
     end
 
     initial begin
-        cfg_cycles(6);
-        rst_n     = 1'b1;
-        cfg_rst_n = 1'b1;
+        u_driver.period_ns    = 1.112;
+        u_driver.access_limit = TIMEOUT;
+        u_driver.start_clocks();
+        u_driver.power_up();
         cfg_cycles(12);
 
         // identification and status
@@ -310,17 +305,17 @@ module top_tb;
         check("line copy holds the step", {63'd0, dut.u_step_seq.phase_copy}, 64'd1);
         @(posedge clk);
         #100;
-        rst_n = 1'b0;
+        u_driver.set_core_reset(1'b1);
         repeat (3) @(posedge clk);
         #100;
         check("step_busy low in core reset", {63'd0, step_busy}, 64'd0);
-        rst_n = 1'b1;
+        u_driver.set_core_reset(1'b0);
         finish_request("read after the step was reset", data);
         check("STEP_COUNT after a reset step", {32'd0, data}, {32'd0, 32'h0000_0021});
         expect_read("STATUS after a reset step", 16'h0001, 32'h0000_0000);
 
         // a request held through a core reset, with a status read in it
-        rst_n = 1'b0;
+        u_driver.set_core_reset(1'b1);
         cfg_cycles(4);
         expect_read("STATUS in core reset", 16'h0001, 32'h0000_0001);
         request(1'b1, 16'h0005, 32'h0000_0042);
@@ -331,25 +326,25 @@ module top_tb;
                 ack_seen = 1;
         end
         check("no acknowledge in core reset", ack_seen, 0);
-        rst_n = 1'b1;
+        u_driver.set_core_reset(1'b0);
         finish_request("write held through core reset", data);
         expect_read("NODE_COUNT after core reset", 16'h0005, 32'h0000_0042);
         expect_read("STATUS after core reset", 16'h0001, 32'h0000_0000);
 
         // configuration reset while a write waits in a core reset
-        rst_n = 1'b0;
+        u_driver.set_core_reset(1'b1);
         cfg_cycles(4);
         begins_counted = 0;
         count_begins   = 1'b1;
         request(1'b1, 16'h0003, 32'h0BAD_F00D);
         cfg_cycles(10);
-        cfg_rst_n = 1'b0;
+        u_driver.set_cfg_reset(1'b1);
         cfg_cycles(4);
         check("no acknowledge in cfg reset", {63'd0, reg_ack}, 64'd0);
-        reg_req = 1'b0;
-        rst_n   = 1'b1;
+        u_driver.lower();
+        u_driver.set_core_reset(1'b0);
         cfg_cycles(3);
-        cfg_rst_n = 1'b1;
+        u_driver.set_cfg_reset(1'b0);
         @(posedge cfg_clk);
         expect_read("FACTORED_SW kept", 16'h0003, 32'hA5C3_0F12);
         count_begins = 1'b0;
@@ -361,24 +356,24 @@ module top_tb;
         wait (dut.u_step_seq.core_ack === 1'b1);
         @(posedge clk);
         #100;
-        rst_n = 1'b0;
+        u_driver.set_core_reset(1'b1);
         repeat (2) @(posedge clk);
         #100;
-        rst_n = 1'b1;
+        u_driver.set_core_reset(1'b0);
         finish_request("read across a core reset", data);
         check("NODE_COUNT across a core reset", {32'd0, data}, {32'd0, 32'h0000_0042});
         expect_read("NODE_COUNT next", 16'h0005, 32'h0000_0042);
 
         // a request that falls in a core reset is dropped
-        rst_n = 1'b0;
+        u_driver.set_core_reset(1'b1);
         cfg_cycles(4);
         begins_counted = 0;
         count_begins   = 1'b1;
         request(1'b1, 16'h0003, 32'h0BAD_F00D);
         cfg_cycles(6);
-        reg_req = 1'b0;
+        u_driver.lower();
         cfg_cycles(2);
-        rst_n = 1'b1;
+        u_driver.set_core_reset(1'b0);
         cfg_cycles(20);
         count_begins = 1'b0;
         check("no access served after the request fell", begins_counted, 0);

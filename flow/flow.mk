@@ -173,3 +173,22 @@ signoff: layout
 	    echo "checks/checks.mk is missing, so the own checks did not run"; status=1; \
 	fi; \
 	exit $$status
+
+# ============================================================================
+# Timing exceptions
+# ============================================================================
+
+# Endpoints covered by each timing exception on the final layout
+EXCEPTIONS_OUT ?= $(BUILD)/exceptions
+EXCEPTIONS_DEF ?= $(FLOW_OUT)/final.def
+EXCEPTIONS_STA ?= openroad -no_splash -threads 2 -exit
+
+$(EXCEPTIONS_OUT)/exceptions.tsv: $(EXCEPTIONS_DEF) $(FLOW_SDC) $(FLOW_SHIFT) flow/exception_paths.tcl
+	mkdir -p $(EXCEPTIONS_OUT)
+	EXCEPTIONS_DEF=$(abspath $(EXCEPTIONS_DEF)) EXCEPTIONS_OUT=$(abspath $(EXCEPTIONS_OUT)) \
+	EXCEPTIONS_MODES="func $(FLOW_SDC) shift $(FLOW_SHIFT)" \
+	$(EXCEPTIONS_STA) flow/exception_paths.tcl > $(EXCEPTIONS_OUT)/exception_paths.log 2>&1 \
+	|| { rm -f $@; tail -20 $(EXCEPTIONS_OUT)/exception_paths.log; exit 1; }
+
+exceptions: $(EXCEPTIONS_OUT)/exceptions.tsv
+.PHONY: exceptions

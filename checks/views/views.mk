@@ -5,7 +5,9 @@
 VIEWS_CHECK          := $(VIEWS_OUT)/check
 VIEWS_CHECK_DIR      := $(abspath $(VIEWS_CHECK))
 VIEWS_CHECK_TIMEOUT  ?= 1800
-VIEWS_SIGNED_NETLIST ?= $(FLOW_OUT)/final.v
+# Sign-off writes its own netlist from the final DEF, and its equivalence
+# proof and gate simulation run on that one.
+VIEWS_SIGNED_NETLIST ?= $(SIGNOFF_OUT)/layout/final.v
 VIEWS_SIGNED_DEF     ?= $(FLOW_OUT)/final.def
 VIEWS_CHECKS         := views-check-lef views-check-model views-check-netlist views-check-reads
 

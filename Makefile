@@ -18,6 +18,7 @@ include flow/flow.mk
 include checks/checks.mk
 include flow/release.mk
 include flow/views.mk
+include tests/proofs/proofs.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

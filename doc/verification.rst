@@ -140,11 +140,9 @@ tight.
 
 The sign-off mutant check left the two survivors below in the
 refactorization sequencer. Neither can change a port of the block, so each is
-answered by a proof instead of a test. The proofs were run with SymbiYosys
-(k-induction, yices) on ``refactor_seq`` with every input free, on copies of
-the RTL with the assertions added. The copies and scripts are not kept in the
-repository. Each mutant was also built into the testbench from a copy of
-``rtl/``, and every run passed with the same log as the unchanged RTL.
+answered by a proof instead of a test. Each mutant was also built into the
+testbench from a copy of ``rtl/``, and every run passed with the same log as
+the unchanged RTL.
 
 =====================  ============================================  ======================================
 Mutant                 Change                                        Result
@@ -155,13 +153,45 @@ Mutant                 Change                                        Result
                                                                      ``refactor_seq``, proved
 =====================  ============================================  ======================================
 
+The proofs are kept in ``tests/proofs/`` and are run by the command below,
+from the top of the repository. The work folders and logs are placed in
+``$(BUILD)/proofs``.
+
+::
+
+   make proofs proofs-negative
+
+Each proof is a k-induction of depth 4 in SymbiYosys with Yices, on
+``refactor_seq`` with every input free. The harnesses read the RTL from
+``rtl/`` and reach its internal signals by hierarchical names, which Yosys
+reads through its slang front end. The ``refac_colq`` mutant is written into
+the build folder from ``rtl/refac_colq.v`` at run time, and the run stops if
+the changed text is not found exactly once.
+
+The target ``proofs`` fails unless both proofs end in PASS. The target
+``proofs-negative`` runs a deliberately broken variant of each proof and fails
+unless both end in FAIL, which shows that the assertions are reached. A run
+is stopped after 600 s. A timeout, an error or an undecided induction fails
+either target. The runs are listed below. Each took under 6 s.
+
+======================================  ======  ================================================
+Script and task                         Result  Shows
+======================================  ======  ================================================
+``chain_grant.sby`` ``reset``           PASS    ``!step_count[2] || running`` in both chains,
+                                                with a reset in the first cycle
+``colq_push.sby`` ``shadow``            PASS    the mutant queue matches the original where
+                                                ``refactor_seq`` reads it
+``chain_grant.sby`` ``no_reset``        FAIL    the invariant fails at step 1 without the reset
+``colq_push.sby`` ``head_while_empty``  FAIL    the heads differ at step 1 while the queue is
+                                                empty
+======================================  ======  ================================================
+
 ``step_count`` leaves zero only at a start, which also sets ``running``, or
 at a grant, and a chain is granted only while it runs or in the cycle of its
 start. A clear or a reset zeroes both. So ``step_count[2]`` implies
 ``running`` in every state after a reset, and the mutant's ``recip_granted``
-equals the original's. The proof asserted ``!step_count[2] || running`` in
-both chains from any start state with a reset in the first cycle, and passed.
-Without the reset it fails at step 1.
+equals the original's. The proof asserts this implication from any start
+state with a reset in the first cycle. Without the reset it fails at step 1.
 
 Without a push, the ``refac_colq`` mutant writes the incoming word into
 ``entry[queue_count]``, or into ``entry[queue_count - 1]`` with a pop, which
@@ -169,11 +199,16 @@ lies outside the queue after that cycle. It changes ``head_column``,
 ``head_addr`` and ``head_last`` only while ``head_valid`` is low.
 ``refactor_seq`` reads them only under ``store_open`` or ``grant_store``, or
 through the ``load_store`` registers, which reach the FMA only when
-``load_source`` is ``SRC_STORE``. The proof kept the mutant's queue beside the
-original's from one common start state and proved four properties. Every
-entry below ``queue_count`` is equal in both queues, a pop never finds the
-queue empty, ``store_open`` and ``grant_store`` imply ``column_valid``, and
-``SRC_STORE`` in the load stage follows a cycle with ``column_valid`` high.
+``load_source`` is ``SRC_STORE``. The proof runs the mutant queue beside the
+original, with the same inputs and from one common start state, and proves
+the properties below.
+
+* The control registers of both queues are equal.
+* Every entry below ``queue_count`` is equal in both queues.
+* A pop never finds the queue empty.
+* ``store_open`` and ``grant_store`` imply ``column_valid``.
+* ``SRC_STORE`` in the load stage follows a cycle with ``column_valid`` high.
+
 Asserting equal heads while the queue is empty fails at step 1, which shows
 the change at the unit's own outputs. The places that read the head
 (``refactor_seq.v`` lines 394 to 398, 472 to 478, 549 to 556, 711, 718 and

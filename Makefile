@@ -37,7 +37,7 @@ units: $(addprefix unit-,$(UNIT_TESTS))
 # them. A step that cannot run counts as failed.
 CI_OUT   := $(BUILD)/ci
 SIGNOFF  ?= signoff
-CI_STEPS := model-test cases-current units signoff-bench xcheck flow equiv signoff-early
+CI_STEPS := model-test cases-current units proofs signoff-bench xcheck flow equiv signoff-early
 
 .PHONY: ci cases-current signoff-bench signoff-early
 ci:

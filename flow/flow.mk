@@ -155,17 +155,19 @@ flow:      place check_floorplan $(FLOW_OUT)/place.png
 # ============================================================================
 
 # Every result is rebuilt as far as the GDS, then the whole sign-off and the
-# project's own checks run. Each of them runs even when an earlier one fails.
+# project's own checks run. SIGNOFF_FLAGS=--record writes the run's figures
+# to runs/signoff.csv. Each of them runs even when an earlier one fails.
 # The own checks read the final layout, the clock check the sign-off run's
 # slow parasitics, and the floorplan check the placed layout.
 SIGNOFF_OUT    := $(BUILD)/signoff/emt_solver
+SIGNOFF_FLAGS  ?=
 SIGNOFF_CHECKS := check-scan check-clock check-vt xcheck check_floorplan
 SIGNOFF_LAYOUT := CHECK_DEF=$(FLOW_OUT)/final.def VT_DEF=$(FLOW_OUT)/final.def \
                   SCAN_NETLIST=$(FLOW_OUT)/final.v CLOCK_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef
 
 signoff: layout
 	@status=0; \
-	$(SIGNOFF) run signoff/emt_solver.toml -j 8 --out $(SIGNOFF_OUT) || status=1; \
+	$(SIGNOFF) run signoff/emt_solver.toml -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	if [ -f checks/checks.mk ]; then \
 	    $(MAKE) --no-print-directory $(if $(filter checks/checks.mk,$(MAKEFILE_LIST)),,-f Makefile -f checks/checks.mk) \
 	        -k $(SIGNOFF_LAYOUT) $(SIGNOFF_CHECKS) || status=1; \

@@ -381,28 +381,33 @@ checked against 9,000.
 6.1 Unit list
 -------------
 
-The units, their planned sizes and their sizes at the first synthesis and
-the first placement are listed below. The counts are from layout run 9
-(``runs/``): the synthesized netlist, and the placed one with scan flops and
-repair buffers and without taps.
+The units, their planned sizes and their sizes after synthesis and
+placement of the frozen netlist are listed below. The counts are from the
+clean layout run 20 (``runs/``): the synthesized netlist, and the placed one
+with scan flops and repair buffers and without taps.
 
 =============================  ======================  =======  ========  ========  ============================================
 Unit                           Module                  Plan     Synth     Placed    Function
 =============================  ======================  =======  ========  ========  ============================================
-Branch-update lanes            ``branch_unit``,        17,000   14,474    15,194    one FMA each, three FMAs per branch
+Branch-update lanes            ``branch_unit``,        17,000   14,474    15,184    one FMA each, three FMAs per branch
                                ``branch_lane`` x 2
-Injection and line unit        ``inject_unit``         5,000    3,809     4,129     FP32 adder, scatter-add, line copy and queue
-Substitution engine            ``subst_engine``,       11,000   13,577    14,073    one FMA, forward and back substitution,
+Injection and line unit        ``inject_unit``         5,000    3,809     4,115     FP32 adder, scatter-add, line copy and queue
+Substitution engine            ``subst_engine``,       11,000   13,577    14,104    one FMA, forward and back substitution,
                                ``u_subst_fma``                                      row table in registers
-Refactor sequencer             ``refactor_seq``        6,000    6,730     7,185     copy, list replay, pivots, store
-Sequencer, port, wrappers      ``step_seq``,           9,000    5,291     5,918     phase control, crossing, host access,
+Refactor sequencer             ``refactor_seq``        6,000    6,730     7,152     copy, list replay, pivots, store
+Sequencer, port, wrappers      ``step_seq``,           9,000    5,291     6,100     phase control, crossing, host access,
                                ``reg_port``, wrappers                               memory owner multiplexers
-Total                                                  48,000   43,881    46,499
+Total                                                  48,000   43,881    46,655
 =============================  ======================  =======  ========  ========  ============================================
 
-The routed final layout holds 49,155 cells without taps and fill, the 1,328
-hold buffers and 304 port buffers of the clock-tree and routing stages
-included.
+The routed final layout holds 49,003 standard cells without taps and fill,
+2,348 more than at placement, which the clock tree and the hold and port
+repair added.
+
+The size limit of the sign-off configuration, ``cells = 96000``, is a ceiling
+on the synthesized netlist. It is twice the estimate, because synthesis
+settings alone move the count by about half, and it does not state the
+planned size, which this table holds.
 
 The lane count ``LANES`` is 2. One lane would remove about 6,400 cells and
 leave the block near 40,000, further from the planned 48,000, and the branch
@@ -496,10 +501,10 @@ depends on the one before, takes 2,762 cycles and its step 5,168. The limit is
 8.1 Outline
 -----------
 
-The first outline is derived from the macro area and the expected placed cell
-area at 54% utilization. Utilization is counted as placed cells with taps plus
-macros, over the core, after placement and before the clock tree. The figures
-are listed below.
+The first outline was derived from the macro area and the expected placed
+cell area at 54% utilization. Utilization is counted as placed cells with
+taps plus macros, over the core, after placement and before the clock tree.
+The figures of that first derivation are listed below.
 
 ==============================  ==========  ===================================
 Item                            um2         Basis
@@ -514,61 +519,113 @@ Core at 54%                     37,396      (14,094 + 6,100) / 0.54
 Outline                         37,440      160.0 x 234.0 um, aspect 1.46
 ==============================  ==========  ===================================
 
-The outline is re-derived from the first placement and grows only in y.
+The outline grows only in y, in rows of 0.27 um, and was re-derived from the
+placement of the frozen netlist, whose cells, taps and macros take about
+21,220 um2. The frozen outline is listed below.
+
+==============================  ====================================
+Item                            Value
+==============================  ====================================
+Core and die                    160.0 x 245.70 um (910 rows)
+Area                            39,312 um2
+Aspect                          1.54 (limit 1.3 to 1.6)
+Utilization at placement        53.9% (54% within 0.5 point)
+==============================  ====================================
 
 8.2 Macro placement
 -------------------
 
 The macros follow the data flow. The three 2048x39 strips stand on the south
-edge at the east side, and every pin face looks into a channel of at least
-15 um so that every row there gets taps. Rows are blocked in any gap under
-1 um. The regions are listed below.
+edge at the east side. Every pin face looks into a channel of at least 15 um
+so that every row there gets taps, except the facing pins of ``u_ybase_mem``
+and ``u_elim_mem``, which share a routing channel of 8.01 um that holds no
+row. Rows are blocked in any gap under 1 um. The regions are listed below.
 
 ==========================  =================  ======================================================
 Region                      x (um)             Contents
 ==========================  =================  ======================================================
-Main region, y 0 to 167     0.00 to 78.00      substitution engine beside the LU pins, node memories
-                                               at its west side, lanes with ``u_coef_mem`` and
-                                               ``u_bstate_mem0/1`` further west
-``u_lu_mem``                78.00 to 98.33     pins facing west
-``u_ybase_mem``             98.33 to 118.66    mirrored, pins facing east, back to back with LU
-Channel                     118.66 to 139.67   refactor sequencer
+Main region, y 0 to 167     0.00 to 91.00      substitution engine beside the LU pins, refactor
+                                               sequencer, node memories at its west side, lanes
+                                               with ``u_coef_mem`` and ``u_bstate_mem0/1`` further
+                                               west
+``u_lu_mem``                91.00 to 111.33    pins facing west
+``u_ybase_mem``             111.33 to 131.66   mirrored, pins facing east, back to back with LU
+Channel                     131.66 to 139.67   pin access of ``u_ybase_mem`` and ``u_elim_mem``
 ``u_elim_mem``              139.67 to 160.00   pins facing west into the channel
-North band, y 167 to 234    0 to 160           step sequencer and register port at the west end,
+North band, y 167 to 245.7  0 to 160           step sequencer and register port at the west end,
                                                injection unit in the middle, line unit with
                                                ``u_line_mem0/1`` at the east end
 ==========================  =================  ======================================================
+
+No register drives or captures the pins of ``u_ybase_mem`` and ``u_elim_mem``.
+Their inputs come from the mux between the refactor sequencer and the register
+port, and their read data feed the sequencer's fetch and copy logic and the
+host read mux. At placement these pins have over 250 ps of setup slack, so
+the refactor sequencer is placed in the main region and the channel was
+narrowed to what pin access needs. The main region gained 13 um of width,
+which raised the placed setup slack from +38.7 to +65.0 ps and cut the
+signal wire by 2.2% (layout runs 18a and 18b).
 
 8.3 Pins and grid
 -----------------
 
 Pins follow the edges of interface section 1. The ``lx_`` pins sit on the east
 edge above the strips, and the scan pins on the south edge west of them. The
-power grid has followpins on M1 and M2, a mesh on M5 and M6, and top straps on
-M8 and M9 that are the block's supply pins. Signals route on M2 to M7. For the
-static drop, 3 mW is assumed for each 2048x39 macro, 2.5 mW for the 256x128
-macro and 1.5 mW for each other macro. The drop limit of 2.5% per rail is the
-block's share of the chip's budget.
+power grid has followpins on M1 and M2, a mesh on M5 and M6 at a 5.40 um
+pitch, M7 straps every 10 um, and top straps on M8 and M9 every 20 um that
+are the block's supply pins. Signals route on M2 to M7. The memories' M4
+rails join the M5 mesh where it crosses them.
+
+The drop limit of 2.5% per rail is the block's share of the chip's budget.
+Sign-off's ir check measures the static drop on each rail with the power of
+the workload's activity, fed from the M9 straps. The clean run measured
+1.83% on VDD and 1.79% on VSS at 58.15 mW. An earlier vectorless
+estimate (86.8 mW, every net at the default activity, memories at 3 mW for
+each 2048x39 macro, 2.5 mW for the 256x128 macro and 1.5 mW for each other
+macro) read 2.52% on VDD on the layout of run 17, so the mesh keeps some
+margin only at the workload's power. A 2.7 um M5 pitch read 1.65% for that
+estimate in a trial of the grid alone and is the change to make if the
+chip's activity turns out higher.
 
 9. Clocks, resets and test
 ==========================
 
-The core clock enters at the southwest corner and runs on a buffered trunk
-with double-width, double-spacing wires to the centre of the main region and
-to the north band. The tree builder works below the trunk taps. SRAM clock
-pins join the register tree. Clock buffers, inverters and gates are LVT or
-SLVT from the first run and stay so through Vt recovery, and clock wires are
-estimated on M5 and M6. The insertion-delay budget is listed below.
+The core clock enters at the southwest corner. A root buffer at the pin
+drives the trunk straight to a split buffer at the mean place of the main
+region's sinks, which feeds a tap there and a tap in the north band. The
+trunk is routed at 0.12 um on M4 and M5 and 0.16 um on M6 and M7 with double
+spacing, a fifth of the plain wire's resistance, so its 190 um need no
+repeater. The north tap serves ungated registers close to the split, so pad
+buffers in front of it hold its mean arrival within 12 ps of the main tap's.
+The tree builder works below the taps and below each unit's clock gate, and
+SRAM clock pins join the register tree through leaf buffers of their own.
+Clock buffers, inverters and gates are LVT or SLVT from the first run and
+stay so through Vt recovery, and clock wires are estimated on M5 and M6. The
+insertion-delay budget is listed below, with the figures of the clean run.
 
-==========================  ======  ==========================================
-Part                        ps      Basis
-==========================  ======  ==========================================
-Trunk                       110     southwest pin to the far trunk tap
-Tree                        150     tap to register
-Clock gate                  45      ICG delay at SS
-Margin                      40
-Total                       345     limit 350; skew limit 80
-==========================  ======  ==========================================
+==========================  ======  ===========  ==========================================
+Part                        Budget  Measured     Basis
+==========================  ======  ===========  ==========================================
+Trunk                       110     111.5        pin to the main tap's output
+Tree and clock gate         195     192.8        tap to the latest register
+Margin                      40      45.7
+Total                       345     304.3        limit 350; skew 50.8 ps, limit 80
+==========================  ======  ===========  ==========================================
+
+The measured column is the own clock check's, at SS with the sign-off run's
+parasitics, on the final layout of runs 19 and 20. At FF the insertion is
+207.4 ps and the skew 33.7 ps.
+
+The project's figure is the latest clock arrival at any register or memory
+clock pin, counted from the clock's arrival at its port, at SS with the
+late derate of 5% and the parasitics of the sign-off run. Sign-off's
+``clock_latency`` is the mean arrival at the registers, the reference of the
+port budgets, so it lies below the project's figure by the spread of the
+tree. On the final layout the latest register comes 24.6 ps after the mean.
+The two means differ as well, 279.7 ps in the project's check against
+258.9 ps in sign-off's (302.7 and 280.3 ps on run 17). The project's check
+takes the late arrival with the SDC's 5% late derate, which accounts for
+about 13 ps of that gap, and the rest was not traced.
 
 Registers on port paths stay within 56 ps (5% of the period) of the mean
 arrival. ``cfg_clk`` clocks only the register port's front end.
@@ -601,6 +658,43 @@ on ``clk``, and 2.0 ns for ``reg_`` on ``cfg_clk``, with a minimum of 0 ps.
 Scan ports use 3.0 ns in shift. Crossings between the clocks are bounded by
 one core period with ``set_max_delay`` and have no hold check.
 
+Each mode holds six path exceptions, and the functional mode also holds
+``scan_en`` at 0 by case analysis, 13 exceptions in all. The endpoints that
+each one covers on the final layout are listed below, as counted by
+``make exceptions`` (``flow/exception_paths.tcl``) on the layouts of runs 17
+and 19, which gave the same counts.
+The counts equal the coverage that sign-off records for each statement.
+
+======================================  ======  ==========  ======================================================
+Exception                               Mode    Endpoints   Endpoints covered
+======================================  ======  ==========  ======================================================
+``set_max_delay`` from the resets       both    2           first stage of the two reset synchronizers
+``set_false_path -hold``, resets        both    2           the same two pins
+``set_max_delay`` ``clk`` to            func    40          ``cfg_clk`` synchronizer first stages (8) and the
+``cfg_clk``                                                 held read-data registers ``reg_rdata`` (32)
+``set_max_delay`` ``cfg_clk`` to        func    51          ``clk`` synchronizer first stages (2) and
+``clk``                                                     ``u_step_seq`` ``addr_r``, ``data_r``, ``we_r`` (49),
+                                                            which take the held request registers
+``set_false_path -hold``, crossings     func    40, 51      the same pins as the two bounds above
+``set_max_delay`` ``clk`` to            shift   128         the 40 functional pins and the scan enables of the
+``cfg_clk``                                                 88 ``cfg_clk`` scan flops
+``set_max_delay`` ``cfg_clk`` to        shift   9,110       the 51 functional pins, the scan enables of the
+``clk``                                                     9,054 ``clk`` scan flops and of the 5 clock gates
+``set_false_path -hold``, crossings     shift   128, 9,110  the same pins as the two bounds above
+``set_case_analysis 0`` on ``scan_en``  func    9,142       scan enables of every scan flop, held still
+======================================  ======  ==========  ======================================================
+
+Sign-off adds the coverage of each statement in each mode, which gives
+18,666 of 47,759 timed endpoints in run 17 (both also summed over the two
+modes). Without repeats the exceptions cover 9,240 endpoints, and only 93
+in the functional mode. None is a blanket. The reset exceptions start only at
+the two reset ports. The crossing exceptions name a clock pair that meets in
+the functional mode only at the synchronizers and the held registers of the
+register port. In shift mode ``scan_en`` carries input delays on both clocks,
+so every scan enable becomes a crossing endpoint. Those pins keep their setup
+check on ``clk`` and their hold check from ``clk``, and only the launch from
+``cfg_clk`` is bounded at one core period without a hold check.
+
 11. RTL freeze
 ==============
 
@@ -609,6 +703,7 @@ synthesis, placement, routing and sign-off called for no change to it. The
 testbench reaches 99% of its lines and branches, the first draw of mutants
 catches 29 of 30, and the three draws tried all pass both bars. A later
 change to the RTL needs a reason from a report, a review or a failing test.
-The outline is frozen with it: core and die of 160.0 x 240.30 um (890 rows),
-38,448 um2, aspect 1.50.
+The outline was re-derived once after the freeze, for the frozen netlist's
+placed area, and is frozen with it: core and die of 160.0 x 245.70 um (910
+rows), 39,312 um2, aspect 1.54 (section 8.1).
 

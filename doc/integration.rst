@@ -1,0 +1,394 @@
+..
+   ===========================================================================
+   integration.rst : datasheet of the solver partition for the chip
+   ===========================================================================
+
+=================================
+emt_solver: integration datasheet
+=================================
+
+1. Design
+=========
+
+``emt_solver`` is a hard partition of the real-time power-system simulator
+chip. It solves one subnetwork per time step, and the chip carries eight
+instances of it that exchange transmission-line words. The block is placed
+and routed flat on ASAP7 with ten SRAM macros, timed at 900 MHz (1,111 ps)
+at the slow corner. It has two clock domains: ``clk`` for the solver and
+its streams, and ``cfg_clk`` for the front end of the register port.
+
+The ports, registers and protocols are those of the interface specification
+(Interface, sections 1 to 8). This datasheet gives what the chip needs to
+place, power, connect and time the block. Figures that a layout run
+measures are written as substitutions, each with the run that made it, and
+are collected in section 12. They come from run 20, the clean build of the
+final-mix layout from which release 1.0 was taken, and its views.
+
+2. Outline and pins
+===================
+
+2.1 Outline
+-----------
+
+The block is a rectangle of |die_size| (|rows|), with its origin at the
+southwest corner. The abstract is of class ``BLOCK``. All signal pins are
+0.084 um deep strips at the outline, on M4 at the west and east edges and on
+M5 at the north and south edges.
+
+2.2 Pin map
+-----------
+
+The table below is generated from the final DEF by
+``python3 checks/views/pins.py table --def build/views/emt_solver.def``, and
+is quoted as it ran on the views of run 20. Positions are pin centres in um.
+The supply lines list the full-length straps only.
+
+.. code-block:: text
+
+   port         bits  side   layer      from       to pitch min  median  order
+   reg_rdata      32  west   M4      170.028  173.964     0.096   0.096  mixed
+   reg_wdata      32  west   M4      171.660  186.540     0.096   0.384  mixed
+   reg_we          1  west   M4      172.428  172.428         -       -  -
+   reg_addr       16  west   M4      172.524  178.572     0.096   0.096  mixed
+   step_start      1  west   M4      174.060  174.060         -       -  -
+   step_busy       1  west   M4      174.156  174.156         -       -  -
+   sw_state       32  west   M4      174.252  178.860     0.096   0.096  mixed
+   reg_req         1  west   M4      174.444  174.444         -       -  -
+   reg_ack         1  west   M4      174.636  174.636         -       -  -
+   cfg_rst_n       1  west   M4      175.116  175.116         -       -  -
+   step_error      1  west   M4      175.596  175.596         -       -  -
+   step_done       1  west   M4      175.980  175.980         -       -  -
+   rst_n           1  west   M4      176.652  176.652         -       -  -
+   cfg_clk         1  west   M4      178.956  178.956         -       -  -
+   src_data       48  north  M5        4.044   58.764     0.096   0.096  mixed
+   vout_data      64  north  M5       50.796   87.948     0.096   0.096  mixed
+   src_ready       1  north  M5       55.596   55.596         -       -  -
+   src_valid       1  north  M5       55.692   55.692         -       -  -
+   vout_ready      1  north  M5       57.612   57.612         -       -  -
+   vout_valid      1  north  M5       57.804   57.804         -       -  -
+   lx_rx_data     64  east   M4      170.028  231.948     0.096   0.096  mixed
+   lx_tx_data     64  east   M4      172.620  187.116     0.096   0.192  mixed
+   lx_tx_valid     1  east   M4      173.772  173.772         -       -  -
+   lx_tx_ready     1  east   M4      173.964  173.964         -       -  -
+   lx_rx_ready     1  east   M4      174.540  174.540         -       -  -
+   lx_rx_valid     1  east   M4      176.268  176.268         -       -  -
+   clk             1  south  M5        7.980    7.980         -       -  -
+   scan_in         8  south  M5       16.044   41.868     0.096   0.096  ascending
+   scan_out        8  south  M5       40.236   41.196     0.096   0.096  ascending
+   scan_en         1  south  M5       41.964   41.964         -       -  -
+
+   VDD  M9    8 vertical straps, 1.6 um wide, pitch 20 um, centres 7.200 to 147.200 um
+   VDD  M8   12 horizontal straps, 1.6 um wide, pitch 20 um, centres 7.200 to 227.200 um
+   VSS  M9    8 vertical straps, 1.6 um wide, pitch 20 um, centres 4.000 to 144.000 um
+   VSS  M8   13 horizontal straps, 1.6 um wide, pitch 20 um, centres 4.000 to 244.000 um
+
+Positions on the west and east edges count from the south, and on the north
+and south edges from the west. The pins were placed by the layout flow to shorten the wires inside the
+block, so the bits of a bus are not in order and the buses of one edge
+interleave. The chip's wiring must take each bit's position from the
+abstract. The smallest pitch, 0.096 um, is every second M4 or M5 track.
+
+3. Clocks
+=========
+
+``clk`` enters at the southwest corner, on M5 at x = 7.98 um of the south
+edge. Its tree inside the block is built and balanced by the block, and the
+top drives the pin only. The insertion delay and skew measured from the pin
+to the registers and memory clock pins are listed below.
+
+=============================  ==================  ==================
+Figure                         SS                  FF
+=============================  ==================  ==================
+Insertion delay, latest sink   |insertion_ss|      |insertion_ff|
+Skew over all sinks            |skew_ss|           |skew_ff|
+Mean arrival at the registers  |mean_clk_ss|       |mean_clk_ff|
+``cfg_clk`` mean arrival       |mean_cfg_ss|       |mean_cfg_ff|
+=============================  ==================  ==================
+
+The insertion delay and skew count from the pin, with the pin driven by
+``BUFx2_ASAP7_75t_R`` as in sign-off and the 5% derates of the constraints. The timing models carry the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs of ``clk``, so the top can balance its own
+tree against the block's latency. ``cfg_clk`` enters on the west edge and
+clocks only the register port's front end.
+
+4. Port budgets
+===============
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the pin. The outside share belongs to the neighbour or
+the host and the wiring, and the inside share is the rest of the period less
+the setup uncertainty (33.4 ps on ``clk``, 150 ps on ``cfg_clk``, 300 ps in
+shift mode). The budgets by interface are listed below.
+
+==============================  ===========  ========  ========
+Interface                       Clock        Outside   Inside
+==============================  ===========  ========  ========
+``lx_`` line exchange           ``clk``      600 ps    477.6 ps
+``src_``, ``vout_`` streams     ``clk``      500 ps    577.6 ps
+``step_``, ``sw_`` control      ``clk``      400 ps    677.6 ps
+``reg_`` register port          ``cfg_clk``  2.0 ns    2.85 ns
+``scan_``, shift mode           both         3.0 ns    6.7 ns
+==============================  ===========  ========  ========
+
+The neighbour or the host must deliver each input within the outside share
+after the clock edge at the block's mean arrival, and must hold it until
+that edge (0 ps minimum delay). It must capture each output within the
+outside share that follows the block's inside share. In functional mode the
+scan ports take the budgets of their clock's control ports. The path from
+``rst_n`` and ``cfg_rst_n`` to the first synchronizer stage is bounded to
+1,111 ps and has no hold check.
+
+Two solvers that exchange line words meet at their ``lx_`` pins. The sender
+holds its path to ``lx_tx_`` to 477.6 ps after its mean register clock
+arrival, and the receiver accepts a word up to 600 ps after its own. The top
+wire between the two pins and the difference between the two instances'
+mean clock arrivals therefore share 122.4 ps at SS. For hold, the receiver
+is checked against a change at its own mean arrival, so the receiver's mean
+arrival must not trail the sender's by more than the sender's shortest
+path from its registers to ``lx_tx_``, which the FF model gives.
+
+In sign-off every input is driven by ``BUFx2_ASAP7_75t_R`` and every output
+loads 5 fF. A stronger load or a weaker driver at the top is timed through
+the models' tables.
+
+5. Resets
+=========
+
+``rst_n`` resets the core (``clk``) and ``cfg_rst_n`` the register port's
+front end (``cfg_clk``). Both are asynchronous at the pins and active low.
+Each enters a two-stage synchronizer in its own domain, so the logic enters
+and leaves reset on a clock edge of that domain and the clock must run
+throughout. A reset must stay asserted for at least three cycles of its own
+clock, and its pin may change at any time, since the path to the first
+synchronizer stage is bounded by one core period and has no hold check.
+
+A reset of one domain alone has the effects given in the interface
+specification (Interface, section 6). In short, a core reset stops the step,
+drops the streams' valid and ready outputs and clears the valid bits, while
+``ID`` and ``STATUS`` reads are still answered. A configuration reset drops
+``reg_ack``, and the front end then takes a new request only after
+``reg_ack`` has been low for seven ``cfg_clk`` cycles.
+
+At power-up both resets are held low with both clocks running. They can be
+released in either order, because each domain's reset state reaches the
+other through a synchronizer and a request waits while the core is in
+reset. The sequence verified by the testbench releases ``rst_n`` after 24
+``clk`` cycles and ``cfg_rst_n`` after 6 ``cfg_clk`` cycles. The host then
+polls ``STATUS`` until ``core_reset`` is 0, writes the configuration and
+memories, restores the branch state, line words and ``STEP_COUNT``, and sets
+``state_valid`` through ``CONTROL``. Configuration registers and memories
+are unknown after power-up until written.
+
+6. Register port
+================
+
+``cfg_clk`` (200 MHz) is asynchronous to ``clk``. Requests cross through a
+four-phase handshake with two-stage synchronizers on the request and the
+acknowledge, and the address, data and read data cross in held registers.
+The paths between the two domains are bounded to one core period (1,111 ps)
+by ``set_max_delay -ignore_clock_latency`` and carry no hold check. The top
+must apply the same bound, since the timing models leave out exceptions
+between clocks. ``clk`` must run at least 1.75 times as fast as ``cfg_clk``
+for the front end's seven-cycle guard after a configuration reset to hold.
+The testbench runs the port at exactly that ratio with back-to-back,
+withdrawn and reset-interrupted requests (Verification plan, section 4). The
+same run also passed at lower ratios, so the bound is safe but not shown to
+be tight.
+At the port itself, ``reg_`` inputs are budgeted 2.0 ns after ``cfg_clk`` at
+the block's registers, as listed in section 4.
+
+7. Power
+========
+
+7.1 Supply pins
+---------------
+
+``VDD`` and ``VSS`` are the block's only supply pins. Each has eight
+vertical M9 straps over the whole height and twelve horizontal M8 straps
+over the whole width, 1.6 um wide at a 20 um pitch (section 2.2). Inside
+the block the straps feed an M5 and M6 mesh and the M1 and M2 followpins.
+
+The chip's grid connects on the M9 straps. Its M9 stripes must run onto the
+block's straps at the same x positions, and its bumps or pad vias land on
+them, so each instance is placed with its strap positions on the chip's
+20 um grid. An instance mirrored about its vertical axis moves its straps to
+160.002 um less their x position, and the chip's grid must follow.
+
+7.2 Static drop
+---------------
+
+The block's share of the chip's static drop budget is 2.5% of the supply on
+each rail, from the block's M9 straps to its cells (Specification,
+section 8.3). The chip's grid must deliver the supply to the straps within
+the rest of the chip's budget. The figures measured by sign-off, static with
+ideal supplies on the eight M9 straps of each rail and the workload's
+activity, are listed below.
+
+======  ============  =========
+Rail    Drop          Share
+======  ============  =========
+VDD     |drop_vdd|    2.5%
+VSS     |drop_vss|    2.5%
+======  ============  =========
+
+A vectorless estimate with more power than the workload is given in the
+specification (Specification, section 8.3).
+
+8. Keep-outs and routing layers
+===============================
+
+The abstract blocks M1 to M9 and the threshold layers over the whole
+outline, so no chip wire crosses the block and no chip cell is placed on
+it. Chip wires reach the signal pins only at the outline, on M4 from the
+west and east and on M5 from the north and south. Inside the block, signals
+route on M2 to M7, M8 and M9 carry only the supply straps, and M1 and M2
+carry the followpins. The chip's cells may abut the outline, but the pin
+edges need room for the chip's wires to turn onto M4 or M5.
+
+9. Instances and line exchange
+==============================
+
+The chip carries eight instances, one per subnetwork, and the subnetworks
+couple only through transmission lines. Each instance has one sending stream
+(``lx_tx_``) and one receiving stream (``lx_rx_``), both on the east edge. A
+line word names only the line end and the step slot at its receiver
+(Specification, section 3.5), so each stream joins exactly one sender to one
+receiver. The choice of which instance's ``lx_tx_`` drives which instance's
+``lx_rx_`` is the chip's, and the host sets each line end's ``far_end`` to
+match.
+
+Two instances that exchange words both ways are wired ``lx_tx_`` to
+``lx_rx_`` in each direction. With one of them mirrored about its vertical
+axis, their east edges face each other, and both links stay within the
+allowance of section 4. The streams stall rather than lose a word (Interface,
+section 2), so a link may also pass through pipeline registers at the top
+that keep the valid/ready protocol.
+
+10. Views
+=========
+
+10.1 Contents
+-------------
+
+The views are not kept in the repository. ``make views`` writes them into
+``build/views/`` from the final database, ``build/flow/final.odb``, which
+the flow makes, and the timing models are each written in a session of its
+own corner. The views are listed below.
+
+=========================  ==================  ======================================
+View                       Corners             Source
+=========================  ==================  ======================================
+``emt_solver.odb``, .def   n/a                 copy of the final database, its DEF
+``emt_solver.gds``         n/a                 copy of the flow's final GDS
+``emt_solver.lef``         n/a                 abstract, every used layer blocked
+``emt_solver.v``           n/a                 netlist without taps and fill
+``emt_solver_ss.lib``      SS (0.63 V, 100 C)  model of the func mode
+``emt_solver_ff.lib``      FF                  model of the func mode
+``emt_solver_ss.spef``     SS                  extraction of the routed database
+``emt_solver_ff.spef``     FF                  extraction of the routed database
+``func.sdc``, shift.sdc     both                the block's constraints by mode
+``vt.rpt``                 TT                  Vt mix and leakage, before and after
+                                               the Vt recovery
+=========================  ==================  ======================================
+
+The models are written from the functional SDC without its
+``set_driving_cell`` lines, because a driver on the clock port would be
+counted into every arc. Their delay arcs carry no derate, and the top must
+apply the same 5% cell derate as to the kit's cells. With it, the models
+gave the block's own slack within |model_gap| on the checked paths, and
+without it ``clk`` to ``vout_data`` came out 37 ps optimistic at SS. The
+SDC files source sign-off's helper for the mean clock arrival, which the
+chip's own SDC replaces.
+
+10.2 Rebuilding and checks
+--------------------------
+
+``make views`` redoes a view only when the content of its inputs changes.
+The database, GDS and the database before Vt recovery can be named with
+``VIEWS_DB``, ``VIEWS_GDS`` and ``VIEWS_VT_INPUT``. ``make views-check``
+then runs the four checks below, and ``make views-check-negative`` runs each
+of them on a damaged copy, where each must fail.
+
+=================  ==========================================================
+Check              Passes when
+=================  ==========================================================
+abstract           the abstract's size, pin names, sides, layers and signal
+                   pin shapes equal those of ``build/flow/final.def``
+models             at SS and FF, the model's slack on named port paths
+                   (``lx_rx_data[0]`` setup and hold, ``clk`` to
+                   ``vout_data[0]`` and ``lx_tx_data[0]``, ``reg_wdata[0]``
+                   setup on ``cfg_clk``) is within 5 ps of the routed
+                   database's own, timed with its SPEF at that corner
+netlist            the netlist view has the same ports, cells and nets as
+                   the netlist that sign-off writes from the final DEF and
+                   runs its equivalence proof and gate simulation on, and
+                   the same cells as the DEF, taps and fill aside
+reads              OpenSTA reads each model beside the kit's Liberty, and
+                   the router reads the abstract beside the kit's LEFs,
+                   without an error
+=================  ==========================================================
+
+The model check counts port delays from the clock's edge at the pin on both
+sides, since the model has no registers to take a mean arrival from. The
+5 ps tolerance covers the tables' interpolation at the 5 fF load, which was
+under 1 ps on run 20, and stays well below a dropped derate, a counted
+clock driver (about 25 ps) or a model of the wrong corner.
+
+11. Estimates
+=============
+
+The memories have a typical Liberty view only, which serves every corner
+with twice the kit's derate (10%). The following rest on it and are
+therefore estimates:
+
+* the memories' clock-to-output, setup and hold, in sign-off slack and in
+  the models' arcs of every path through a memory;
+* the memories' leakage (|memory_leakage| at TT for the ten macros, the same
+  at every corner) and their internal power;
+* the block's power (|power|) and the static drop of section 7.2, which
+  take the memories' power from that view.
+
+Paths between ports and the kit's cells, the clock tree's latency and the
+standard cells' leakage come from the kit's own corner views.
+
+12. Measured figures
+====================
+
+The figures of this datasheet, with the run and the step that measured them,
+are listed below. They are defined once, here, for a new run to replace.
+
+======================  =====================  ===========================================
+Figure                  Value                  Measured by
+======================  =====================  ===========================================
+Outline                 |die_size|             views DEF
+Rows                    |rows|                 views DEF
+Insertion delay, SS     |insertion_ss|         own clock check, sign-off SPEF
+Skew, SS                |skew_ss|              own clock check
+Insertion delay, FF     |insertion_ff|         own clock check
+Skew, FF                |skew_ff|              own clock check
+Mean ``clk`` arrival    |mean_clk_ss|,         sign-off clocks
+                        |mean_clk_ff|
+Mean cfg_clk arrival    |mean_cfg_ss|,         sign-off clocks
+                        |mean_cfg_ff|
+Drop, VDD               |drop_vdd|             sign-off ir
+Drop, VSS               |drop_vss|             sign-off ir
+Power, workload         |power|                sign-off power
+Memory leakage, TT      |memory_leakage|       ``vt.rpt`` of the views
+Model against block     |model_gap|            ``make views-check``
+======================  =====================  ===========================================
+
+.. |die_size|          replace:: 160.002 x 245.7 um (run 20)
+.. |rows|              replace:: 910 rows of 0.27 um (run 20)
+.. |insertion_ss|      replace:: 304.3 ps (run 20)
+.. |skew_ss|           replace:: 50.8 ps (run 20)
+.. |insertion_ff|      replace:: 207.4 ps (run 20)
+.. |skew_ff|           replace:: 33.7 ps (run 20)
+.. |mean_clk_ss|       replace:: 258.9 ps (run 20)
+.. |mean_clk_ff|       replace:: 178.8 ps (run 20)
+.. |mean_cfg_ss|       replace:: 67.7 ps (run 20)
+.. |mean_cfg_ff|       replace:: 41.3 ps (run 20)
+.. |drop_vdd|          replace:: 1.83%, 12.8 mV (run 20)
+.. |drop_vss|          replace:: 1.79%, 12.6 mV (run 20)
+.. |power|             replace:: 58.15 mW (run 20)
+.. |memory_leakage|    replace:: 1.29 mW (run 20)
+.. |model_gap|         replace:: 0.7 ps (run 20)

@@ -3,9 +3,9 @@
    r07_outline_trunk.rst : outline at 54%, refactor channel and clock trunk
    ===========================================================================
 
-================================================
+=================================================
 Runs 18a to 18d: outline, channel and clock trunk
-================================================
+=================================================
 
 Runs 17 and earlier stood on an outline of 890 rows, derived from run 1's
 smaller netlist, so the frozen netlist placed at 55.2% instead of the

@@ -35,11 +35,19 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 15     GDS         890        +40.7     0        +3.8      0         0      49,155  ``r05_routing.rst``
 16     GDS         890        +40.7     0        +3.8      0         0      49,155  rebuild of run 15, same DEF
 17     final mix   890        +31.0     0        +3.8      0         0      49,155  ``r06_final_mix.rst``
+18a    place       910        +38.7     0        +0.5      n/a       n/a    46,752  ``r07_outline_trunk.rst``
+18b    place       910        +65.0     0        +3.9      n/a       n/a    46,655  ``r07_outline_trunk.rst``
+18c    finish      910        +46.8     0        +9.1      2 edges   0      n/a     ``r07_outline_trunk.rst``
+18d    finish      910        +47.4     0        +9.9      1 edge    0      n/a     ``r07_outline_trunk.rst``
+19     final mix   910        +26.4     0        +9.8      1 edge    0      49,003  ``r08_clean_signoff.rst``
+20     clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r08_clean_signoff.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
 count placed cells without taps, and runs 13 to 17 the routed standard cells
 without taps and fill (hold buffers and port buffers included). Slacks of
-runs 13, 15 and 16 are sign-off's, with hold over both modes. The overflow is global placement's final overflow until
+runs 13, 15, 16, 19 and 20 are sign-off's, with hold over both modes. Run 20
+is the clean build of run 19's scripts from a fresh clone, with the same
+final DEF. The overflow is global placement's final overflow until
 a run reaches global routing. Run 4 checked the equivalence proof and the
 negative tests of the flow, and changed no figure.

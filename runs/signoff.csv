@@ -1,16 +1,16 @@
 name,figure,value
 emt_solver,bench_refactor_step_cycles,5236
 emt_solver,bench_step_cycles,3943
-emt_solver,cell_area_um2,7266.92
-emt_solver,core_area_um2,38448.5
-emt_solver,die_area_um2,38448.5
+emt_solver,cell_area_um2,7249.23
+emt_solver,core_area_um2,39312.5
+emt_solver,die_area_um2,39312.5
 emt_solver,excepted_endpoints,18666
 emt_solver,exceptions,13
-emt_solver,hold_slack_ns,0.003788
+emt_solver,hold_slack_ns,0.009816
 emt_solver,max_delays_ns,11.111
 emt_solver,period_ns,1.111
-emt_solver,power_mw,58.0529
-emt_solver,setup_slack_ns,0.031003
+emt_solver,power_mw,58.1503
+emt_solver,setup_slack_ns,0.026435
 emt_solver,synth_cells,43871
 emt_solver,timed_endpoints,47759
-emt_solver,wire_length_um,415170
+emt_solver,wire_length_um,407039

@@ -2,25 +2,19 @@
 # layout.tcl : kit views, layout and figures for the checks
 # ============================================================================
 
+source [file join [file dirname [info script]] .. flow kit_views.tcl]
+
 set ::checks_platform $::env(CHECKS_PLATFORM)
 set ::checks_macros   {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
-# Liberty of every Vt for each corner tag given (SS, FF, TT), with the
-# memories' typical view, which serves every corner.
+# Liberty of every Vt for each corner tag given (SS, FF, TT)
 proc read_views {corners} {
     set nldm $::checks_platform/lib/NLDM
     define_corners {*}[lmap tag $corners { string tolower $tag }]
     foreach tag $corners {
         set corner [string tolower $tag]
-        foreach vt {RVT LVT SLVT} {
-            foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                           AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                           SEQ_%s_%s_nldm_220123.lib} {
-                read_liberty -corner $corner $nldm/asap7sc7p5t_[format $group $vt $tag]
-            }
-        }
-        foreach macro $::checks_macros {
-            read_liberty -corner $corner $nldm/$macro.lib
+        foreach library [kit_liberty $nldm $tag {RVT LVT SLVT}] {
+            read_liberty -corner $corner $library
         }
     }
 }

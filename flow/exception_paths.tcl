@@ -6,22 +6,13 @@
 # Views and layout
 # ============================================================================
 
+source [file join [file dirname [info script]] kit_views.tcl]
+
 set platform $::env(PLATFORM_DIR)
-set nldm     $platform/lib/NLDM
 set macros   {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # SS Liberty
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        lappend libraries $nldm/asap7sc7p5t_[format $group $vt SS]
-    }
-}
-foreach macro $macros {
-    lappend libraries $nldm/$macro.lib
-}
+set libraries [kit_liberty $platform/lib/NLDM SS]
 foreach library $libraries {
     read_liberty $library
 }

@@ -51,7 +51,7 @@ $(VIEWS_OUT)/func_model.sdc: constraints/func.sdc | $(VIEWS_OUT)
 # ----------------------------------------------------------------------------
 
 $(VIEWS_OUT)/layout.sum: flow_always $(VIEWS_TOP).odb
-	@$(call content_sum,flow/views.tcl $(VIEWS_TOP).odb,$(RELEASE_PNR))
+	@$(call content_sum,flow/views.tcl flow/kit_views.tcl $(VIEWS_TOP).odb,$(RELEASE_PNR))
 
 $(VIEWS_TOP).lef: $(VIEWS_OUT)/layout.sum
 	$(call views_session,layout,ss,layout,$(FLOW_TOP).lef $(FLOW_TOP).def $(FLOW_TOP).v,VIEWS_DB=$(VIEWS_OUT_DIR)/$(FLOW_TOP).odb)
@@ -63,7 +63,7 @@ $(VIEWS_TOP).def $(VIEWS_TOP).v: $(VIEWS_TOP).lef ;
 # ----------------------------------------------------------------------------
 
 $(VIEWS_OUT)/corner_%.sum: flow_always $(VIEWS_TOP).odb $(VIEWS_OUT)/func_model.sdc
-	@$(call content_sum,flow/views.tcl $(VIEWS_TOP).odb $(VIEWS_OUT)/func_model.sdc,$* $(RELEASE_PNR))
+	@$(call content_sum,flow/views.tcl flow/kit_views.tcl $(VIEWS_TOP).odb $(VIEWS_OUT)/func_model.sdc,$* $(RELEASE_PNR))
 
 $(VIEWS_TOP)_%.lib: $(VIEWS_OUT)/corner_%.sum
 	$(call views_session,corner,$*,corner_$*,$(FLOW_TOP)_$*.lib $(FLOW_TOP)_$*.spef,VIEWS_DB=$(VIEWS_OUT_DIR)/$(FLOW_TOP).odb)
@@ -79,13 +79,13 @@ $(VIEWS_TOP)_%.spef: $(VIEWS_TOP)_%.lib ;
 # The recovery's input is measured in a session of its own, and the session
 # of the final database writes the report from both.
 $(VIEWS_OUT)/vt_input.sum: flow_always $(VIEWS_OUT)/func_model.sdc | $(VIEWS_VT_INPUT) $(VIEWS_OUT)
-	@$(call content_sum,flow/views.tcl $(VIEWS_VT_INPUT) $(VIEWS_OUT)/func_model.sdc,$(RELEASE_PNR))
+	@$(call content_sum,flow/views.tcl flow/kit_views.tcl $(VIEWS_VT_INPUT) $(VIEWS_OUT)/func_model.sdc,$(RELEASE_PNR))
 
 $(VIEWS_OUT)/vt_input.txt: $(VIEWS_OUT)/vt_input.sum
 	$(call views_session,vt,tt,vt_input,vt_input.txt,VIEWS_DB=$(abspath $(VIEWS_VT_INPUT)) VIEWS_VT_FIGURES=vt_input.txt)
 
 $(VIEWS_OUT)/vt_report.sum: flow_always $(VIEWS_TOP).odb $(VIEWS_OUT)/vt_input.txt
-	@$(call content_sum,flow/views.tcl $(VIEWS_TOP).odb $(VIEWS_OUT)/vt_input.txt $(VIEWS_OUT)/func_model.sdc,$(RELEASE_PNR))
+	@$(call content_sum,flow/views.tcl flow/kit_views.tcl $(VIEWS_TOP).odb $(VIEWS_OUT)/vt_input.txt $(VIEWS_OUT)/func_model.sdc,$(RELEASE_PNR))
 
 $(VIEWS_OUT)/vt.rpt: $(VIEWS_OUT)/vt_report.sum
 	$(call views_session,vt,tt,vt_report,vt.rpt vt_final.txt,VIEWS_DB=$(VIEWS_OUT_DIR)/$(FLOW_TOP).odb \

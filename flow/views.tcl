@@ -2,13 +2,14 @@
 # views.tcl : hand-off views and Vt report of the final layout
 # ============================================================================
 
+source [file join [file dirname [info script]] kit_views.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set nldm     $platform/lib/NLDM
 set out      $::env(VIEWS_OUT)
 set top      $::env(FLOW_TOP)
 set step     $::env(VIEWS_STEP)
 set corner   $::env(VIEWS_CORNER)
-set macros   {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # ============================================================================
 # Corner
@@ -17,16 +18,8 @@ set macros   {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64
 # One corner a session. With both loaded, the fast view takes the slow
 # corner's clock-to-output, which hides hold misses at the top.
 define_corners $corner
-set tag [string toupper $corner]
-foreach vt {LVT RVT SLVT} {
-    foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                   AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SEQ_%s_%s_nldm_220123.lib} {
-        read_liberty $nldm/asap7sc7p5t_[format $group $vt $tag]
-    }
-}
-foreach macro $macros {
-    read_liberty $nldm/$macro.lib
+foreach library [kit_liberty $nldm [string toupper $corner]] {
+    read_liberty $library
 }
 
 read_db $::env(VIEWS_DB)

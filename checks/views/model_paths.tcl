@@ -2,11 +2,12 @@
 # model_paths.tcl : timing model against the block on named port paths
 # ============================================================================
 
+source [file join [file dirname [info script]] .. .. flow kit_views.tcl]
+
 set side      $::env(CHECK_SIDE)
 set corner    $::env(CHECK_CORNER)
 set figures   $::env(CHECK_FIGURES)
 set tolerance $::env(CHECK_TOLERANCE_PS)
-set macros    {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64}
 
 # name, setup or hold, from or to, port
 set paths {
@@ -47,17 +48,8 @@ if {[catch {
     # Libraries and design
     # ========================================================================
 
-    set nldm $::env(PLATFORM_DIR)/lib/NLDM
-    set tag [string toupper $corner]
-    foreach vt {LVT RVT SLVT} {
-        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            read_liberty $nldm/asap7sc7p5t_[format $group $vt $tag]
-        }
-    }
-    foreach macro $macros {
-        read_liberty $nldm/$macro.lib
+    foreach library [kit_liberty $::env(PLATFORM_DIR)/lib/NLDM [string toupper $corner]] {
+        read_liberty $library
     }
 
     if {$side eq "block"} {

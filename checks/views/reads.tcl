@@ -2,6 +2,8 @@
 # reads.tcl : views read beside the kit's libraries and LEFs
 # ============================================================================
 
+source [file join [file dirname [info script]] .. .. flow kit_views.tcl]
+
 set platform $::env(PLATFORM_DIR)
 set top      $::env(FLOW_TOP)
 set view     $::env(CHECK_VIEW)
@@ -20,17 +22,8 @@ if {[catch {
     # ========================================================================
 
     if {$::env(CHECK_SIDE) eq "model"} {
-        set nldm $platform/lib/NLDM
-        set tag  [string toupper $::env(CHECK_CORNER)]
-        foreach vt {LVT RVT SLVT} {
-            foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                           AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                           SEQ_%s_%s_nldm_220123.lib} {
-                read_liberty $nldm/asap7sc7p5t_[format $group $vt $tag]
-            }
-        }
-        foreach macro $macros {
-            read_liberty $nldm/$macro.lib
+        foreach library [kit_liberty $platform/lib/NLDM [string toupper $::env(CHECK_CORNER)]] {
+            read_liberty $library
         }
         read_liberty $view
 

@@ -56,7 +56,7 @@ views-check-netlist: $(VIEWS_TOP).v | $(VIEWS_CHECK)
 
 # The block's own timing: the routed database with its SPEF at the corner.
 $(VIEWS_CHECK)/block_%.txt: $(VIEWS_TOP).odb $(VIEWS_TOP)_%.spef $(VIEWS_OUT)/func_model.sdc \
-                            checks/views/model_paths.tcl | $(VIEWS_CHECK)
+                            checks/views/model_paths.tcl flow/kit_views.tcl | $(VIEWS_CHECK)
 	CHECK_SIDE=block CHECK_CORNER=$* CHECK_DB=$(abspath $(VIEWS_TOP).odb) CHECK_SPEF=$(abspath $(VIEWS_TOP)_$*.spef) \
 	CHECK_SDC=$(abspath $(VIEWS_OUT)/func_model.sdc) CHECK_FIGURES=$(abspath $@).new CHECK_TOLERANCE_PS=$(VIEWS_MODEL_TOLERANCE) \
 	timeout $(VIEWS_CHECK_TIMEOUT) $(RELEASE_PNR) checks/views/model_paths.tcl > $(VIEWS_CHECK)/block_$*.log 2>&1 \

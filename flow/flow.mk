@@ -185,7 +185,7 @@ EXCEPTIONS_OUT ?= $(BUILD)/exceptions
 EXCEPTIONS_DEF ?= $(FLOW_OUT)/final.def
 EXCEPTIONS_STA ?= openroad -no_splash -threads 2 -exit
 
-$(EXCEPTIONS_OUT)/exceptions.tsv: $(EXCEPTIONS_DEF) $(FLOW_SDC) $(FLOW_SHIFT) flow/exception_paths.tcl
+$(EXCEPTIONS_OUT)/exceptions.tsv: $(EXCEPTIONS_DEF) $(FLOW_SDC) $(FLOW_SHIFT) flow/exception_paths.tcl flow/kit_views.tcl
 	mkdir -p $(EXCEPTIONS_OUT)
 	EXCEPTIONS_DEF=$(abspath $(EXCEPTIONS_DEF)) EXCEPTIONS_OUT=$(abspath $(EXCEPTIONS_OUT)) \
 	EXCEPTIONS_MODES="func $(FLOW_SDC) shift $(FLOW_SHIFT)" \

@@ -22,7 +22,7 @@ content_sum = { sha256sum $(1) && echo '$(2)'; } > $@.new \
               && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
 
 FLOW_NETLIST ?= $(FLOW_OUT)/synth.v
-FLOW_COMMON  := flow/setup.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk
+FLOW_COMMON  := flow/setup.tcl flow/kit_views.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk
 
 # ============================================================================
 # Stages

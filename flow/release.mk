@@ -39,3 +39,6 @@ $(FLOW_OUT)/vt.odb: $(FLOW_OUT)/vt.sum
 	$(RELEASE_PNR) $(FLOW_DIR)/vt_recover.tcl > vt.log 2>&1 \
 	|| { rm -f vt.odb; tail -20 vt.log; exit 1; }
 	cat $(FLOW_OUT)/vt.rpt
+
+.PHONY: vt
+vt: $(FLOW_OUT)/vt.odb

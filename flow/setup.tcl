@@ -13,20 +13,12 @@ set lef      $platform/lef
 define_corners ss ff
 
 # LVT first, as in synthesis; the memories have one typical view for both.
+source $::env(FLOW_DIR)/kit_views.tcl
 set corner_libraries {}
 foreach {corner tag} {ss SS ff FF} {
-    foreach vt {LVT RVT SLVT} {
-        foreach group {INVBUF_%s_%s_nldm_220122.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
-                       AO_%s_%s_nldm_211120.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                       SEQ_%s_%s_nldm_220123.lib} {
-            set file $nldm/asap7sc7p5t_[format $group $vt $tag]
-            read_liberty -corner $corner $file
-            dict lappend corner_libraries $corner $file
-        }
-    }
-    foreach macro {fakeram7_2048x39 fakeram_256x128 fakeram_256x64 fakeregfile_128x64} {
-        read_liberty -corner $corner $nldm/$macro.lib
-        dict lappend corner_libraries $corner $nldm/$macro.lib
+    foreach file [kit_liberty $nldm $tag] {
+        read_liberty -corner $corner $file
+        dict lappend corner_libraries $corner $file
     }
 }
 

@@ -103,8 +103,7 @@ VIEWS_RESULTS := $(addprefix $(VIEWS_TOP),.odb .def .gds .lef .v) \
 $(VIEWS_OUT):
 	mkdir -p $@
 
-.PHONY: vt views
-vt:    $(FLOW_OUT)/vt.odb
+.PHONY: views
 views: $(VIEWS_RESULTS)
 	@ls -l $(VIEWS_RESULTS)
 

@@ -331,6 +331,8 @@ static void describe(FILE *file, const struct network *net, const struct image *
  * One case
  * ========================================================================== */
 
+static unsigned revision = 1;
+
 static int make_case(const char *folder, void (*build)(struct network *))
 {
     static struct network net;
@@ -369,6 +371,7 @@ static int make_case(const char *folder, void (*build)(struct network *))
         return -1;
     }
     solver_power_up(&model);
+    model.revision = revision;
     memset(&script, 0, sizeof script);
     script.file  = file;
     script.model = &model;
@@ -422,8 +425,13 @@ int main(int argc, char **argv)
 {
     int failed = 0, n, k;
 
-    if (argc < 2) {
-        fprintf(stderr, "usage: %s folder [case ...]\n", argv[0]);
+    if (argc > 2 && strcmp(argv[1], "--revision") == 0) {
+        revision = (unsigned)atoi(argv[2]);
+        argc -= 2;
+        argv += 2;
+    }
+    if (argc < 2 || revision < 1 || revision > 2) {
+        fprintf(stderr, "usage: cases [--revision 1|2] folder [case ...]\n");
         return 2;
     }
     for (k = 0; k < (int)(sizeof case_list / sizeof case_list[0]); k++) {

@@ -4,6 +4,7 @@
 
 #include <errno.h>
 #include <stdio.h>
+#include <stdlib.h>
 #include <string.h>
 #include <sys/stat.h>
 
@@ -35,6 +36,7 @@ enum command_op {
 
 static FILE          *script_file;
 static struct solver  model;
+static unsigned       revision = 1;
 static long           script_commands;
 
 static void command(unsigned op, uint32_t arg, uint64_t data)
@@ -524,6 +526,7 @@ static int write_case(const char *folder, const struct case_kind *kind)
     }
     script_commands = 0;
     solver_power_up(&model);
+    model.revision = revision;
     load(&image);
     if (kind->run(&image, refactorized) != 0 || model.fault[0]) {
         fprintf(stderr, "%s: %s\n", net.name, model.fault);
@@ -556,8 +559,13 @@ int main(int argc, char **argv)
 {
     int k;
 
-    if (argc < 2) {
-        fprintf(stderr, "usage: %s folder\n", argv[0]);
+    if (argc > 2 && strcmp(argv[1], "--revision") == 0) {
+        revision = (unsigned)atoi(argv[2]);
+        argc -= 2;
+        argv += 2;
+    }
+    if (argc < 2 || revision < 1 || revision > 2) {
+        fprintf(stderr, "usage: cases_extra [--revision 1|2] folder\n");
         return 2;
     }
     for (k = 0; k < (int)(sizeof case_list / sizeof case_list[0]); k++)

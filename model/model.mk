@@ -40,10 +40,13 @@ $(MODEL_BUILD)/model_test: model/model_test.c $(MODEL_CORE) $(MODEL_HOST) $(MODE
 # Cases
 # ----------------------------------------------------------------------------
 
+# Revision 2 differs only in ID, so its scripts stand in a folder of their own.
 cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra
-	@mkdir -p tests/cases
+	@mkdir -p tests/cases tests/cases/rev2
 	$(MODEL_BUILD)/cases tests/cases
 	$(MODEL_BUILD)/cases_extra tests/cases
+	$(MODEL_BUILD)/cases --revision 2 tests/cases/rev2
+	$(MODEL_BUILD)/cases_extra --revision 2 tests/cases/rev2
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -63,7 +66,10 @@ model-test: model
 	mkdir -p $(MODEL_BUILD)/regenerated
 	$(MODEL_BUILD)/cases $(MODEL_BUILD)/regenerated
 	$(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/regenerated
-	for name in $(MODEL_CASES) $(MODEL_EXTRA_CASES); do \
+	mkdir -p $(MODEL_BUILD)/regenerated/rev2
+	$(MODEL_BUILD)/cases --revision 2 $(MODEL_BUILD)/regenerated/rev2
+	$(MODEL_BUILD)/cases_extra --revision 2 $(MODEL_BUILD)/regenerated/rev2
+	for name in $(MODEL_CASES) $(MODEL_EXTRA_CASES) $(addprefix rev2/,$(MODEL_CASES) $(MODEL_EXTRA_CASES)); do \
 	    diff -r $(MODEL_BUILD)/regenerated/$$name tests/cases/$$name || exit 1; \
 	done
 	@echo "model self-test passed"

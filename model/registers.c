@@ -20,6 +20,7 @@ void solver_power_up(struct solver *s)
     unsigned n;
 
     memset(s, 0, sizeof *s);
+    s->revision = 1;
     for (n = 0; n < LU_WORDS; n++) {
         s->lu[n]    = LU_WORD(0x7FA5A5A5u, 0x7F);
         s->ybase[n] = LU_WORD(0x7FA5A5A5u, 0x7F);
@@ -56,6 +57,8 @@ void solver_fault(struct solver *s, const char *format, ...)
     va_end(args);
 }
 
+/* A step runs whole in the model, so the waits of revision 2 (bits 7 and 8)
+ * are never seen and read 0. */
 uint32_t solver_status(const struct solver *s)
 {
     return ((uint32_t)s->factors_valid << 2)
@@ -191,7 +194,7 @@ uint32_t solver_read(const struct solver *s, unsigned address)
     address &= 0xFFFF;
 
     switch (address) {
-    case 0x0000: return SOLVER_ID;
+    case 0x0000: return s->revision >= 2 ? SOLVER_ID_REV2 : SOLVER_ID_REV1;
     case 0x0001: return solver_status(s);
     case 0x0003: return s->factored_sw;
     case 0x0004: return s->step_count;

@@ -17,7 +17,8 @@
 #define ELIM_WORDS      2048
 #define LINE_ENDS       16
 #define LINE_SLOTS      32
-#define SOLVER_ID       0x454D5401u
+#define SOLVER_ID_REV1  0x454D5401u
+#define SOLVER_ID_REV2  0x454D5402u
 
 /* ==========================================================================
  * Word formats
@@ -83,6 +84,9 @@ struct solver {
     uint32_t last_cycles;
     uint32_t line_cfg[LINE_ENDS];
     uint32_t row_start[MAX_NODES];
+
+    /* revision, 1 or 2, which gives ID */
+    unsigned revision;
 
     /* status */
     int factors_valid;

@@ -19,6 +19,7 @@ include checks/checks.mk
 include flow/release.mk
 include flow/views.mk
 include tests/proofs/proofs.mk
+include eco/eco.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

@@ -1,0 +1,476 @@
+# ============================================================================
+# patch.tcl : revision 2 cones copied into the released layout
+# ============================================================================
+
+source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/supply.tcl
+source $::env(FLOW_DIR)/scan_trace.tcl
+
+set out   $::env(ECO_OUT)
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+set report [open $out/patch.rpt w]
+
+# Edits from here on are routed at the end of the session.
+global_route -start_incremental
+
+# ============================================================================
+# Released cells
+# ============================================================================
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+puts $report "released layout: [dict size $before] instances"
+
+# Flat names keep their hierarchy characters escaped in the database.
+proc db_name {name} {
+    string map {/ \\/ [ \\[ ] \\]} $name
+}
+
+proc find_inst {name} {
+    set inst [[ord::get_db_block] findInst [db_name $name]]
+    if {$inst eq "NULL"} { error "no instance $name in the released layout" }
+    return $inst
+}
+
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} { error "[$inst getName] has no pin $pin" }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { error "[$inst getName]/$pin is not connected" }
+    return $net
+}
+
+# ============================================================================
+# Sources of the copied logic
+# ============================================================================
+
+# An input port reaches the logic through its port buffer, so new loads go
+# on the buffer's output.
+proc port_source {name} {
+    set bterm [[ord::get_db_block] findBTerm $name]
+    if {$bterm eq "NULL"} { error "no port $name" }
+    set net [$bterm getNet]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm getMTerm] ne "NULL"
+            && [[$iterm getMTerm] getName] eq "A"} {
+            return [pin_net $inst Y]
+        }
+    }
+    return $net
+}
+
+set new_nets  [dict create]
+set new_insts {}
+set tie_count 0
+
+proc new_net {name} {
+    global new_nets
+    if {![dict exists $new_nets $name]} {
+        set net [odb::dbNet_create [ord::get_db_block] $name]
+        if {$net eq "NULL"} { error "net $name exists already" }
+        dict set new_nets $name $net
+    }
+    return [dict get $new_nets $name]
+}
+
+proc source_net {source} {
+    global tie_count new_insts
+    lassign $source kind first second
+    switch $kind {
+        new   { return [new_net $first] }
+        port  { return [port_source $first] }
+        cell  { return [pin_net [find_inst $first] $second] }
+        added { return [new_net "eco_q_[dict get $::added_index $first]"] }
+        const {
+            set master [expr {$first ? "TIEHIx1_ASAP7_75t_R" : "TIELOx1_ASAP7_75t_R"}]
+            set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] eco_tie_[incr tie_count]]
+            lappend new_insts $inst
+            set net [new_net eco_tie_net_$tie_count]
+            [$inst findITerm [expr {$first ? "H" : "L"}]] connect $net
+            return $net
+        }
+        default { error "unknown source '$source'" }
+    }
+}
+
+# ============================================================================
+# Cones
+# ============================================================================
+
+set added_index [dict create]
+set added_regs  [dict create]
+
+proc eco_register {name master outputs siblings} {
+    global added_index added_regs new_insts
+    set index [dict size $added_index]
+    dict set added_index $name $index
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [db_name $name]]
+    if {$inst eq "NULL"} { error "cannot make $name" }
+    foreach pin $outputs {
+        [$inst findITerm $pin] connect [new_net "eco_q_$index"]
+    }
+    dict set added_regs $name [list $inst $siblings]
+    lappend new_insts $inst
+}
+
+proc eco_cell {name master connections} {
+    global new_insts
+    set cell [[ord::get_db] findMaster $master]
+    if {$cell eq "NULL"} { error "no master $master" }
+    set inst [odb::dbInst_create [ord::get_db_block] $cell $name]
+    if {$inst eq "NULL"} { error "cannot make $name" }
+    foreach {pin source} $connections {
+        [$inst findITerm $pin] connect [source_net $source]
+    }
+    lappend new_insts $inst
+}
+
+# A changed point of a released register loses its old net, whose driver is
+# swept below once nothing else reads it.
+set changed_points {}
+set orphaned {}
+set rewired {}
+proc eco_point {name pin source} {
+    global changed_points orphaned added_regs
+    if {[dict exists $added_regs $name]} {
+        set inst [lindex [dict get $added_regs $name] 0]
+    } else {
+        set inst [find_inst $name]
+    }
+    set iterm [$inst findITerm $pin]
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $iterm disconnect
+        lappend orphaned $old
+        lappend ::rewired [$old getName]
+    }
+    $iterm connect [source_net $source]
+    lappend changed_points "$name/$pin"
+}
+
+source $::env(ECO_CONES)
+
+puts $report "cells made: [llength $new_insts], points reconnected: [llength $changed_points]"
+foreach point $changed_points { puts $report "  point   $point" }
+
+# ============================================================================
+# Dead logic
+# ============================================================================
+
+# Gates whose outputs no longer reach anything go, and so do their input
+# nets' drivers in turn. Registers, macros, clock cells and ties are kept.
+proc has_loads {net} {
+    if {[llength [$net getBTerms]]} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { return 1 }
+    }
+    return 0
+}
+
+set removed {}
+set work [lmap net $orphaned { $net getName }]
+while {[llength $work]} {
+    set net  [$block findNet [lindex $work 0]]
+    set work [lrange $work 1 end]
+    if {$net eq "NULL" || [has_loads $net]} continue
+    lassign [driver_of $net] kind term
+    if {$kind ne "iterm"} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[is_register $inst] || [$inst isBlock] || [regexp {^(ICG|TIE|TAP|FILLER)} $master]} continue
+    set dead 1
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [has_loads [$iterm getNet]]} { set dead 0 }
+    }
+    if {!$dead} continue
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        set input [$iterm getNet]
+        if {$input eq "NULL" || [$input isSpecial]} continue
+        if {![$iterm isOutputSignal]} {
+            lappend inputs [$input getName]
+            lappend rewired [$input getName]
+        }
+    }
+    lappend removed "[$inst getName] $master"
+    set outputs [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+    }]
+    odb::dbInst_destroy $inst
+    foreach output $outputs {
+        if {![llength [$output getITerms]] && ![llength [$output getBTerms]]} { odb::dbNet_destroy $output }
+    }
+    lappend work {*}$inputs
+}
+puts $report "cells removed: [llength $removed]"
+foreach line $removed { puts $report "  removed $line" }
+
+# ============================================================================
+# Target places
+# ============================================================================
+
+# Each new cell starts at the mean place of the released cells on its nets,
+# or of its placed new neighbours; three rounds reach every new cell. A cell
+# that reads only released nets goes beside their drivers, so that a long
+# wire hangs on the new cell's output and not on a released net.
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Bits that the patch adds to a released register bus go beside its
+# released bits, so that the stages of a widened synchronizer stay together.
+set placed [dict create]
+dict for {name entry} $added_regs {
+    set inst [lindex $entry 0]
+    if {![regexp {^(.*)\[\d+\](.*)$} $name -> stem tail]} continue
+    set xs {}
+    set ys {}
+    foreach other [$block getInsts] {
+        set other_name [$other getName]
+        if {![dict exists $before $other_name]} continue
+        set other_name [string map {\\/ / \\[ [ \\] ]} $other_name]
+        if {![regexp {^(.*)\[\d+\](.*)$} $other_name -> other_stem other_tail]} continue
+        if {$other_stem ne $stem || $other_tail ne $tail} continue
+        lassign [centre $other] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setPlacementStatus PLACED
+    dict set placed $inst 1
+}
+
+for {set round 0} {$round < 4} {incr round} {
+    foreach inst $new_insts {
+        if {[dict exists $placed $inst]} continue
+        set reads_new 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] eq "CLOCK"} continue
+            if {[dict exists $new_nets [$net getName]]} { set reads_new 1 }
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+            if {!$reads_new} {
+                if {[$iterm isOutputSignal]} continue
+                lassign [driver_of $net] kind term
+                if {$kind eq "iterm"} {
+                    lassign [centre [$term getInst]] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+                continue
+            }
+            if {[llength [$net getITerms]] > 40} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour eq $inst} continue
+                if {[dict exists $before [$neighbour getName]] || [dict exists $placed $neighbour]} {
+                    lassign [centre $neighbour] x y
+                    lappend xs $x
+                    lappend ys $y
+                }
+            }
+        }
+        if {![llength $xs]} continue
+        set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+        set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        dict set placed $inst 1
+    }
+}
+foreach inst $new_insts {
+    if {![dict exists $placed $inst]} { error "[$inst getName] has no placed neighbour" }
+}
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# A new register joins the leaf net of the nearest register that shares its
+# clock in the patched netlist, so it hangs on the same branch of the tree.
+proc distance {a b} {
+    lassign [centre $a] ax ay
+    lassign [centre $b] bx by
+    expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+dict for {name entry} $added_regs {
+    lassign $entry inst siblings
+    set best ""
+    foreach sibling $siblings {
+        set other [find_inst $sibling]
+        set gap [distance $inst $other]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $other
+            set best_gap $gap
+        }
+    }
+    [$inst findITerm CLK] connect [pin_net $best CLK]
+    puts $report "clock   $name on [[pin_net $best CLK] getName] with [$best getName]"
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# As in the released layout, every new register but a synchronizer stage
+# becomes a scan flop. It goes into the chain of its clock just ahead of the
+# nearest scan flop, which then shifts from the new flop's output.
+set registers [lmap inst [$block getInsts] { if {![is_register $inst]} continue; set inst }]
+lassign [synchronizer_stages $registers {rst_n cfg_rst_n}] first second
+set scan_flops [lmap inst $registers {
+    if {![regexp {^SDF} [[$inst getMaster] getName]]} continue
+    set inst
+}]
+
+dict for {name entry} $added_regs {
+    lassign $entry inst siblings
+    if {$inst in $first || $inst in $second} {
+        puts $report "scan    $name is a synchronizer stage and stays a plain flop"
+        continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^DFF([HL])QNx([123])_ASAP7_75t_(L|R|SL)$} $master -> edge drive vt]} {
+        error "$name: $master has no scan twin"
+    }
+    set root [clock_root $inst]
+    set nearest ""
+    foreach other $scan_flops {
+        set gap [distance $inst $other]
+        if {$nearest eq "" || $gap < $nearest_gap} {
+            if {[clock_root $other] ne $root} continue
+            set nearest $other
+            set nearest_gap $gap
+        }
+    }
+    if {$nearest eq ""} { error "$name: no scan flop on $root" }
+
+    set pins {}
+    foreach pin {CLK D QN} { dict set pins $pin [[$inst findITerm $pin] getNet] }
+    set location [$inst getLocation]
+    set position [lsearch -exact $new_insts $inst]
+    odb::dbInst_destroy $inst
+    set inst [odb::dbInst_create $block [$db findMaster SDF${edge}x${drive}_ASAP7_75t_$vt] [db_name $name]]
+    dict for {pin net} $pins { [$inst findITerm $pin] connect $net }
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+    [$inst findITerm SE] connect [pin_net $nearest SE]
+
+    set shift [pin_net $nearest SI]
+    lappend rewired [$shift getName]
+    [$nearest findITerm SI] disconnect
+    [$inst findITerm SI] connect $shift
+    [$nearest findITerm SI] connect [pin_net $inst QN]
+    lset new_insts $position $inst
+    dict set added_regs $name [list $inst $siblings]
+    puts $report "scan    $name shifts from [$shift getName] into [$nearest getName] ($root)"
+}
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+# Fillers around each target make room; every released cell is held, so
+# only the new cells are legalized, and the gaps left over are filled again.
+set fillers [concat {*}[lmap vt {L R SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
+set room [expr {round(1.5 * [$block getDbUnitsPerMicron])}]
+set row   [[lindex [$block getRows] 0] getSite]
+set row   [$row getHeight]
+set by_row [dict create]
+foreach other [$block getInsts] {
+    if {[[$other getMaster] getName] ni $fillers} continue
+    dict lappend by_row [[$other getBBox] yMin] $other
+}
+set cleared {}
+foreach inst $new_insts {
+    lassign [centre $inst] x y
+    dict for {bottom row_fillers} $by_row {
+        if {$bottom + $row <= $y - $row || $bottom >= $y + $row} continue
+        set kept {}
+        foreach other $row_fillers {
+            set box [$other getBBox]
+            if {[$box xMax] < $x - $room || [$box xMin] > $x + $room} {
+                lappend kept $other
+                continue
+            }
+            lappend cleared [$other getName]
+            odb::dbInst_destroy $other
+        }
+        dict set by_row $bottom $kept
+    }
+}
+puts $report "fillers cleared: [llength $cleared]"
+
+set held {}
+foreach inst [$block getInsts] {
+    if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+}
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+filler_placement -prefix ECO_FILLER_ $fillers
+global_connect
+
+check_placement -verbose
+check_supply_pins
+
+set moved 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 1] ne [$inst getLocation]} { incr moved }
+}
+puts $report "released cells moved: $moved"
+foreach inst $new_insts {
+    puts $report [format "placed  %-48s %-24s %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
+}
+close $report
+if {$moved} { error "$moved released cells moved" }
+
+# ============================================================================
+# Global route
+# ============================================================================
+
+# Every net on a new cell, and every net that gained or lost a pin, loses
+# its wires and is routed anew.
+set touched [dict create]
+foreach inst $new_insts {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} continue
+        dict set touched [$net getName] $net
+    }
+}
+foreach name $rewired {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} { dict set touched $name $net }
+}
+set wires [open $out/patch_nets.txt w]
+foreach {name net} $touched {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    puts $wires $name
+}
+close $wires
+puts "eco: [llength $new_insts] cells made, [llength $removed] removed, [dict size $touched] nets routed anew"
+
+global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
+
+write_db  $out/patch.odb
+write_def $out/patch.def

@@ -118,4 +118,96 @@ $(ECO_OUT)/final.png: $(ECO_OUT)/final.odb flow/picture.tcl
 	$(PICTURE) $(FLOW_DIR)/picture.tcl > final_picture.log 2>&1
 
 .PHONY: eco-layout
-eco-layout: $(ECO_OUT)/final.gds $(ECO_OUT)/final.png
+eco-layout: $(ECO_OUT)/final.gds $(ECO_OUT)/final.png $(ECO_OUT)/eco.png
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+# Utilization is defined at placement, before the clock tree, so the check
+# reads revision 2 as placed: the same patch applied to release 1.0's placed
+# database. The other items of the check read that view too.
+ECO_PLACED := $(ECO_OUT)/placed_view
+
+$(ECO_PLACED)/placed.sum: flow_always | $(ECO_OUT) eco/patch.tcl flow/scan_trace.tcl $(ECO_OUT)/cones.tcl $(FLOW_OUT)/place.odb
+	@mkdir -p $(ECO_PLACED)
+	@$(call content_sum,eco/patch.tcl flow/scan_trace.tcl $(ECO_OUT)/cones.tcl $(ECO_COMMON) $(FLOW_OUT)/place.odb,placed)
+
+$(ECO_PLACED)/placed.def: $(ECO_PLACED)/placed.sum
+	cd $(ECO_PLACED) && \
+	FLOW_DIR=$(FLOW_DIR) ECO_OUT=$(abspath $(ECO_PLACED)) ECO_CONES=$(abspath $(ECO_OUT))/cones.tcl ECO_VIEW=placed \
+	FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) FLOW_TREE_BUILT=0 \
+	FLOW_DB=$(abspath $(FLOW_OUT))/place.odb \
+	$(PNR) $(CURDIR)/eco/patch.tcl > placed.log 2>&1 \
+	|| { rm -f placed.def; tail -20 placed.log; exit 1; }
+
+$(ECO_OUT)/check_floorplan.txt: $(ECO_PLACED)/placed.def flow/check_floorplan.py
+	python3 flow/check_floorplan.py --def $(ECO_PLACED)/placed.def --lef-dir $(PLATFORM_DIR)/lef \
+	    --flow-dir flow > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: eco-check-floorplan
+eco-check-floorplan: $(ECO_OUT)/check_floorplan.txt
+
+# ============================================================================
+# Sign-off of revision 2
+# ============================================================================
+
+# The whole sign-off of the ECO layout, then the own checks on it: the scan
+# flush of the ECO netlist, the clock tree on the ECO database with the
+# sign-off run's slow parasitics, the Vt mix, the four-state check of the
+# patched RTL and the floorplan check of revision 2 as placed.
+ECO_SIGNOFF_OUT := $(BUILD)/signoff/emt_solver_rev2
+ECO_CHECKS      := check-scan check-clock check-vt xcheck
+ECO_CHECK_VARS   = CHECKS_OUT=$(ECO_OUT)/checks CHECK_DEF=$(ECO_OUT)/final.def VT_DEF=$(ECO_OUT)/final.def \
+                   SCAN_NETLIST=$(ECO_OUT)/final.v CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef \
+                   TB_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" SIM4_DIR=$(ECO_OUT)/sim4
+
+.PHONY: eco-signoff eco-checks
+eco-signoff: eco-src eco-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/emt_solver_rev2.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	exit $$status
+
+eco-checks: eco-src
+	@status=0; \
+	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	exit $$status
+
+# ============================================================================
+# Hand-off views of revision 2
+# ============================================================================
+
+# The release's view rules, pointed at the ECO database. The Vt report
+# compares release 1.0's recovery input with the ECO database, since the ECO
+# itself does no recovery. The view checks compare with the netlist and DEF
+# that revision 2's sign-off read.
+ECO_VIEW_VARS = VIEWS_OUT=$(ECO_OUT)/views VIEWS_DB=$(ECO_OUT)/final.odb VIEWS_GDS=$(ECO_OUT)/final.gds \
+                VIEWS_VT_INPUT=$(FLOW_OUT)/vt_input.odb VIEWS_SIGNED_DEF=$(ECO_OUT)/final.def \
+                VIEWS_SIGNED_NETLIST=$(ECO_SIGNOFF_OUT)/layout/final.v
+
+.PHONY: eco-views eco-views-check eco-views-check-negative
+eco-views: eco-layout
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views
+
+eco-views-check: eco-views
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views-check
+
+eco-views-check-negative: eco-views
+	$(MAKE) --no-print-directory $(ECO_VIEW_VARS) views-check-negative
+
+# The new cells and rerouted nets alone, over the macros
+$(ECO_OUT)/eco.png: $(ECO_OUT)/final.odb eco/picture.tcl
+	cd $(ECO_OUT) && PICTURE_DEF=$(abspath $(ECO_OUT))/final.def PICTURE_PNG=$(abspath $(ECO_OUT))/eco.png \
+	PICTURE_CELLS=$(abspath $(ECO_OUT))/patch_cells.txt PICTURE_NETS=$(abspath $(ECO_OUT))/patch_nets.txt \
+	PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	$(PICTURE) $(CURDIR)/eco/picture.tcl > eco_picture.log 2>&1
+
+# ============================================================================
+# Testbench runs and mutants of the changed lines
+# ============================================================================
+
+include eco/sim.mk

@@ -10,10 +10,17 @@ set out   $::env(ECO_OUT)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
-set report [open $out/patch.rpt w]
+# The same patch on release 1.0's placed database, before the clock tree,
+# gives the view that the floorplan check reads. That view is not routed.
+set view [expr {[info exists ::env(ECO_VIEW)] ? $::env(ECO_VIEW) : "patch"}]
+set routed [expr {$view eq "patch"}]
+
+set report [open $out/$view.rpt w]
 
 # Edits from here on are routed at the end of the session.
-global_route -start_incremental
+if {$routed} {
+    global_route -start_incremental
+}
 
 # ============================================================================
 # Released cells
@@ -425,7 +432,9 @@ detailed_placement
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
-filler_placement -prefix ECO_FILLER_ $fillers
+if {$routed} {
+    filler_placement -prefix ECO_FILLER_ $fillers
+}
 global_connect
 
 check_placement -verbose
@@ -443,6 +452,11 @@ foreach inst $new_insts {
 }
 close $report
 if {$moved} { error "$moved released cells moved" }
+
+if {!$routed} {
+    write_def $out/$view.def
+    exit
+}
 
 # ============================================================================
 # Global route
@@ -462,6 +476,10 @@ foreach name $rewired {
     set net [$block findNet $name]
     if {$net ne "NULL"} { dict set touched $name $net }
 }
+set cells [open $out/patch_cells.txt w]
+foreach inst $new_insts { puts $cells [$inst getName] }
+close $cells
+
 set wires [open $out/patch_nets.txt w]
 foreach {name net} $touched {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }

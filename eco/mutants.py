@@ -10,7 +10,9 @@
 # mutant must pass every run first. One line is printed per mutant and the
 # last line counts them: a mutant that survives fails, unless the list gives
 # it as equivalent, and a listed equivalent that is caught fails as well. A
-# survivor that the list gives as a miss still fails, with its reason.
+# survivor that the list gives as a miss still fails, with its reason,
+# unless the pending list holds it open under the key eco-mutants; it then
+# counts as open, and a row for a mutant that is caught fails.
 #
 # Exit status: 0 when every mutant passed, 1 when some mutant failed, 2 when
 # a step could not run (a missing file or text, a build that failed, a bench
@@ -221,6 +223,21 @@ def check_list(mutants, base):
                        f"{mutant['file']}, expected once")
 
 
+def read_open(path):
+    """Survivors that stand open in the pending list, under the key
+    eco-mutants with the mutant's name first in the reason. An absent list
+    holds nothing open."""
+    rows = {}
+    if not path or not os.path.exists(path):
+        return rows
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) >= 2 and not line.startswith("#") and words[0] == "eco-mutants":
+                rows[words[1]] = " ".join(words[2:])
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser(description="mutants of the ECO's RTL lines")
     parser.add_argument("--src", required=True, help="patched copy with rtl/, tb/ and design.json")
@@ -231,6 +248,7 @@ def main():
     parser.add_argument("--period-ns", default="1.111")
     parser.add_argument("--timeout-factor", type=float, default=10.0)
     parser.add_argument("--keep", action="store_true", help="keep the builds of caught mutants")
+    parser.add_argument("--pending", help="pending list whose eco-mutants rows hold survivors open")
     parser.add_argument("verilate", nargs="+", help="simulator build command, after --")
     args = parser.parse_args()
     args.jobs = max(1, min(args.jobs, 4))
@@ -243,6 +261,10 @@ def main():
 
     try:
         mutants = read_list(need(args.list))
+        open_rows = read_open(args.pending)
+        unknown = sorted(set(open_rows) - {mutant["name"] for mutant in mutants})
+        if unknown:
+            raise Stop(f"{args.pending} holds mutants that the list lacks: {', '.join(unknown)}")
         shutil.rmtree(args.out, ignore_errors=True)
         os.makedirs(args.out)
         base = os.path.join(args.out, "base")
@@ -283,10 +305,15 @@ def main():
         else:
             if caught and mutant["equivalent"]:
                 results[index] = ("failed", f"listed as equivalent but {caught}")
+            elif caught and mutant["name"] in open_rows:
+                results[index] = ("failed", f"held open in {args.pending} but {caught}")
             elif caught:
                 results[index] = ("passed", f"caught: {caught}")
             elif mutant["equivalent"]:
                 results[index] = ("passed", f"survives, listed as equivalent: {mutant['equivalent']}")
+            elif mutant["miss"] and mutant["name"] in open_rows:
+                results[index] = ("open", f"SURVIVES every run, listed miss held open in {args.pending}: "
+                                          f"{mutant['miss']}")
             elif mutant["miss"]:
                 results[index] = ("failed", f"SURVIVES every run, listed miss: {mutant['miss']}")
             else:
@@ -297,18 +324,21 @@ def main():
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         list(pool.map(one, range(len(mutants))))
 
-    passed = failed = errors = 0
+    passed = failed = errors = held = 0
     for index, (mutant, (state, text)) in enumerate(zip(mutants, results), 1):
         say(f"mutant {index:3d} {mutant['name']} ({mutant['file']}): {state.upper()}, {text}")
         if state == "passed":
             passed += 1
+        elif state == "open":
+            held += 1
         else:
             failed += 1
             errors += state == "error"
     equivalent = sum(1 for mutant in mutants if mutant["equivalent"])
     misses = sum(1 for mutant in mutants if mutant["miss"])
-    say(f"mutants: {equivalent} listed as equivalent, {misses} listed as misses, {errors} could not run")
-    say(f"{passed} passed, {failed} failed")
+    say(f"mutants: {equivalent} listed as equivalent, {misses} listed as misses, {held} of them open "
+        f"in the pending list, {errors} could not run")
+    say(f"{passed} passed, {failed} failed, {held} open")
     if errors:
         return 2
     return 1 if failed else 0

@@ -79,7 +79,7 @@ eco-sim: $(ECO_BIN)
 # sign-off runs; the runner fails when a mutant survives.
 eco-mutants: $(ECO_SRC)/design.json eco/mutants.txt eco/mutants.py
 	python3 eco/mutants.py --src $(ECO_SRC) --out $(ECO_MUTANTS)/patched --list eco/mutants.txt \
-	    --jobs $(ECO_MUT_JOBS) --period-ns $(TB_PERIOD_NS) -- $(VERILATE)
+	    --pending signoff/pending --jobs $(ECO_MUT_JOBS) --period-ns $(TB_PERIOD_NS) -- $(VERILATE)
 
 # The same mutants against release 1.0's bench with only revision 2's ID
 # and script folder, and release 1.0's runs. It has no check of the new

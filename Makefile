@@ -38,7 +38,8 @@ units: $(addprefix unit-,$(UNIT_TESTS))
 # them. A step that cannot run counts as failed.
 CI_OUT   := $(BUILD)/ci
 SIGNOFF  ?= signoff
-CI_STEPS := model-test cases-current units proofs signoff-bench xcheck flow equiv signoff-early
+CI_STEPS := model-test cases-current units proofs signoff-bench xcheck flow equiv signoff-early \
+            eco-sim eco-mutants eco-bench eco-xcheck eco-check-floorplan
 
 .PHONY: ci cases-current signoff-bench signoff-early
 ci:
@@ -64,3 +65,12 @@ signoff-bench:
 
 signoff-early: place
 	$(SIGNOFF) run signoff/emt_solver.toml --early $(BUILD)/flow/place.def -j $(THREADS) --out $(CI_OUT)/early
+
+# Revision 2: its runs, the mutants of its changed lines, its bench,
+# coverage and mutants in sign-off, the four-state check of the patched RTL,
+# and the floorplan check of the ECO applied to the placed database, which
+# also runs the cone selection and the patch script.
+.PHONY: eco-bench
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/emt_solver_rev2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(CI_OUT)/signoff_rev2

@@ -159,12 +159,11 @@ eco-check-floorplan: $(ECO_OUT)/check_floorplan.txt
 # sign-off run's slow parasitics, the Vt mix, the four-state check of the
 # patched RTL and the floorplan check of revision 2 as placed.
 ECO_SIGNOFF_OUT := $(BUILD)/signoff/emt_solver_rev2
-ECO_CHECKS      := check-scan check-clock check-vt xcheck
+ECO_CHECKS      := check-scan check-clock check-vt
 ECO_CHECK_VARS   = CHECKS_OUT=$(ECO_OUT)/checks CHECK_DEF=$(ECO_OUT)/final.def VT_DEF=$(ECO_OUT)/final.def \
-                   SCAN_NETLIST=$(ECO_OUT)/final.v CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef \
-                   TB_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" SIM4_DIR=$(ECO_OUT)/sim4
+                   SCAN_NETLIST=$(ECO_OUT)/final.v CLOCK_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/SS.spef
 
-.PHONY: eco-signoff eco-checks
+.PHONY: eco-signoff eco-checks eco-xcheck
 eco-signoff: eco-src eco-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/emt_solver_rev2.toml -j 8 --out $(ECO_SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
@@ -174,8 +173,13 @@ eco-signoff: eco-src eco-layout
 eco-checks: eco-src
 	@status=0; \
 	$(MAKE) --no-print-directory -k $(ECO_CHECK_VARS) $(ECO_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory eco-xcheck || status=1; \
 	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
 	exit $$status
+
+# The release's four-state check, on the patched RTL
+eco-xcheck: eco-src
+	$(MAKE) --no-print-directory TB_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" SIM4_DIR=$(ECO_OUT)/sim4 xcheck
 
 # ============================================================================
 # Hand-off views of revision 2

@@ -351,7 +351,7 @@ def main():
             sys.exit(f"cones: {name} has no register of the same clock net to share its tree")
         outputs = [pin for pin, net in pins.items() if patched.direction(master, pin) == "OUTPUT"]
         tcl.write(f"eco_register {tcl_word(name)} {master} {{{' '.join(outputs)}}} "
-                  f"{{{' '.join(tcl_word(s) for s in siblings[:64])}}}\n")
+                  f"{{{' '.join(tcl_word(s) for s in siblings)}}}\n")
     tcl.write("\n")
     for name in cells:
         master, pins = patched.cells[name]

@@ -304,6 +304,170 @@ foreach inst $new_insts {
 }
 
 # ============================================================================
+# Shared buffers and inverters
+# ============================================================================
+
+# A copied buffer or inverter on a released net repeats what the released
+# buffer tree of that net already gives. Its loads move to a released net
+# of the same value, and the copy goes. A register's own output is never
+# taken: its flop is weak, and a new load there slowed the core reset's
+# paths to the step outputs by about 20 ps. Nor is a net on a critical path:
+# the chosen net is the nearest of those whose driver has at least 150 ps of
+# setup slack, or the one with the most slack. Nets on the clock, and nets
+# whose logic reaches an output port before a register, are left alone, so
+# that no port's timing model moves: a shared inverter on reg_rdata bit 7's
+# port buffer had slowed that output by 66 ps at SS.
+proc tree_nets {net depth} {
+    set same     [list $net]
+    set inverted {}
+    if {$depth == 0} { return [list $same $inverted] }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(BUF|INV)x} $master -> kind]} continue
+        set output [pin_net $inst Y]
+        if {[dict exists $::new_nets [$output getName]]} continue
+        lassign [tree_nets $output [expr {$depth - 1}]] further_same further_inverted
+        if {$kind eq "BUF"} {
+            lappend same {*}$further_same
+            lappend inverted {*}$further_inverted
+        } else {
+            lappend same {*}$further_inverted
+            lappend inverted {*}$further_same
+        }
+    }
+    return [list $same $inverted]
+}
+
+# Whether logic behind a net reaches an output port before a register.
+proc reaches_port {net} {
+    set seen [dict create]
+    set work [list $net]
+    while {[llength $work]} {
+        set net  [lindex $work end]
+        set work [lrange $work 0 end-1]
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        if {[llength [$net getBTerms]]} { return 1 }
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set inst [$iterm getInst]
+            if {[is_register $inst] || [$inst isBlock]} continue
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend work [$output getNet] }
+            }
+        }
+    }
+    return 0
+}
+
+proc usable {net} {
+    if {[dict exists $::new_nets [$net getName]]} { return 0 }
+    if {[$net isSpecial] || [$net getSigType] eq "CLOCK"} { return 0 }
+    lassign [driver_of $net] kind term
+    if {$kind ne "iterm" || [is_register [$term getInst]]} { return 0 }
+    expr {![reaches_port $net]}
+}
+
+proc driver_slack {net} {
+    set term [lindex [driver_of $net] 1]
+    set pin "[[$term getInst] getName]/[[$term getMTerm] getName]"
+    if {[catch {get_property [get_pins $pin] slack_max} slack] || ![string is double -strict $slack]} {
+        return -1e9
+    }
+    return $slack
+}
+
+estimate_parasitics -placement
+set shared {}
+foreach inst $new_insts {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x} $master -> kind]} continue
+    set input [pin_net $inst A]
+    if {[dict exists $new_nets [$input getName]]} continue
+    set output [pin_net $inst Y]
+
+    lassign [tree_nets $input 6] same inverted
+    set candidates [expr {$kind eq "BUF" ? $same : $inverted}]
+    set loads [lmap iterm [$output getITerms] { if {[$iterm isOutputSignal]} continue; set iterm }]
+    set xs [lmap iterm $loads { lindex [centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $loads { lindex [centre [$iterm getInst]] 1 }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set best ""
+    set most ""
+    foreach candidate $candidates {
+        if {![usable $candidate]} continue
+        set slack [driver_slack $candidate]
+        if {$most eq "" || $slack > $most_slack} {
+            set most $candidate
+            set most_slack $slack
+        }
+        if {$slack < 150} continue
+        lassign [centre [[lindex [driver_of $candidate] 1] getInst]] cx cy
+        set gap [expr {abs($cx - $x) + abs($cy - $y)}]
+        if {$best eq "" || $gap < $best_gap} {
+            set best $candidate
+            set best_gap $gap
+        }
+    }
+    if {$best eq ""} { set best $most }
+    if {$best eq ""} continue
+
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $best
+    }
+    puts $report [format "shared  %-12s %-20s by %-14s slack %7.1f ps" [$inst getName] $master [$best getName] \
+                     [driver_slack $best]]
+    lappend shared $inst
+    dict unset new_nets [$output getName]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+}
+set new_insts [lmap inst $new_insts { if {$inst in $shared} continue; set inst }]
+
+# A new load on a register output that reaches a port slows that port's
+# clock-to-output: the weak flop drives the added wire too, and the wire to
+# tx_wait's logic on tx_count[2] had cost lx_tx_valid 17 ps at SS. Such a
+# net feeds its new loads through one small buffer beside the register,
+# unless they are inverters or buffers alone, which stand there already.
+set isolated 0
+foreach net [lsort -unique [concat {*}[lmap inst $new_insts {
+    lmap iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        $iterm getNet
+    }
+}]]] {
+    if {[dict exists $new_nets [$net getName]] || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    lassign [driver_of $net] kind term
+    if {$kind ne "iterm" || ![is_register [$term getInst]] || ![reaches_port $net]} continue
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || [$iterm getInst] ni $new_insts} continue
+        set iterm
+    }]
+    set gates [lmap iterm $loads {
+        if {[regexp {^(BUF|INV)x} [[[$iterm getInst] getMaster] getName]]} continue
+        set iterm
+    }]
+    if {![llength $gates]} continue
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] eco_iso_[incr isolated]]
+    set output [new_net eco_iso_net_$isolated]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation {*}[[$term getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    puts $report [format "buffer  %-12s on %-14s from %s, %d new loads" [$buffer getName] [$net getName] \
+                     [[$term getInst] getName] [llength $loads]]
+}
+
+# ============================================================================
 # Clocks
 # ============================================================================
 
@@ -315,17 +479,46 @@ proc distance {a b} {
     expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# The router redraws a leaf that gains a sink, which moves its other sinks'
+# arrival by a few ps. A leaf none of whose registers reaches an output
+# port is therefore taken before a nearer one that does, so that the ports'
+# timing models keep their clock.
+proc leaf_reaches_port {leaf} {
+    foreach iterm [$leaf getITerms] {
+        set inst [$iterm getInst]
+        if {![is_register $inst]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [reaches_port [$output getNet]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set leaf_ports [dict create]
 dict for {name entry} $added_regs {
     lassign $entry inst siblings
     set best ""
+    set quiet ""
     foreach sibling $siblings {
         set other [find_inst $sibling]
+        set leaf [pin_net $other CLK]
+        if {![dict exists $leaf_ports [$leaf getName]]} {
+            dict set leaf_ports [$leaf getName] [leaf_reaches_port $leaf]
+        }
         set gap [distance $inst $other]
         if {$best eq "" || $gap < $best_gap} {
             set best $other
             set best_gap $gap
         }
+        if {[dict get $leaf_ports [$leaf getName]]} continue
+        if {$quiet eq "" || $gap < $quiet_gap} {
+            set quiet $other
+            set quiet_gap $gap
+        }
     }
+    if {$quiet ne ""} { set best $quiet }
     [$inst findITerm CLK] connect [pin_net $best CLK]
     puts $report "clock   $name on [[pin_net $best CLK] getName] with [$best getName]"
 }
@@ -450,10 +643,13 @@ puts $report "released cells moved: $moved"
 foreach inst $new_insts {
     puts $report [format "placed  %-48s %-24s %s" [$inst getName] [[$inst getMaster] getName] [$inst getLocation]]
 }
-close $report
-if {$moved} { error "$moved released cells moved" }
+if {$moved} {
+    close $report
+    error "$moved released cells moved"
+}
 
 if {!$routed} {
+    close $report
     write_def $out/$view.def
     exit
 }
@@ -462,8 +658,11 @@ if {!$routed} {
 # Global route
 # ============================================================================
 
-# Every net on a new cell, and every net that gained or lost a pin, loses
-# its wires and is routed anew.
+# Every net on a new cell, and every net that gained or lost a pin, is
+# routed. A released net that only gained pins keeps its wires, and the
+# router adds the branches to the new pins, so that the clock leaves and
+# port paths that the new cells hang on keep their timing. A net that lost
+# a pin loses its wires and is routed anew.
 set touched [dict create]
 foreach inst $new_insts {
     foreach iterm [$inst getITerms] {
@@ -481,12 +680,18 @@ foreach inst $new_insts { puts $cells [$inst getName] }
 close $cells
 
 set wires [open $out/patch_nets.txt w]
+set anew 0
 foreach {name net} $touched {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {$name in $rewired && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr anew
+    }
     puts $wires $name
 }
 close $wires
-puts "eco: [llength $new_insts] cells made, [llength $removed] removed, [dict size $touched] nets routed anew"
+puts $report "nets touched: [dict size $touched], of them routed anew: $anew"
+puts "eco: [llength $new_insts] cells made, [llength $removed] removed, [dict size $touched] nets touched"
+close $report
 
 global_route -end_incremental -congestion_report_file $out/patch_congestion.rpt
 

@@ -95,7 +95,7 @@ any time. All other accesses are served by the core between steps.
 ==============  =====================  ======  ===============================================
 Address         Name                   Access  Contents
 ==============  =====================  ======  ===============================================
-0x0000          ``ID``                 RO, F   ``0x454D5401``
+0x0000          ``ID``                 RO, F   ``0x454D5401``, revision 2 ``0x454D5402``
 0x0001          ``STATUS``             RO, F   see section 4.2
 0x0002          ``CONTROL``            WO      see section 4.3
 0x0003          ``FACTORED_SW``        RW      switch state of the stored factors
@@ -152,7 +152,38 @@ Bit    Name                Meaning
 4      ``overrun``         ``step_start`` came while a step ran (sticky)
 5      ``error``           a step was refused (sticky)
 6      ``refactored``      the last step refactorized (a refused step clears it)
+7      ``rx_wait``         revision 2: line copy waits for a line word
+8      ``tx_wait``         revision 2: the branch update is held by a full transmit
+                           queue
 =====  ==================  ==========================================================
+
+Bits 7 and 8 read 0 in revision 1. In revision 2 each is a core register,
+which adds one ``clk`` cycle to the lag, and behaves as follows.
+
+* ``rx_wait`` is set in the ``clk`` cycle after a line-copy read finds the
+  slot of an active line end without its word (full flag clear). It stays set
+  while line copy goes on and is cleared at the ``clk`` edge at which line
+  copy ends, one cycle before the step leaves the copy phase. While several
+  words are late it stays high until the last of them has been copied. A step
+  whose line words have all been received before line copy reads their slots
+  never sets it.
+* ``tx_wait`` is high in the ``clk`` cycle after each cycle in which the
+  branch update holds a line word for the transmit queue while that queue
+  (four words) is full. When the neighbor takes a word from the full queue,
+  the bit is still high in the next cycle and low from the cycle after,
+  unless the queue has filled again. A neighbor that keeps ``lx_tx_ready``
+  high therefore leaves it low, and one that toggles ``lx_tx_ready`` can make
+  it alternate. It is low once the branch update has ended, even while up to
+  four words wait in the transmit queue after ``step_done``.
+* A core reset clears both bits at the end of its first ``clk`` cycle, so they
+  read 0 during and after it. Only a read whose sample falls in that first
+  cycle can still show the old value beside ``core_reset`` (section 6). A
+  configuration reset alone leaves them unchanged, and a wait that goes on
+  through it still reads 1 afterwards.
+
+A wait shorter than about one ``cfg_clk`` cycle may show in no read, and a
+read may show a wait that ended up to three ``cfg_clk`` cycles before. A step
+that a neighbor holds for good shows its bit in every read.
 
 4.3 CONTROL
 -----------
@@ -193,7 +224,10 @@ The register port is a four-phase handshake on ``cfg_clk``. The host raises
 them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The host raises the next request only after it has seen
-``reg_ack`` low.
+``reg_ack`` low. The front end raises ``reg_ack`` only while ``reg_req`` is
+high. It acknowledges an ``ID`` or ``STATUS`` read in the ``cfg_clk`` cycle
+after the first one that samples ``reg_req`` high, and lowers ``reg_ack`` in
+the cycle after the first one that samples ``reg_req`` low.
 
 The front end passes every request but an ``ID`` or ``STATUS`` read to the
 core through a four-phase handshake with two-stage synchronizers on the request
@@ -231,6 +265,15 @@ cfg reset, any time             ``reg_ack`` is low from the first reset cycle. T
                                 drops a request that it has not served when it sees the
                                 request fall or the configuration reset. A write that
                                 the core has already made stays made.
+wait bits at a core reset       In revision 2 ``rx_wait`` and ``tx_wait`` clear at the end
+                                of the first reset cycle and read 0 during and after the
+                                reset. A ``STATUS`` read whose sample falls in the first
+                                cycle can show bit 0 set beside the old bits 7 and 8.
+                                Every later read shows them 0, while bit 0 can still read
+                                1 for up to three ``cfg_clk`` cycles after the reset ends.
+wait bits at a cfg reset        In revision 2 ``STATUS`` bits 7 and 8 do not change. A
+                                wait that goes on through the reset reads 1 in the first
+                                ``STATUS`` read after it.
 ==============================  ==============================================================
 
 After a request has fallen before its acknowledge, or after a configuration

@@ -215,3 +215,14 @@ $(ECO_OUT)/eco.png: $(ECO_OUT)/final.odb eco/picture.tcl
 # ============================================================================
 
 include eco/sim.mk
+
+# Port timing of revision 2's models against release 1.0's, each table read
+# at a 20 ps transition and 5 fF
+.PHONY: eco-models
+eco-models: eco-views
+	$(MAKE) --no-print-directory views
+	@for corner in $(VIEWS_CORNERS); do \
+	    python3 eco/compare_models.py $(VIEWS_OUT)/$(FLOW_TOP)_$$corner.lib \
+	        $(ECO_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(ECO_OUT)/views/models_$$corner.txt || exit 1; \
+	    echo "== $$corner"; head -12 $(ECO_OUT)/views/models_$$corner.txt; \
+	done

@@ -38,7 +38,41 @@
      if ($value$plusargs("seed=%d", seed)) begin
        random_flow   = 1'b1;
        void'($urandom(seed));
-@@ -445,9 +447,11 @@
+@@ -246,6 +248,10 @@
+ 
+   bit          read_acked = 1'b0;
+   logic [31:0] read_data  = '0;
++  bit          ack_before = 1'b0;
++  bit          req_before = 1'b0;
++  bit          rise_due   = 1'b0;
++  bit          fall_due   = 1'b0;
+ 
+   always @(posedge cfg_clk) begin : cfg_monitor
+     bit cfg_quiet;
+@@ -257,6 +263,22 @@
+     if (cfg_judge && $isunknown(reg_ack))
+       fail("reg_ack is unknown");
+ 
++    // the acknowledge rises only while a request is up
++    if (cfg_judge && reg_ack === 1'b1 && !ack_before && !req_before && reg_req !== 1'b1)
++      fail("reg_ack rose while reg_req was low");
++
++    // front end latency: an ID or STATUS read is acknowledged, and reg_ack
++    // falls after a request, in the cfg_clk cycle after the one that sees it
++    if (cfg_judge && rise_due && reg_ack !== 1'b1)
++      fail($sformatf("the read of 0x%04h was not acknowledged in the cfg_clk cycle after its request", reg_addr));
++    if (cfg_judge && fall_due && reg_ack !== 1'b0)
++      fail("reg_ack did not fall in the cfg_clk cycle after reg_req fell");
++    rise_due   = cfg_judge && reg_req === 1'b1 && !req_before && reg_ack === 1'b0 && !reg_we
++                 && reg_addr[15:1] == 15'd0;
++    fall_due   = cfg_judge && reg_req === 1'b0 && reg_ack === 1'b1;
++    ack_before = reg_ack === 1'b1;
++    req_before = reg_req === 1'b1;
++
+     // read data held for as long as reg_ack stays high
+     if (cfg_judge && reg_ack === 1'b1 && !reg_we) begin
+       if (read_acked && reg_rdata !== read_data)
+@@ -445,9 +467,11 @@
                       what, addr, value, expected, mask));
    endtask
  
@@ -51,7 +85,7 @@
      repeat (lag) @(posedge cfg_clk);
      expected = '0;
      expected[ST_CORE_RESET]    = in_reset;
-@@ -460,6 +464,25 @@
+@@ -460,6 +484,25 @@
      reg_expect(ADDR_STATUS, expected, mask, {"STATUS ", what});
    endtask
  
@@ -77,7 +111,7 @@
    // ==========================================================================
    // Streams
    // ==========================================================================
-@@ -476,6 +499,7 @@
+@@ -476,6 +519,7 @@
    int          tx_hold_until   = 0;
    bit          rx_late         = 1'b0;
    bit          rx_offered      = 1'b0;
@@ -85,7 +119,7 @@
  
    int          accept_cyc [MAX_STEPS];
  
-@@ -493,6 +517,7 @@
+@@ -493,6 +537,7 @@
  
    function automatic bit rx_released();
      int step = rx_step_q[0];
@@ -93,7 +127,7 @@
      if (!rx_late) return 1'b1;
      if (accept_count <= step) return 1'b0;
      return cyc >= accept_cyc[step % MAX_STEPS] + late_cycles;
-@@ -1357,6 +1382,229 @@
+@@ -1357,6 +1402,229 @@
    endtask
  
    // ==========================================================================
@@ -323,7 +357,7 @@
    // Register port at the clock bound
    // ==========================================================================
  
-@@ -1633,12 +1881,37 @@
+@@ -1633,12 +1901,37 @@
          if (!early || !step_running) fail("step ended before the STATUS read");
          else if (value[ST_BUSY] !== 1'b1)
            fail($sformatf("STATUS 0x%08h during a step without busy", value));
@@ -361,7 +395,7 @@
    // Register port with clk exactly 1.75 times as fast as cfg_clk, then the
    // case's script and the withdrawn and reset accesses that need the bound.
    task automatic test_ratio();
-@@ -1866,6 +2139,7 @@
+@@ -1866,6 +2159,7 @@
        "latelines": test_late_lines();
        "plain":     test_plain();
        "ratio":     test_ratio();

@@ -73,9 +73,10 @@ R15    medium    A configuration reset clears the crossing's address     The cro
 3. Results
 ==========
 
-Every run named above exists and has run. The results below come from the
-testbench under the whole sign-off of the final layout (run 17), from the
-unit tests and from the layout's own checks.
+Every run named above exists and has run. The results of R1 to R15 come from
+the testbench under the whole sign-off of the final layout (run 17), from the
+unit tests and from the layout's own checks, and those of R16 to R18 from
+revision 2's sign-off and own checks (run 23).
 
 =====  =====================================================================  ======
 ID     Result                                                                 Status
@@ -99,4 +100,69 @@ R13    ``latelines`` run: line copy waits for a late word                     pa
 R14    core reset in forward and in back substitution, then a refused step    pass
 R15    configuration reset while a write waits, core reset during a read      pass
        acknowledge
+R16    floorplan check of revision 2 as placed: 9,144 scan flops and 28       pass
+       synchronizer flops; scan flush of all eight chains on the ECO netlist
+R17    crossing check of revision 2's sign-off, status synchronizer entry     pass
+       with the two new sources
+R18    ``waits`` run: core resets of one and 20 cycles in each wait, and a    pass
+       read in the first ``cfg_clk`` cycle after the reset
 =====  =====================================================================  ======
+
+4. Revision 2
+=============
+
+4.1 Scope
+---------
+
+Revision 2 adds the wait bits 7 and 8 of ``STATUS`` and the ``ID``
+``0x454D5402`` (Specification, section 12). Its definition and its RTL patch
+were read against the interface specification by reviewers who had no part in
+the change. The cases below were worked through the patch cycle by cycle.
+
+* A late word on one of three active line ends, and two late words that
+  arrive some cycles apart.
+* A step whose words are all in place, and a word that is taken at the port
+  in the cycle in which line copy reads its slot.
+* A neighbor that holds ``lx_tx_ready`` low until the transmit queue fills,
+  one that toggles it in every cycle, and four words left in the queue after
+  ``step_done``.
+* A wait that ends within the synchronizer's lag.
+* A core reset and a configuration reset in each wait, and a ``STATUS`` read
+  right after each reset.
+* The scan chain and the clock gate of each new register, the gated clock of
+  each unit while its register holds 1, and the crossing of each bit into the
+  register port.
+
+The patch behaves as the definition says in every case. The faults below lie
+in the definition's scan rule, in release 1.0's crossing list, which does not
+cover the new bits, and in the interface text at a core reset. Two sentences of
+interface section 4.2 on the cycle in which each bit falls could also be read
+one ``clk`` cycle early. They were made exact, and the patch matched both.
+
+4.2 Findings
+------------
+
+The findings of revision 2 are listed below, in the columns of section 2.
+
+=====  ========  ======================================================  ======================================================  ===========================================
+ID     Severity  Failing case                                            Fix, or reason for none                                 Test or run
+=====  ========  ======================================================  ======================================================  ===========================================
+R16    medium    The definition makes the four new status synchronizer   The four stages stay plain flops. Only ``rx_wait`` and  floorplan check (scan item) and scan flush
+                 stages scan flops in the ``cfg_clk`` chain, "as in      ``tx_wait`` join chains of ``clk``, and the             on the ECO database
+                 release 1.0". Release 1.0 keeps all 24 synchronizer     ``cfg_clk`` chain keeps its 88 flops (spec 12.5).
+                 flops plain (run 20's sign-off), 14 of them in the
+                 status synchronizer. The ECO database would put a scan
+                 mux ahead of the first stage of bits 7 and 8 only.
+R17    medium    Release 1.0's sign-off configuration names the sources  The revision 2 configuration adds ``rx_wait`` and        crossing check of the revision 2 sign-off
+                 of the status synchronizer by name. The new crossings   ``tx_wait`` to the status synchronizer's entry
+                 from ``rx_wait`` and ``tx_wait`` into its first stages  (spec 12.6).
+                 match no entry, and the crossing check fails on them.
+R18    low       ``rx_wait`` is high when the core reset rises at a      No RTL change. A gate ahead of the synchronizer would   ``waits`` run: core resets of one and 20
+                 ``clk`` edge. It clears only at the next edge, so a     put a combinational signal into a crossing, and bits 1  ``clk`` cycles in each wait, and a read in
+                 ``cfg_clk`` edge in between samples bits 0 and 7 both   to 6 behave the same in release 1.0. Interface          the first ``cfg_clk`` cycle after the reset
+                 set. The first text of interface section 4.2 said that  sections 4.2 and 6 now give the first cycle.
+                 both bits read 0 during the reset.
+=====  ========  ======================================================  ======================================================  ===========================================
+
+The runs of the last column come with the testbench patch of revision 2, and
+their results are in section 3.

@@ -392,3 +392,107 @@ Model against block     |model_gap|            ``make views-check``
 .. |power|             replace:: 58.15 mW (run 20)
 .. |memory_leakage|    replace:: 1.29 mW (run 20)
 .. |model_gap|         replace:: 0.7 ps (run 20)
+
+13. Revision 2
+==============
+
+13.1 Identification and status
+------------------------------
+
+Revision 2 is release 1.0 with two ``STATUS`` bits that show a step waiting
+on a neighbour, made as an ECO on the released layout. The chip's host tells
+the revisions apart by ``ID``, as listed below.
+
+========  ==============  ======================================================
+Revision  ``ID``          ``STATUS``
+========  ==============  ======================================================
+1         ``0x454D5401``  bits 0 to 6, bits 7 and 8 read 0
+2         ``0x454D5402``  bit 7 ``rx_wait``, line copy waits for a line word;
+                          bit 8 ``tx_wait``, the branch update is held by a full
+                          transmit queue
+========  ==============  ======================================================
+
+The bits rise and fall as interface section 4.2 gives, and lag the core by up
+to three ``cfg_clk`` cycles like the other ``STATUS`` bits. A host that finds
+a step busy for longer than expected reads ``STATUS``: ``rx_wait`` names the
+instance whose neighbour has not sent a line word, and ``tx_wait`` the
+instance whose neighbour holds ``lx_tx_ready`` low. No port, pin, memory,
+clock, reset or cycle count changes, so the chip's wiring, supply and clock
+plan stay as in sections 2 to 9.
+
+13.2 Layout change
+------------------
+
+The layout carries no spare cells, so the change uses new cells on the base
+layers, and every mask of the block changes. The cells and nets that the ECO
+touched are listed below (run 22, the sign-off of revision 2).
+
+=========================  =======  ==================================================
+Item                       Count    Cells
+=========================  =======  ==================================================
+Cells added                50       ``rx_wait`` and ``tx_wait`` (scan flops), four
+                                    synchronizer flops of ``STATUS`` bits 7 and 8, 43
+                                    gates of their logic and of ``reg_rdata`` bits 0,
+                                    1, 7 and 8, and one buffer on ``tx_count[2]``
+Cells removed              8        the gates of the old next state of ``reg_rdata``
+                                    bits 0, 1, 7 and 8
+Cells resized or moved     0
+Nets rerouted              152      the new cells' nets and the released nets that
+                                    gained or lost a pin, clock leaves included
+=========================  =======  ==================================================
+
+No released cell moved and no clock cell was added. The six new flops hang on
+existing leaves of the ``clk`` and ``cfg_clk`` trees. ``rx_wait`` and
+``tx_wait`` join two of the seven ``clk`` scan chains: chain 2 grows from
+1,294 to 1,295 flops and chain 5 from 1,293 to 1,294. The ``cfg_clk`` chain
+keeps its 88 flops, since synchronizer flops are never scan flops. The
+outline, pins, supply straps and keep-outs are those of release 1.0.
+
+13.3 Port timing of the models
+------------------------------
+
+The models of revision 2 were compared with release 1.0's, each table read at
+a 20 ps transition and a 5 fF load (``make eco-models``). The largest moves by
+port group are listed below. A negative move is a shorter delay or a smaller
+setup or hold need.
+
+=================  ======================  ======================  ===============================
+Ports              SS                      FF                      Cause
+=================  ======================  ======================  ===============================
+``reg_addr``       -44.1 to -14.9 ps       -21.4 to -6.2 ps        setup, the new select logic
+                                                                   is shorter than the released
+``reg_rdata``      -3.9 to +13.0 ps        -1.5 to +5.7 ps         clock to output, four new
+                                                                   sinks on a ``cfg_clk`` leaf and
+                                                                   the new loads on bits 0 and 1
+``reg_wdata``      -8.0 to +3.5 ps         -0.1 to +4.5 ps         setup and hold, the same leaf
+``reg_req``        +5.2 ps                 -1.7 ps                 setup
+``lx_tx_valid``    +6.6 ps                 +3.1 ps                 clock to output
+every other port   under 3 ps              under 1 ps
+=================  ======================  ======================  ===============================
+
+All of these lie far inside the port budgets of section 4: the register port
+has 2.85 ns inside its budget, and sign-off's output setup slack on ``clk``
+is +68.7 ps at SS. A top that timed the block with release 1.0's models must read
+revision 2's.
+
+13.4 Figures
+------------
+
+The figures of revision 2 that differ from section 12's are listed below,
+from run 22. Every other figure of section 12 is unchanged.
+
+===========================  ===========  ===========  ==========================
+Figure                       Release 1.0  Revision 2   Measured by
+===========================  ===========  ===========  ==========================
+Setup slack, SS              +26.4 ps     +26.3 ps     sign-off slack
+Hold slack, FF               +9.8 ps      +9.0 ps      sign-off slack
+Placed standard cells        49,003       49,045       sign-off placement
+Power, workload              58.15 mW     58.15 mW     sign-off power
+Drop, VDD                    1.83%        1.83%        sign-off ir
+Leakage of the cells, TT     22.34 uW     22.35 uW     own Vt check
+Longest scan chain           1,294        1,295        own scan flush
+===========================  ===========  ===========  ==========================
+
+The views of revision 2 are built by ``make eco-views`` into
+``build/eco/views/`` and checked by ``make eco-views-check``, in the same way
+as release 1.0's (section 10).

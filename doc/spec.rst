@@ -290,6 +290,11 @@ is full. Phase 6 waits while ``lx_tx_ready`` is low and its output queue is
 full. No phase has a time-out, so a neighbor that never sends or never takes a
 word holds the step until a core reset.
 
+In release 1.0 such a step shows to the host only as ``busy``. Revision 2
+shows the two waits on a neighbor in ``STATUS``, bit 7 (``rx_wait``) for
+phase 1 and bit 8 (``tx_wait``) for phase 6, as given in section 12.2. The
+waits of phases 3 and 5 depend on the host's own streams and are not shown.
+
 4.3 Transmission lines
 ----------------------
 
@@ -636,6 +641,7 @@ synchronizers' is a scan flop. Eight chains are stitched by location after a
 first placement, seven on ``clk`` and one on ``cfg_clk``, and no chain ends on
 a synchronizer's first stage. Clock gates (``clock_gate``, around the kit's
 ICG, test enable on ``scan_en``) stop each unit's clock when it is idle.
+Revision 2 keeps these rules (section 12.5).
 
 10. Constraints
 ===============
@@ -695,6 +701,9 @@ so every scan enable becomes a crossing endpoint. Those pins keep their setup
 check on ``clk`` and their hold check from ``clk``, and only the launch from
 ``cfg_clk`` is bounded at one core period without a hold check.
 
+The counts above are those of release 1.0. Revision 2 adds endpoints to four
+of the exceptions without changing any statement (section 12.8).
+
 11. RTL freeze
 ==============
 
@@ -703,7 +712,249 @@ synthesis, placement, routing and sign-off called for no change to it. The
 testbench reaches 99% of its lines and branches, the first draw of mutants
 catches 29 of 30, and the three draws tried all pass both bars. A later
 change to the RTL needs a reason from a report, a review or a failing test.
+Revision 2 changes the RTL as an ECO on the frozen release, for the reason
+given in section 12.1.
 The outline was re-derived once after the freeze, for the frozen netlist's
 placed area, and is frozen with it: core and die of 160.0 x 245.70 um (910
 rows), 39,312 um2, aspect 1.54 (section 8.1).
 
+
+12. Revision 2
+==============
+
+12.1 Reason
+-----------
+
+The eight solvers of the chip are coupled through transmission lines, and no
+phase of a step has a time-out (section 4.2). A step that waits on a neighbor
+shows to the host only as ``busy`` in release 1.0. It waits in phase 1 when
+line copy needs a line word that has not arrived, and in phase 6 when the
+branch update holds a line word for a full transmit queue while
+``lx_tx_ready`` is low. The chip's host then cannot find which instance waits
+on which neighbor. Revision 2 adds two ``STATUS`` bits that show these waits.
+No port, memory or cycle count of any step changes.
+
+12.2 Identification and status
+------------------------------
+
+The registers that differ between the revisions are listed below.
+
+==============  ==============  ===============================================
+Register        Release 1.0     Revision 2
+==============  ==============  ===============================================
+``ID``          ``0x454D5401``  ``0x454D5402``
+``STATUS`` 7    reads 0         ``rx_wait``, line copy waits for a line word
+``STATUS`` 8    reads 0         ``tx_wait``, the branch update holds a line
+                                word for a full transmit queue
+==============  ==============  ===============================================
+
+Each new bit is a register in the unit that waits, clocked by that unit's
+gated ``clk``. The register port reads it through the same two-stage
+synchronizer on ``cfg_clk`` as bits 0 to 6 and captures it in ``reg_rdata``,
+so a read may lag the register by up to three ``cfg_clk`` cycles. The register
+itself follows its condition one ``clk`` cycle late. The two registers are
+listed below.
+
+===========  ===============  ===================================  ===================================
+Bit          Unit             Set                                  Cleared
+===========  ===============  ===================================  ===================================
+``rx_wait``  ``line_unit``,   in the ``clk`` cycle after a         at the ``clk`` edge that ends line
+             in the           line-copy read finds an active       copy, the edge at which
+             injection unit   end's slot without its word (full    ``copy_done`` rises, one cycle
+                              flag clear)                          before the step leaves phase 1
+``tx_wait``  ``branch_unit``  in the ``clk`` cycle after a cycle   in the ``clk`` cycle after a cycle
+                              in which the unit holds a line word  in which the unit holds no line
+                              for the transmit queue while the     word or the queue has room
+                              four-word queue is full
+===========  ===============  ===================================  ===================================
+
+A later copy of the late word does not clear ``rx_wait``, so with several late
+words it stays high until the last of them has been copied and line copy has
+ended. A step whose words are all in the line memories when line copy reads
+their slots never sets it.
+
+``tx_wait`` follows the transmit queue from cycle to cycle. When the neighbor
+takes a word from the full queue, ``tx_wait`` is still high in the next cycle
+and low from the cycle after, unless the queue has filled again, so a neighbor
+that toggles ``lx_tx_ready`` can make it alternate. The branch update ends only
+after its last line word has entered the transmit queue. ``tx_wait`` is
+therefore low once the branch update has ended, even while up to four words
+wait in the queue after ``step_done``.
+
+A read can show a wait that ended up to three ``cfg_clk`` cycles before it,
+and a wait shorter than about one ``cfg_clk`` cycle may show in no read. A step
+that a neighbor holds for good shows its bit in every read. At the end of a
+step both bits are low at least three ``clk`` cycles before ``busy`` falls.
+
+The effect of each reset on the two bits is listed below.
+
+===================  ==========================================================
+Reset                Bits 7 and 8
+===================  ==========================================================
+core reset           Both registers clear at the end of the first ``clk`` cycle
+                     of the reset, since every unit's clock gate opens during a
+                     core reset, and stay 0 through and after it. A read whose
+                     sample falls in that first cycle can show ``core_reset``
+                     beside the old value. Every later read returns 0, while
+                     bit 0 can still read 1 for up to three ``cfg_clk`` cycles
+                     after the reset ends.
+configuration reset  No change. The synchronizer and ``reg_rdata`` have no
+                     reset, so a wait that lasts through the reset still reads
+                     1 afterwards.
+===================  ==========================================================
+
+12.3 ECO rules
+--------------
+
+Revision 2 is made as a functional ECO on release 1.0 under the rules below.
+
+* The frozen RTL, testbench, constraints, design description and flow scripts
+  are not edited. The flow therefore still rebuilds release 1.0's database,
+  with a final DEF byte-identical to the release's.
+* The RTL and testbench changes are patches in ``eco/``, which the build
+  applies to a copy under ``build/eco/src``. The copy's design description
+  names the copied files, so that sign-off reads the patched RTL and
+  testbench.
+* The layout change is a script that starts from the released routed
+  database of the final mix. The patched RTL is not taken through the flow
+  again, because synthesis changes gate and net names throughout the design
+  and every cell would move.
+* Revision 2 has its own sign-off configuration with the same locked limits,
+  a ``[frozen]`` table and its own targets (section 12.6).
+
+12.4 Layout steps
+-----------------
+
+The layout ECO runs as the scripted stages below, from release 1.0's
+final-mix database.
+
+====  ==============  ==========================================================
+Step  Stage           Work
+====  ==============  ==========================================================
+1     synthesis       The patched RTL is synthesized with release 1.0's script
+                      and settings.
+2     selection       The equivalence checker compares the released and the
+                      patched netlists register by register. It names the
+                      points that differ (``reg_rdata`` bits 0 and 1) and the
+                      six registers that have no partner. The points whose
+                      logic reads a new register join them (``reg_rdata`` bits
+                      7 and 8 and the new synchronizer stages).
+3     cone copy       The fan-in logic of those ten points is copied from the
+                      patched netlist into the database, with registers matched
+                      by name. Buffers inside a cone are left out. Released
+                      gates that nothing reads any more are removed.
+4     sharing         A copied inverter or buffer on a released net is replaced
+                      by a net of the same value in that net's buffer tree,
+                      where one has 150 ps of setup slack and reaches no output
+                      port. A register output that reaches a port feeds its new
+                      loads through one buffer beside the register.
+5     clocks, scan    Each new register joins the leaf of a released register of
+                      its clock (section 12.5).
+6     placement       Fill is cleared around each new cell's target, only the
+                      new cells are legalized, and the gaps are filled again.
+7     routing         Global routing of the touched nets in the same session,
+                      then detailed routing.
+8     repair          Timing, slew and capacitance are reported after
+                      extraction. The run needed no repair cell.
+9     outputs         DEF, netlist and GDS.
+====  ==============  ==========================================================
+
+A structural comparison of the two netlists cannot find the change, since
+synthesis of the patched RTL rebuilt the logic of 6,267 endpoints without
+changing their function. The selection therefore rests on the equivalence
+report, and sign-off's equivalence check proves the ECO netlist equal to the
+patched netlist at every register, output and macro pin.
+
+Each new cell is aimed at the mean place of the cells on its nets. A cell
+that reads only released nets goes beside their drivers, and the new bits of
+a widened register bus go beside its released bits. The layout carries no
+spare cells, so the change cannot be made in metal alone. It uses new cells
+on the base layers, and the base masks change with the metal masks.
+
+12.5 Scan and clocks
+--------------------
+
+``rx_wait`` and ``tx_wait`` are scan flops, each joined into the nearest of
+the seven chains of ``clk``. Every flop but the synchronizers' stays a scan
+flop, as in release 1.0 (section 9), and the floorplan check, which accepts a
+plain flop only as a synchronizer stage, still passes. The four new
+synchronizer stages stay plain flops like bits 0 to 6 beside them, because
+release 1.0 keeps all of its 24 synchronizer flops plain, those of the reset,
+request, acknowledge, configuration-reset and status synchronizers (Design
+review, finding R16). The ``cfg_clk`` chain therefore keeps its 88 flops, and
+the chains of ``clk`` grow by two flops between them. The scan flush must
+still pass through every chain.
+
+``rx_wait`` is clocked by the injection unit's gated clock and ``tx_wait`` by
+the branch unit's. Each register changes only while its gate is open.
+``rx_wait`` is high only while line copy runs, which keeps the injection unit
+active, and ``tx_wait`` only while the branch update runs. Both gates open
+during a core reset, which therefore reaches both registers. The new flops
+are connected to existing leaves of the ``clk`` and ``cfg_clk`` trees, and no
+clock cell is added, moved or resized. The router redraws a leaf that gains a
+sink, which moves its other sinks' arrival by a few ps, so a leaf none of
+whose registers reaches an output port is taken before a nearer one.
+
+12.6 Targets
+------------
+
+The own targets of the ECO, checked by the sign-off configuration of revision
+2, are listed below.
+
+==================  ============================================================
+Target              Bound
+==================  ============================================================
+Start cells         none moved
+Added cells         at most 100 (estimate in section 12.7)
+Record              added, removed and resized cells and rerouted nets, listed
+Frozen              ports, pins, pin order, outline, placement and clock tree,
+                    with exceptions only for what the change adds or removes
+Equivalence         ECO netlist proved equal to the patched RTL's synthesized
+                    netlist
+Sign-off            SIGNOFF PASS for revision 2, own checks included (scan
+                    flush, four-state, clock insertion and skew, Vt mix and
+                    floorplan) on the ECO database
+Release 1.0         still rebuilt byte-identical, and still SIGNOFF PASS
+==================  ============================================================
+
+The except list of the ``[frozen]`` table names only what the change adds or
+removes, with the reason. For revision 2 these are the six new registers,
+which join the clock tree as new sinks, and the eight released gates that fed
+only the old next state of ``reg_rdata`` bits 0, 1, 7 and 8. The crossing
+entry of the status synchronizer names ``rx_wait`` and ``tx_wait`` beside the
+release's sources.
+
+12.7 Size of the change
+-----------------------
+
+The bound on added cells follows from the patched netlist. The fan-in logic
+of the ten changed points holds 53 gates beside the 6 new flops, and the ECO
+adds no gate that this logic lacks. With a buffer for each of the few
+register outputs that reach a port, and up to 16 hold or repair buffers, the
+change stays below 80 cells, so the sign-off bound of 100 leaves a margin of
+at least 20. The ECO run's own count is given in the run record and the
+README.
+
+12.8 Timing exceptions
+----------------------
+
+The crossing exceptions name clock pairs, not pins, so they cover the new
+crossings without a change to the constraints. The exceptions of section 10
+whose endpoints change are listed below, as ``make exceptions`` counted them
+on the ECO layout. Each crossing bound counts the pins of its
+``set_max_delay``, which its hold false path shares. Exceptions not listed
+keep their counts.
+
+==============================  ======  ===========  ==========
+Exception                       Mode    Release 1.0  Revision 2
+==============================  ======  ===========  ==========
+``clk`` to ``cfg_clk``          func    40           42
+``clk`` to ``cfg_clk``          shift   128          130
+``cfg_clk`` to ``clk``          shift   9,110        9,112
+case analysis on ``scan_en``    func    9,142        9,144
+==============================  ======  ===========  ==========
+
+The two new first stages add to the bound from ``clk`` to ``cfg_clk`` in both
+modes. The scan enables of ``rx_wait`` and ``tx_wait`` add to the shift-mode
+bound from ``cfg_clk`` and to the case analysis. Without repeats the
+exceptions cover 9,244 endpoints, against release 1.0's 9,240.

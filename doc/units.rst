@@ -153,7 +153,8 @@ Inputs ``copy_start``, ``inject_start``, ``node_count``, ``branch_count``,
 ``active``, ``src_ready``, ``lx_rx_ready``, ``lx_tx_valid``, ``lx_tx_data``,
 ``tx_full``, ``inject_stalls[15:0]`` (stall cycles of the last injection), and
 the ``coef``, ``bstate0/1``, ``line0/1`` and ``node0/1`` memory pins. The
-transmit queue holds four words.
+transmit queue holds four words. Revision 2 adds the output ``rx_wait`` from
+the line unit.
 
 4.5 branch_unit
 ---------------
@@ -162,9 +163,10 @@ transmit queue holds four words.
 shares the coefficient memory between them. Inputs ``branch_start``,
 ``branch_count``, ``sw_sampled``, ``step_count``, ``line_cfg`` and
 ``tx_full``. Outputs ``branch_done``, ``active``, ``tx_push``, ``tx_word``,
-and the ``coef``, ``bstate0/1`` and ``node0/1`` memory pins. Lane 0 updates
-the even branches with ``bstate0`` and lane 1 the odd ones with ``bstate1``;
-with one lane, lane 0 updates all branches with both memories.
+and the ``coef``, ``bstate0/1`` and ``node0/1`` memory pins, and in revision 2
+also ``tx_wait``. Lane 0 updates the even branches with ``bstate0`` and lane 1
+the odd ones with ``bstate1``; with one lane, lane 0 updates all branches with
+both memories.
 
 4.6 reg_port
 ------------
@@ -173,4 +175,5 @@ with one lane, lane 0 updates all branches with both memories.
 side gives ``step_seq`` a request with ``core_req``, ``core_we``,
 ``core_addr[15:0]``, ``core_wdata[31:0]`` and takes ``core_ack`` and
 ``core_rdata[31:0]``, as a four-phase handshake on ``clk``. It takes the
-``STATUS`` bits from ``step_seq`` as levels and synchronizes them.
+``STATUS`` bits from ``step_seq`` as levels and synchronizes them. In revision
+2 ``status`` is nine bits wide and also carries ``rx_wait`` and ``tx_wait``.

@@ -213,3 +213,111 @@ Asserting equal heads while the queue is empty fails at step 1, which shows
 the change at the unit's own outputs. The places that read the head
 (``refactor_seq.v`` lines 394 to 398, 472 to 478, 549 to 556, 711, 718 and
 763) were taken from the source and are not part of the proof.
+
+6. Revision 2
+=============
+
+6.1 Release runs
+----------------
+
+Revision 2 is simulated from the patched copy of the RTL and testbench
+(Specification, section 12.3). Release 1.0's 13 testbench runs and its
+four-state check run on it and must pass with the ``ID`` as the only changed
+expectation. The model's case generators take ``--revision 2``, and the model
+then returns ``0x454D5402`` for ``ID`` and reads ``STATUS`` bits 7 and 8 as 0,
+because a step runs whole in the model. ``make cases`` writes the scripts of
+revision 2 to ``tests/cases/rev2/``. They differ from release 1.0's only in
+the word that the first ``READ`` of ``ID`` expects. The patched testbench
+compares every bit of ``STATUS`` wherever no wait can be in progress, so bits
+7 and 8 and the unused bits 31 to 9 must read 0 there. In the access run's
+``STATUS`` read during a step only bit 7 is left out, since its random line
+gaps can hold line copy. The unit tests stay on release 1.0's RTL.
+
+6.2 New checks
+--------------
+
+The new checks stand in one run, ``+test=waits +case=lines +seed=11``, which
+takes the place of the plain ``lines`` run in the sign-off list, so that the
+list keeps its 12 runs. It first plays the ``lines`` script exactly as the
+plain run does, then the parts below. Each ``STATUS`` read goes through the
+register port as the host's does.
+
+=================================  ==================================================
+Part                               Passes when
+=================================  ==================================================
+Line copy wait                     The neighbour holds back the words that a step
+                                   copies. Eight reads during the wait, with
+                                   ``cfg_clk`` moved to a new eighth of a ``clk``
+                                   period before each, show ``rx_wait`` set and
+                                   ``tx_wait`` clear. A read once the words are
+                                   copied shows both clear, and the step matches
+                                   the model.
+Transmit wait                      The neighbour holds ``lx_tx_ready`` low. A read
+                                   after ``step_done`` with up to four words left in
+                                   the transmit queue shows ``tx_wait`` clear. The
+                                   next step waits behind them, and eight reads show
+                                   ``tx_wait`` set. Once the neighbour takes words
+                                   the bit clears and the step completes.
+Configuration reset in each wait   A configuration reset in each wait is followed at
+                                   once by a read that shows the wait bit still set.
+Steps that cannot wait             18 steps with every word in place, with reads
+                                   back to back and the start moved by one ``clk``
+                                   cycle each time, show both bits clear.
+Core reset in each wait            A core reset of 20 cycles and one of a single
+                                   cycle fall in each wait. A read in the first
+                                   ``cfg_clk`` cycle after the long reset ends shows
+                                   both bits clear. The host then restores the state
+                                   as in the ``resets`` run.
+=================================  ==================================================
+
+Every run of the patched testbench also watches the register port's
+handshake at each ``cfg_clk`` edge, as interface section 5 gives it:
+``reg_ack`` rises only while ``reg_req`` is high, an ``ID`` or ``STATUS``
+read is acknowledged in the cycle after the one that first samples its
+request, and ``reg_ack`` falls in the cycle after the one that first samples
+``reg_req`` low. Sign-off's mutant draw on revision 2 found a survivor in the
+front end, the state match of ``ack_r``'s logic inverted, which delays both
+edges of ``reg_ack`` by one cycle. Release 1.0's testbench allowed that
+latency, and this check catches the mutant.
+
+6.3 Mutants of the changed lines
+--------------------------------
+
+Sign-off's mutant draw covers the whole RTL and need not fall on the few
+changed lines, so ``make eco-mutants`` applies a list of mutants of each line
+that the RTL patch adds or changes (``eco/mutants.txt``). Each is applied to a
+copy of the patched RTL, and it is caught when one of the sign-off runs fails
+or hangs. The list has 86 mutants. Each operand of the ``rx_wait`` set and
+clear conditions and of ``copy_finish`` is dropped and inverted, and so are
+the terms of ``tx_wait``. Both resets are lost, every bit of the ``ID`` value
+is inverted, and the width, order and padding of the status vector are
+changed. The results are listed below.
+
+=================================  =======  ==============================================
+Outcome                            Count    Mutants
+=================================  =======  ==============================================
+Caught                             80
+Listed as equivalent, survive      5        ``~read_blocked`` or ``~line_blocked`` dropped
+                                            from ``copy_miss``, ``~copy_read`` dropped from
+                                            ``copy_finish``, and ``copy_run`` or
+                                            ``~copy_read`` dropped from the expanded
+                                            ``rx_wait`` clear
+Listed miss, survives              1        the expanded ``rx_wait`` clear with
+                                            ``copy_run`` inverted
+=================================  =======  ==============================================
+
+The five equivalent mutants rest on reasoning, not on a proof. Line copy runs
+only during a step, when the sequencer serves no host access, so
+``read_blocked`` and ``line_blocked`` are low whenever ``copy_read`` is high,
+and ``copy_read`` is never high while ``copy_run`` is high with no end
+pending. The missed mutant clears ``rx_wait`` one ``clk`` cycle after line
+copy ends instead of at its end. That cycle is seen at no port, and a read of
+``STATUS`` lags the core by up to three ``cfg_clk`` cycles, so no read at the
+interface can tell the two apart without a cycle count from the end of line
+copy to a port event, which the specification does not give. It stays open
+in ``signoff/pending`` under the key ``eco-mutants``, and ``make eco-mutants``
+counts it as open.
+
+The check is seen to fail: ``make eco-mutants-negative`` runs the same list
+against release 1.0's testbench with only the ``ID`` and the script folder of
+revision 2, and 31 mutants survive there.

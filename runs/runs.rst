@@ -41,6 +41,10 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 18d    finish      910        +47.4     0        +9.9      1 edge    0      n/a     ``r07_outline_trunk.rst``
 19     final mix   910        +26.4     0        +9.8      1 edge    0      49,003  ``r08_clean_signoff.rst``
 20     clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r08_clean_signoff.rst``
+21     clean GDS   910        +26.4     0        +9.8      n/a       0      49,003  ``r09_eco_rev2.rst``
+22a    ECO         910        +26.3     0        +9.1      n/a       0      49,054  ``r09_eco_rev2.rst``
+22b    ECO         910        +26.3     0        +9.0      n/a       0      49,045  ``r09_eco_rev2.rst``
+23     clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r09_eco_rev2.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -51,3 +55,10 @@ is the clean build of run 19's scripts from a fresh clone, with the same
 final DEF. The overflow is global placement's final overflow until
 a run reaches global routing. Run 4 checked the equivalence proof and the
 negative tests of the flow, and changed no figure.
+
+Runs 21 to 23 are revision 2's. Run 21 rebuilt release 1.0 from an empty
+build folder with the same final DEF as run 20. Runs 22a, 22b and 23 are the
+ECO of revision 2 on that database, whose stages place only new cells and
+route only the touched nets, so no overflow is reported. Their slacks are
+sign-off's (run 22a from a run of the layout checks alone), and their cell
+column counts the routed standard cells without taps and fill.

@@ -14,3 +14,21 @@ emt_solver,setup_slack_ns,0.026435
 emt_solver,synth_cells,43871
 emt_solver,timed_endpoints,47759
 emt_solver,wire_length_um,407039
+emt_solver_rev2,bench_refactor_step_cycles,5236
+emt_solver_rev2,bench_step_cycles,3943
+emt_solver_rev2,cell_area_um2,7253.96
+emt_solver_rev2,core_area_um2,39312.5
+emt_solver_rev2,die_area_um2,39312.5
+emt_solver_rev2,eco_cells_removed,8
+emt_solver_rev2,eco_cells_resized,0
+emt_solver_rev2,eco_nets_rerouted,152
+emt_solver_rev2,excepted_endpoints,18678
+emt_solver_rev2,exceptions,13
+emt_solver_rev2,hold_slack_ns,0.009014
+emt_solver_rev2,max_delays_ns,11.111
+emt_solver_rev2,period_ns,1.111
+emt_solver_rev2,power_mw,58.1523
+emt_solver_rev2,setup_slack_ns,0.026324
+emt_solver_rev2,synth_cells,43516
+emt_solver_rev2,timed_endpoints,47777
+emt_solver_rev2,wire_length_um,408193

@@ -17,27 +17,26 @@ POINT = {"input_net_transition": 20.0, "related_pin_transition": 20.0,
          "constrained_pin_transition": 20.0, "total_output_net_capacitance": 5.0}
 
 
-def read_templates(path):
+def read_templates(lines):
     templates = {}
     name = None
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            match = re.match(r"lu_table_template\((\w+)\)", text)
-            if match:
-                name = match.group(1)
-                templates[name] = {"variables": [], "indices": []}
-                continue
-            if name is None:
-                continue
-            match = re.match(r"variable_\d\s*:\s*(\w+)", text)
-            if match:
-                templates[name]["variables"].append(match.group(1))
-            match = re.match(r'index_\d\("([^"]+)"\)', text)
-            if match:
-                templates[name]["indices"].append([float(x) for x in match.group(1).split(",")])
-            if text == "}":
-                name = None
+    for line in lines:
+        text = line.strip()
+        match = re.match(r"lu_table_template\((\w+)\)", text)
+        if match:
+            name = match.group(1)
+            templates[name] = {"variables": [], "indices": []}
+            continue
+        if name is None:
+            continue
+        match = re.match(r"variable_\d\s*:\s*(\w+)", text)
+        if match:
+            templates[name]["variables"].append(match.group(1))
+        match = re.match(r'index_\d\("([^"]+)"\)', text)
+        if match:
+            templates[name]["indices"].append([float(x) for x in match.group(1).split(",")])
+        if text == "}":
+            name = None
     return templates
 
 
@@ -74,55 +73,56 @@ def read_view(path):
     """Each pin's capacitance and the value of each timing table at POINT,
     keyed by related pin, timing type, the arc's place among its like and
     the table."""
-    templates = read_templates(path)
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    templates = read_templates(lines)
     pins = {}
     pin = None
     arc = None
     table = None
     values = []
-    with open(path) as handle:
-        for line in handle:
-            text = line.strip()
-            match = re.match(r'pin\("([^"]+)"\)\s*\{', text)
+    for line in lines:
+        text = line.strip()
+        match = re.match(r'pin\("([^"]+)"\)\s*\{', text)
+        if match:
+            pin = match.group(1)
+            pins[pin] = {"capacitance": None, "arcs": {}}
+            counts = {}
+            continue
+        if pin is None:
+            continue
+        match = re.match(r"capacitance\s*:\s*([-0-9.eE]+)", text)
+        if match and arc is None:
+            pins[pin]["capacitance"] = float(match.group(1))
+            continue
+        if text.startswith("timing()"):
+            arc = {"related": "", "type": ""}
+            continue
+        if arc is not None:
+            match = re.match(r'related_pin\s*:\s*"([^"]+)"', text)
             if match:
-                pin = match.group(1)
-                pins[pin] = {"capacitance": None, "arcs": {}}
-                counts = {}
+                arc["related"] = match.group(1)
+            match = re.match(r"timing_type\s*:\s*(\w+)", text)
+            if match:
+                arc["type"] = match.group(1)
+            match = re.match(r"(\w+)\((template_\d+)\)\s*\{", text)
+            if match and match.group(1) in TABLES:
+                table = match.group(1)
+                template = templates[match.group(2)]
+                values = []
                 continue
-            if pin is None:
+            if table is not None:
+                values += [float(number) for number in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?",
+                                                                     text.split("values", 1)[-1])]
+                if text.endswith("}"):
+                    key = (arc["related"], arc["type"])
+                    index = counts.get((key, table), 0)
+                    counts[(key, table)] = index + 1
+                    pins[pin]["arcs"][key + (index, table)] = read_point(template, values)
+                    table = None
                 continue
-            match = re.match(r"capacitance\s*:\s*([-0-9.eE]+)", text)
-            if match and arc is None:
-                pins[pin]["capacitance"] = float(match.group(1))
-                continue
-            if text.startswith("timing()"):
-                arc = {"related": "", "type": ""}
-                continue
-            if arc is not None:
-                match = re.match(r'related_pin\s*:\s*"([^"]+)"', text)
-                if match:
-                    arc["related"] = match.group(1)
-                match = re.match(r"timing_type\s*:\s*(\w+)", text)
-                if match:
-                    arc["type"] = match.group(1)
-                match = re.match(r"(\w+)\((template_\d+)\)\s*\{", text)
-                if match and match.group(1) in TABLES:
-                    table = match.group(1)
-                    template = templates[match.group(2)]
-                    values = []
-                    continue
-                if table is not None:
-                    values += [float(number) for number in re.findall(r"-?\d+\.?\d*(?:[eE]-?\d+)?",
-                                                                         text.split("values", 1)[-1])]
-                    if text.endswith("}"):
-                        key = (arc["related"], arc["type"])
-                        index = counts.get((key, table), 0)
-                        counts[(key, table)] = index + 1
-                        pins[pin]["arcs"][key + (index, table)] = read_point(template, values)
-                        table = None
-                    continue
-                if text == "}":
-                    arc = None
+            if text == "}":
+                arc = None
     if not pins:
         sys.exit(f"compare_models: no pin in {path}")
     return pins

@@ -13,11 +13,6 @@ sys.setrecursionlimit(200000)
 SEQUENTIAL = re.compile(r"^(DFF|SDF|ASYNC_DFF|ICG|DHL|DLL)")
 TIE = re.compile(r"^TIE(HI|LO)")
 BUFFER = re.compile(r"^(BUF|HB\d)")
-MASTER_BASE = re.compile(r"x[0-9p]+f?_ASAP7_75t_(L|R|SL)$")
-
-
-def base_of(master):
-    return MASTER_BASE.sub("", master)
 
 
 # ============================================================================
@@ -160,20 +155,15 @@ class Netlist:
 
     def _index(self):
         self.driver = {}
-        self.loads = {}
         for name, direction in self.ports.items():
             if direction == "input":
                 self.driver[name] = ("port", name, None)
-            else:
-                self.loads.setdefault(name, []).append(("port", name, None))
         for name, (master, pins) in self.cells.items():
             for pin, net in pins.items():
                 if re.match(r"\d+'", net):
                     continue
                 if self.direction(master, pin) == "OUTPUT":
                     self.driver[net] = ("cell", name, pin)
-                else:
-                    self.loads.setdefault(net, []).append(("cell", name, pin))
 
     def is_boundary(self, name):
         master = self.cells[name][0]
@@ -301,16 +291,17 @@ def main():
     # Points whose logic reads an added register, and the added registers'
     # own inputs; clocks are joined to the tree separately.
     memo = {}
-    for name, (master, pins) in patched.cells.items():
+    targets = set(added)
+    for name in patched.cells:
         if not patched.is_boundary(name):
             continue
         for pin, net in patched.inputs_of(name):
             if pin == "CLK":
                 continue
-            if name in added or reaches(patched, net, set(added), memo):
+            if name in targets or reaches(patched, net, targets, memo):
                 changed.add((name, pin))
     for port, direction in patched.ports.items():
-        if direction == "output" and reaches(patched, port, set(added), memo):
+        if direction == "output" and reaches(patched, port, targets, memo):
             sys.exit(f"cones: output port {port} reads an added register, which is not handled")
 
     points = sorted(changed)

@@ -71,7 +71,7 @@ $(ECO_OUT)/$(1).odb: $(ECO_OUT)/$(1).sum
 	cd $(ECO_OUT) && \
 	FLOW_DIR=$(FLOW_DIR) ECO_OUT=$(abspath $(ECO_OUT)) ECO_CONES=$(abspath $(ECO_OUT))/cones.tcl \
 	FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) FLOW_TREE_BUILT=1 \
-	FLOW_DB=$(abspath $(4)) \
+	FLOW_DB=$(abspath $(3)) \
 	$(PNR) $(CURDIR)/eco/$(1).tcl > $(1).log 2>&1 \
 	|| { rm -f $(1).odb; tail -20 $(1).log; exit 1; }
 endef
@@ -79,8 +79,8 @@ endef
 $(ECO_OUT):
 	mkdir -p $@
 
-$(eval $(call eco_stage,patch,eco/patch.tcl flow/scan_trace.tcl $(ECO_OUT)/cones.tcl,$(ECO_START),$(ECO_START)))
-$(eval $(call eco_stage,route,eco/route.tcl,$(ECO_OUT)/patch.odb,$(ECO_OUT)/patch.odb))
+$(eval $(call eco_stage,patch,eco/patch.tcl flow/scan_trace.tcl $(ECO_OUT)/cones.tcl,$(ECO_START)))
+$(eval $(call eco_stage,route,eco/route.tcl,$(ECO_OUT)/patch.odb))
 
 .PHONY: eco-patch eco-route
 eco-patch: $(ECO_OUT)/patch.odb

@@ -116,11 +116,12 @@ proc eco_register {name master outputs siblings} {
     global added_index added_regs new_insts
     set index [dict size $added_index]
     dict set added_index $name $index
+    # The net of an added register carries its index alone, so the register
+    # must have one output; the kit's flops have QN only.
+    if {[llength $outputs] != 1} { error "$name: [llength $outputs] outputs, where one is handled" }
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] [db_name $name]]
     if {$inst eq "NULL"} { error "cannot make $name" }
-    foreach pin $outputs {
-        [$inst findITerm $pin] connect [new_net "eco_q_$index"]
-    }
+    [$inst findITerm [lindex $outputs 0]] connect [new_net "eco_q_$index"]
     dict set added_regs $name [list $inst $siblings]
     lappend new_insts $inst
 }
@@ -223,7 +224,7 @@ foreach line $removed { puts $report "  removed $line" }
 # ============================================================================
 
 # Each new cell starts at the mean place of the released cells on its nets,
-# or of its placed new neighbours; three rounds reach every new cell. A cell
+# or of its placed new neighbours; four rounds reach every new cell. A cell
 # that reads only released nets goes beside their drivers, so that a long
 # wire hangs on the new cell's output and not on a released net.
 proc centre {inst} {
@@ -615,9 +616,11 @@ foreach inst $new_insts {
 }
 puts $report "fillers cleared: [llength $cleared]"
 
+set is_new [dict create]
+foreach inst $new_insts { dict set is_new $inst 1 }
 set held {}
 foreach inst [$block getInsts] {
-    if {$inst in $new_insts || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[dict exists $is_new $inst] || [$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus LOCKED
     lappend held $inst
 }

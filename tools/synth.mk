@@ -6,10 +6,13 @@ SYNTH_THREADS ?= 8
 SYNTH_RTL     ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
 SYNTH_OUT     := $(BUILD)/flow
 
+# The constraints set the clock period, so a speed grade names its own.
+SYNTH_SDC     ?= constraints/func.sdc
+
 # content_sum and flow_always come from flow/flow.mk. Results do not depend
 # on the thread count, so it is no input.
 $(SYNTH_OUT)/synth.sum: flow_always | $(SYNTH_OUT)
-	@$(call content_sum,$(SYNTH_RTL) tools/synth.tcl tools/synth.mk constraints/func.sdc,$(SYNTH_RTL))
+	@$(call content_sum,$(SYNTH_RTL) tools/synth.tcl tools/synth.mk $(SYNTH_SDC),$(SYNTH_RTL))
 
 # The RTL is copied first: the netlist, its reports and the equivalence proof
 # all refer to that copy, whatever happens in rtl/ meanwhile.
@@ -19,7 +22,7 @@ $(SYNTH_OUT)/synth.v: $(SYNTH_OUT)/synth.sum
 	cp $(SYNTH_RTL) $(SYNTH_OUT)/synth_rtl/
 	cd $(SYNTH_OUT)/synth_rtl && sha256sum * > ../synth_rtl.sha256
 	SYNTH_TOP=emt_solver SYNTH_RTL="$(abspath $(addprefix $(SYNTH_OUT)/synth_rtl/,$(notdir $(SYNTH_RTL))))" \
-	SYNTH_SDC=$(CURDIR)/constraints/func.sdc SYNTH_NETLIST=$(abspath $@) \
+	SYNTH_SDC=$(CURDIR)/$(SYNTH_SDC) SYNTH_NETLIST=$(abspath $@) \
 	SYNTH_REPORTS=$(abspath $(SYNTH_OUT))/synth_reports SYNTH_STAGES=$(abspath $(SYNTH_OUT))/synth_stages \
 	SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	gatesyn tools/synth.tcl > $(SYNTH_OUT)/synth.log 2>&1 \

@@ -8,6 +8,9 @@ CHECKS_THREADS  ?= 4
 CHECKS_TIMEOUT  ?= 1800
 CHECKS_SDC      ?= constraints/func.sdc
 
+# Registers on port paths stay within 5% of the period of the mean arrival.
+CLOCK_SPREAD_PS ?= 56
+
 include tools/checks_tools.mk
 
 export CHECKS_PLATFORM
@@ -76,6 +79,7 @@ check-clock:
 	@mkdir -p $(CHECKS_OUT)
 	@for corner in SS FF; do \
 	   CLOCK_CORNER=$$corner CLOCK_DEF=$(CLOCK_DEF) CLOCK_SDC=$(CHECKS_SDC) CLOCK_SPEF=$(CLOCK_SPEF) \
+	   CLOCK_SPREAD_PS=$(CLOCK_SPREAD_PS) \
 	   $(CHECKS_PNR) checks/clock_tree.tcl > $(CHECKS_OUT)/clock_$$corner.log 2>&1 & \
 	   eval pid_$$corner=$$!; \
 	 done; \

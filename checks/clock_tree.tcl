@@ -10,7 +10,7 @@ set clock   clk
 
 set insertion_limit_ps 350.0
 set skew_limit_ps       80.0
-set spread_limit_ps     56.0
+set spread_limit_ps     $::env(CLOCK_SPREAD_PS)
 
 # Inputs that start no data path of the core clock: the resets are
 # asynchronous and bounded on their own, and scan_en is held in this mode.

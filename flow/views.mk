@@ -36,12 +36,19 @@ $(VIEWS_TOP).odb: $(VIEWS_DB) | $(VIEWS_OUT)
 $(VIEWS_TOP).gds: $(VIEWS_GDS) | $(VIEWS_OUT)
 	$(views_copy)
 
-$(VIEWS_MODES:%=$(VIEWS_OUT)/%.sdc): $(VIEWS_OUT)/%.sdc: constraints/%.sdc | $(VIEWS_OUT)
+# A speed grade names its own functional constraints.
+VIEWS_FUNC_SDC  ?= constraints/func.sdc
+VIEWS_SHIFT_SDC ?= constraints/shift.sdc
+
+$(VIEWS_OUT)/func.sdc: $(VIEWS_FUNC_SDC) | $(VIEWS_OUT)
+	$(views_copy)
+
+$(VIEWS_OUT)/shift.sdc: $(VIEWS_SHIFT_SDC) | $(VIEWS_OUT)
 	$(views_copy)
 
 # The timing models are written without the driving cells, since
 # write_timing_model would count the clock port's driver into every arc.
-$(VIEWS_OUT)/func_model.sdc: constraints/func.sdc | $(VIEWS_OUT)
+$(VIEWS_OUT)/func_model.sdc: $(VIEWS_FUNC_SDC) | $(VIEWS_OUT)
 	@sed '/^ *set_driving_cell/d' $< > $@.new
 	@! grep -q set_driving_cell $@.new || { rm -f $@.new; echo "views: a driving cell is left in $@"; exit 1; }
 	@cmp -s $@.new $@ && rm -f $@.new || mv -vf $@.new $@

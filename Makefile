@@ -20,6 +20,7 @@ include flow/release.mk
 include flow/views.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
+include grade/grade.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests
@@ -39,7 +40,8 @@ units: $(addprefix unit-,$(UNIT_TESTS))
 CI_OUT   := $(BUILD)/ci
 SIGNOFF  ?= signoff
 CI_STEPS := model-test cases-current units proofs signoff-bench xcheck flow equiv signoff-early \
-            eco-sim eco-mutants eco-bench eco-xcheck eco-check-floorplan
+            eco-sim eco-mutants eco-bench eco-xcheck eco-check-floorplan \
+            grade-early grade-check-floorplan
 
 .PHONY: ci cases-current signoff-bench signoff-early
 ci:
@@ -74,3 +76,6 @@ signoff-early: place
 eco-bench: eco-src
 	$(SIGNOFF) run signoff/emt_solver_rev2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/signoff_rev2
+
+# The 1.0 GHz grade: the early check of its placed database, which also
+# compares the lock, and its floorplan check. Both are in grade/grade.mk.

@@ -166,3 +166,53 @@ R18    low       ``rx_wait`` is high when the core reset rises at a      No RTL 
 
 The runs of the last column come with the testbench patch of revision 2, and
 their results are in section 3.
+
+5. The 1.0 GHz grade
+====================
+
+5.1 Scope
+---------
+
+The 1.0 GHz grade (release 1.2) lays out revision 2 anew with ``clk`` at
+1,000 ps in release 1.1's footprint (Specification, section 13). The grade's
+plan and its draft limits were read against the requirements and the
+released plan by one reviewer who had no part in them. The cases worked
+through were a line link between two instances, the area left in the fixed
+outline, the macros' power in the drop check, the routing targets and the
+size limit. Each finding below was shown with its failing case, and the plan
+and limits were fixed.
+
+5.2 Findings
+------------
+
+The findings of the grade are listed below, in the columns of section 2.
+
+=====  ========  ======================================================  ======================================================  ===========================================
+ID     Severity  Failing case                                            Fix, or reason for none                                 Test or run
+=====  ========  ======================================================  ======================================================  ===========================================
+G1     high      The draft scaled the ``clk`` port budgets with the      The absolute budgets of spec section 10 are kept:       sign-off timing of the grade in both modes;
+                 period, to 540, 450 and 360 ps. A line link between     600, 500 and 400 ps on ``clk``, 2.0 ns on ``reg_``      the five worst port paths in the grade's
+                 two solvers then keeps 540 - 430 = 110 ps for top wire  and 3.0 ns for scan. The ``lx_`` share falls to         run record
+                 and clock-arrival difference, against 122.4 ps at       370 ps, so the ``lx_tx_ready`` decode, 451 ps in
+                 900 MHz, and neither shrinks with the period. A link    release 1.0, must become about 18% faster
+                 of 115 ps that works in release 1.1 fails at the grade  (spec 13.3).
+                 while both instances pass their own sign-off. The
+                 scaled budgets also gave the neighbors less time than
+                 the specification's figures.
+G2     high      The draft let utilization follow the netlist in the     Utilization at placement stays within 53.5% to 54.5%    the project's floorplan check on the grade
+                 fixed outline. Release 1.0 placed about 21,200 of the   in release 1.0's outline. Timing is closed by Vt        as placed
+                 21,425 um2 that 54.5% allows, while placement added     first, since the Vt flavors share footprints and SLVT
+                 about 2,800 cells at 900 MHz (spec 6.1), so the grade   stood at 1.4% of its 35%, then by sizing and
+                 would drop the specification's 54%.                     restructuring within about 200 um2 (spec 13.6, 13.8).
+G3     medium    The draft gave each 2048x39 macro 3.33 mW in the drop   3.34 mW. The other macros are rounded up as well, to    sign-off ir of the grade
+                 check, below 3.0 x 1,000/900 = 3.333 mW, so the stated  2.78 and 1.67 mW (spec 13.7).
+                 scaling was rounded down.
+G4     medium    The draft asked for global routing without overflow,    Detailed routing and sign-off's routing and DRC checks  sign-off routing and drc; overflow column
+                 which release 1.0 itself does not meet (one             must be clean. Global overflow is recorded and must be  of the runs table
+                 overflowed edge at 53.9%).                              no worse than release 1.0's one edge (spec 13.8).
+G5     low       The limits keep ``cells = 96000``. Sign-off's size      Not changed. The figure is a ceiling at twice the       sign-off size of the grade
+                 check passes up to 1.5 times that, so synthesis could   estimate, as in release 1.0's limits, because
+                 reach 144,000 cells, three times the planned 48,000.    synthesis settings alone move the count by about half
+                                                                         (spec 6.1). The grade's growth is bounded by the
+                                                                         utilization band of G2.
+=====  ========  ======================================================  ======================================================  ===========================================

@@ -958,3 +958,273 @@ The two new first stages add to the bound from ``clk`` to ``cfg_clk`` in both
 modes. The scan enables of ``rx_wait`` and ``tx_wait`` add to the shift-mode
 bound from ``cfg_clk`` and to the case analysis. Without repeats the
 exceptions cover 9,244 endpoints, against release 1.0's 9,240.
+
+
+13. The 1.0 GHz grade
+=====================
+
+13.1 Definition
+---------------
+
+The 1.0 GHz grade (release 1.2) is revision 2 with ``clk`` at 1,000 ps. Its
+RTL and testbench are revision 2's, made from the frozen release 1.0 files
+and the patches in ``eco/`` without change, so every register, status bit
+and cycle count is that of release 1.1. At chip level the grade is a drop-in
+for release 1.1. It keeps the outline of 160.0 x 245.70 um, the pins and
+their order, the supply pins and the power grid.
+
+A step takes the same number of cycles as in release 1.1, so its time falls
+with the period. The cases of section 7 are listed below.
+
+==========================  ======  ======  ===========  ===========
+Case                        Cycles  Limit   At 1,111 ps  At 1,000 ps
+==========================  ======  ======  ===========  ===========
+Plain step, stated case     3,943   4,500   4.38 us      3.94 us
+Step with refactorization   5,236   9,000   5.82 us      5.24 us
+64-row block step           5,168   9,000   5.74 us      5.17 us
+==========================  ======  ======  ===========  ===========
+
+13.2 Implementation
+-------------------
+
+The grade is a new implementation of revision 2's RTL, not an ECO. The RTL
+is synthesized at the grade's period with the release's synthesis script.
+Floorplan, power grid, scan, placement, clock tree, routing, repair and Vt
+recovery then run with the release's layout scripts and the grade's settings,
+in a build folder of their own (``build/grade``). The macro placement,
+channels and clock trunk of release 1.0 (sections 8 and 9) are the starting
+point, and a change to any of them needs a path or congestion report as its
+reason. The pins stay where release 1.1 has them. The grade's design
+description gives the testbench the grade's period, because the power check
+runs the workload at the period of the constraints.
+
+Releases 1.0 and 1.1 must still rebuild byte-identical from the same
+checkout.
+
+13.3 Clocks and constraints
+---------------------------
+
+The functional mode of the grade is constrained by
+``constraints/func_1ghz.sdc``, which differs from ``constraints/func.sdc``
+only in the period and the setup uncertainty of ``clk`` (3% of the period).
+The shift mode keeps ``constraints/shift.sdc``. The clocks of each mode are
+listed below.
+
+======  ===========  =========  ==================  =================
+Mode    Clock        Period     Setup uncertainty   Hold uncertainty
+======  ===========  =========  ==================  =================
+func    ``clk``      1,000 ps   30 ps               10 ps
+func    ``cfg_clk``  5,000 ps   150 ps              10 ps
+shift   both         10,000 ps  300 ps              10 ps
+======  ===========  =========  ==================  =================
+
+The port budgets of section 10 are kept in absolute time, counted from the
+mean clock arrival at the registers with a minimum of 0 ps. Part of each
+outside budget is wire at chip level and the difference between the clock
+arrivals of two instances, and neither becomes shorter in a faster grade.
+A line link between two solvers gets the outside budget less the sender's
+inside share. At 900 MHz that is 600 - 477.6 = 122.4 ps. Budgets scaled with
+the period (540 ps for ``lx_``) would leave 540 - 430 = 110 ps, so a link of
+115 ps that works at 900 MHz would fail at the grade while both instances
+pass their own sign-off. With the absolute budgets the link keeps
+600 - 370 = 230 ps.
+
+The block's own share of a port path is the period less the outside budget
+and the setup uncertainty. The shares are listed below.
+
+================================  ===========  =======  ===========  ==========
+Interface                         Clock        Outside  Release 1.0  1.0 GHz
+================================  ===========  =======  ===========  ==========
+``lx_`` line exchange             ``clk``      600 ps   477.6 ps     370 ps
+``src_``, ``vout_`` streams       ``clk``      500 ps   577.6 ps     470 ps
+``step_``, ``sw_`` control        ``clk``      400 ps   677.6 ps     570 ps
+``reg_`` register port            ``cfg_clk``  2.0 ns   2.85 ns      2.85 ns
+``scan_``, shift mode             both         3.0 ns   6.7 ns       6.7 ns
+================================  ===========  =======  ===========  ==========
+
+Every ``clk`` port path loses 107.6 ps of its share. The worst paths of
+release 1.0 run from ``lx_tx_ready`` through its decode to the line unit's
+transmit queue and held 26.4 ps of slack, so they took
+477.6 - 26.4 = 451.2 ps. At 370 ps they must become 81 ps, or about 18%,
+shorter. In the same way a register-to-register path of release 1.0 with
+less than 107.6 ps of setup slack at SS fails at the grade unless it is made
+faster.
+
+The crossings between ``clk`` and ``cfg_clk`` and the paths from the two
+reset pins to their first synchronizer stage stay bounded by one core period,
+now 1,000 ps, without a hold check. The other exceptions of section 10 are
+unchanged. ``clk`` runs 5.0 times as fast as ``cfg_clk``, against 4.5 times
+in release 1.0, well above the register port's lower bound of 1.75
+(Interface, section 6).
+
+13.4 Fused multiply-add and bypass
+----------------------------------
+
+The host's schedule compiler assumes a dependent-issue distance of six
+cycles, so the grade keeps the pipeline of ``fp_fma`` (section 6.2). Each of
+the six cycles below must close in 1,000 ps, from the issue cycle, in which
+a result on the bypass enters the input register, to the normalize and round
+stage.
+
+=====  =========================  ==================================================  ==========
+Cycle  Stage                      Logic                                               Register
+=====  =========================  ==================================================  ==========
+t      issue                      bypass multiplexer, operand negation                ``in_``
+t+1    operand                    unpack, special cases, Booth digits, addend shift   ``op_``
+t+2    multiply tree              radix-4 Booth partial products, carry-save tree     ``mul_``
+t+3    product add and alignment  carry-propagate add of the product, addend shift    ``aln_``
+t+4    add                        add, leading-one anticipation and count             ``add_``
+t+5    normalize and round        normalize shift, round to nearest even, specials    ``rnd_``
+t+6    bypass                     result available to an FMA issued in this cycle
+=====  =========================  ==================================================  ==========
+
+The logic time of a stage is the period less the setup uncertainty and the
+register's own clock-to-output and setup times. The kit's RVT scan flop
+(``SDFHx1``) at SS takes about 100 ps from clock to output and needs about
+30 ps of setup at the slews and loads of a pipeline stage. The logic times
+are listed below.
+
+=========================  ==========  ==========
+Item                       1,111 ps    1,000 ps
+=========================  ==========  ==========
+Setup uncertainty          33.4 ps     30 ps
+Clock to output            100 ps      100 ps
+Setup                      30 ps       30 ps
+Logic per stage            947.6 ps    840 ps
+=========================  ==========  ==========
+
+A stage therefore has about 11% less logic time than in release 1.0, a
+little more than the 10% of the period, because the register's own times do
+not scale. The stages with the least room are the multiply tree, and
+normalize and round with its 75-bit shift, rounding increment and result
+selection. The substitution engine's row table (section 6.3) must gain as
+much, because each of its three read ports selects one of 128 registers of
+11 bits and the engine forms a row's first address from it in the same
+cycle. The injection unit's ``fp_add`` has align, add, and normalize and
+round stages of the same kind, which must close in 1,000 ps as well.
+
+13.5 Clock tree
+---------------
+
+The clock structure of section 9 is kept, with the root buffer at the
+southwest pin, the trunk to the split buffer and the main and north taps.
+Clock buffers, inverters and gates are LVT or SLVT and stay so through Vt
+recovery. Insertion and skew are counted as in section 9 and stay in
+absolute time, because they match the block's clock arrival to that of the
+neighboring solvers, which does not scale with the period. The limits below
+hold at SS and at FF.
+
+================================  ======  =====================================
+Item                              Limit   Basis
+================================  ======  =====================================
+Insertion delay                   350 ps  as in release 1.0
+Skew                              80 ps   as in release 1.0
+Port registers from mean arrival  50 ps   5% of the period (56 ps at 1,111 ps)
+================================  ======  =====================================
+
+13.6 Vt mix
+-----------
+
+Timing is closed by Vt first, because the kit's RVT, LVT and SLVT cells
+share footprints and a swap costs no area. In release 1.0 SLVT stood at 1.4%
+of the cells against its 35% share. Sizing and restructuring come after,
+and only within the area that section 13.8 leaves. Faster cells also shorten
+hold paths at FF, so hold repair is expected to grow, and its buffers take
+from the same area. Vt recovery then runs as in release 1.0, and the final
+mix must meet the bounds below.
+
+==================  ====================================  ===========
+Item                Bound                                 Release 1.0
+==================  ====================================  ===========
+SLVT cells          at most 35%                           1.4%
+RVT cells           at least 30%                          97.5%
+Leakage at TT       reported before and after recovery
+==================  ====================================  ===========
+
+13.7 Power grid and drop
+------------------------
+
+The power grid is release 1.0's (section 8.3), and the drop limit stays 2.5%
+per rail. The power of each macro in sign-off's ir check is the release's
+figure scaled by 1,000/900 and rounded up, so that it is never below the
+scaled value. The 2048x39 macro gives 3.0 x 1,000/900 = 3.333 mW, which is
+3.34 mW and not 3.33 mW. The figures are listed below.
+
+======================  =====  ===========  =======
+Macro                   Count  Release 1.0  1.0 GHz
+======================  =====  ===========  =======
+``fakeram7_2048x39``    3      3.0 mW       3.34 mW
+``fakeram_256x128``     1      2.5 mW       2.78 mW
+``fakeregfile_128x64``  4      1.5 mW       1.67 mW
+``fakeram_256x64``      2      1.5 mW       1.67 mW
+Total                   10     20.5 mW      22.82 mW
+======================  =====  ===========  =======
+
+The standard cells' power comes from the workload's activity at the grade's
+period, as in release 1.0.
+
+13.8 Floorplan and utilization
+------------------------------
+
+The outline is release 1.0's, and utilization at placement must stay within
+53.5% to 54.5%, counted as in section 8.1. The area that this leaves is
+derived below.
+
+==============================  ==========  ====================================
+Item                            um2         Basis
+==============================  ==========  ====================================
+Core                            39,312      160.0 x 245.70 um
+Upper bound                     21,425      0.545 x 39,312
+Lower bound                     21,032      0.535 x 39,312
+Release 1.0 at placement        21,200      53.9% of the core, to 100 um2
+Left for added cells            about 200   21,425 - 21,200
+==============================  ==========  ====================================
+
+This is about 3% of the 7,100 um2 that release 1.0's placed cells and taps
+take beside the 14,094 um2 of macros (section 8.1).
+
+Every other floorplan item is held as in release 1.0: the keep-outs around
+the macros, the pin channels, the pin sides, the macros' places and
+orientations, the eight scan chains and the signal layers M2 to M7. Global
+routing overflow is recorded in the runs table and must be no worse than
+release 1.0's one edge. Detailed routing, and sign-off's routing and DRC
+checks, must be clean.
+
+13.9 Sign-off
+-------------
+
+The grade is signed off by its own configuration under its own locked
+limits. The limits differ from release 1.0's only in the period and setup
+uncertainty of ``clk`` and in the macros' power. The size limit
+``cells = 96000`` stays a ceiling on the synthesized netlist, as in section
+6.1, and the utilization band of section 13.8 bounds the grade's growth. The
+configuration is listed below.
+
+==============  ================================================================
+Item            Value
+==============  ================================================================
+Configuration   ``signoff/emt_solver_1ghz.toml``
+Limits          ``signoff/emt_solver_1ghz.limits.toml``
+Modes           func (``constraints/func_1ghz.sdc``), shift
+                (``constraints/shift.sdc``)
+Frozen          ports, pins, pin order and outline, against release 1.1's ECO
+                final DEF
+New             placement, clock tree and routing
+==============  ================================================================
+
+The project's own checks run on the grade as in release 1.0. They are listed
+below.
+
+==============  ================================================================
+Check           Bound
+==============  ================================================================
+Scan            flush through every chain of the grade's netlist
+Four-state      no control output unknown after reset, revision 2's RTL
+Clock tree      insertion, skew and port registers at SS and FF (section 13.5)
+Vt mix          shares and leakage at TT before and after recovery
+                (section 13.6)
+Floorplan       utilization of 53.5% to 54.5% and the items of section 13.8
+==============  ================================================================
+
+The grade is signed off when its configuration gives SIGNOFF PASS and every
+own check passes.

@@ -20,28 +20,28 @@
 # declarations carry no logic of their own and are reached through these.
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = ~read_blocked & ~copy_word[32] & ~line_blocked;	miss_copy_read_dropped
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = ~copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	miss_copy_read_inverted
-rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~copy_word[32] & ~line_blocked;	miss_read_blocked_dropped	equivalent: read_blocked is high only in the cycle after a host access to a line memory, and the core serves no host access from the acceptance of a step to its end, while copy_read is high only in line copy, two or more cycles after copy_start, which waits until a begun host access has passed H_READ; so copy_read and read_blocked are never high together
+rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~copy_word[32] & ~line_blocked;	miss_read_blocked_dropped	equivalent: proved by `make proofs`, tests/proofs/line_copy.sby task miss_read_blocked_dropped. copy_start comes only once a begun host access has passed H_READ and no host access starts during a step, so line_blocked is low from copy_start to the end of the step; read_blocked repeats line_blocked at each inject clock edge and copy_start opens that clock, so read_blocked is low in line copy, the only time copy_read is high
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & read_blocked & ~copy_word[32] & ~line_blocked;	miss_read_blocked_inverted
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~read_blocked & ~line_blocked;	miss_full_flag_dropped
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~read_blocked & copy_word[32] & ~line_blocked;	miss_full_flag_inverted
-rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~read_blocked & ~copy_word[32];	miss_line_blocked_dropped	equivalent: line_blocked is high only in the cycle after a host access to a line memory is decoded, and no host access is decoded between the acceptance of a step and its end, while copy_read is high only in line copy; so copy_read and line_blocked are never high together
+rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~read_blocked & ~copy_word[32];	miss_line_blocked_dropped	equivalent: proved by `make proofs`, tests/proofs/line_copy.sby task miss_line_blocked_dropped. copy_start comes only once a begun host access has passed H_READ and no host access starts during a step, so line_blocked is low from copy_start to the end of the step, while copy_read is high only in line copy; so copy_read and line_blocked are never high together
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & line_blocked;	miss_line_blocked_inverted
 rtl/line_unit.v	copy_miss   = copy_read & ~read_blocked & ~copy_word[32] & ~line_blocked;	copy_miss   = copy_read | ~read_blocked & ~copy_word[32] & ~line_blocked;	miss_and_to_or
 rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = (copy_pending == 16'b0) & ~copy_read;	finish_copy_run_dropped
 rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = ~copy_run & (copy_pending == 16'b0) & ~copy_read;	finish_copy_run_inverted
 rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = copy_run & ~copy_read;	finish_pending_dropped
 rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = copy_run & (copy_pending != 16'b0) & ~copy_read;	finish_pending_inverted
-rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = copy_run & (copy_pending == 16'b0);	finish_copy_read_dropped	equivalent: copy_read is never high while copy_run is high and copy_pending is 0, because the read that clears the last pending end leaves that end in flight or already offered in the round, so no read is granted once copy_pending is 0; the dropped term never decides copy_finish
+rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = copy_run & (copy_pending == 16'b0);	finish_copy_read_dropped	equivalent: proved by `make proofs`, tests/proofs/line_copy.sby task finish_copy_read_dropped. copy_read is never high while copy_run is high and copy_pending is 0, because the read that clears the last pending end leaves that end in flight or already offered in the round, so no read is granted once copy_pending is 0; the dropped term never decides copy_finish
 rtl/line_unit.v	wire copy_finish = copy_run & (copy_pending == 16'b0) & ~copy_read;	wire copy_finish = copy_run & (copy_pending == 16'b0) & copy_read;	finish_copy_read_inverted
 rtl/line_unit.v	copy_done <= copy_finish;	copy_done <= 1'b0;	copy_done_stuck_0
 rtl/line_unit.v	if (copy_finish)	if (1'b0)	copy_run_never_cleared
 rtl/line_unit.v	if (rst | copy_finish)	if (copy_finish)	rx_wait_reset_lost
 rtl/line_unit.v	if (rst | copy_finish)	if (rst)	rx_wait_clear_on_finish_lost
-rtl/line_unit.v	if (rst | copy_finish)	if (rst | ((copy_pending == 16'b0) & ~copy_read))	rx_wait_clear_copy_run_dropped	equivalent: rx_wait is set only by a copy read, which needs copy_run, and copy_run falls only with copy_finish, which clears rx_wait in the same cycle; the condition without copy_run differs from copy_finish only while copy_run is low, when rx_wait is already 0
+rtl/line_unit.v	if (rst | copy_finish)	if (rst | ((copy_pending == 16'b0) & ~copy_read))	rx_wait_clear_copy_run_dropped	equivalent: proved by `make proofs`, tests/proofs/line_copy.sby task rx_wait_clear_copy_run_dropped. rx_wait is set only by a copy read, which needs copy_run, and copy_run falls only with copy_finish, which clears rx_wait in the same cycle; the condition without copy_run differs from copy_finish only while copy_run is low, when rx_wait is already 0
 rtl/line_unit.v	if (rst | copy_finish)	if (rst | (~copy_run & (copy_pending == 16'b0) & ~copy_read))	rx_wait_clear_copy_run_inverted	miss: rx_wait falls one clk cycle after copy_finish instead of with it, once copy_run has fallen; STATUS may lag the core by up to three cfg_clk cycles and the end of line copy is not seen at the ports, so no read at the interface can tell this delay from the correct fall
 rtl/line_unit.v	if (rst | copy_finish)	if (rst | (copy_run & ~copy_read))	rx_wait_clear_pending_dropped
 rtl/line_unit.v	if (rst | copy_finish)	if (rst | (copy_run & (copy_pending != 16'b0) & ~copy_read))	rx_wait_clear_pending_inverted
-rtl/line_unit.v	if (rst | copy_finish)	if (rst | (copy_run & (copy_pending == 16'b0)))	rx_wait_clear_copy_read_dropped	equivalent: copy_read is never high while copy_run is high and copy_pending is 0 (see finish_copy_read_dropped), so the clear condition is copy_finish in every reachable state
+rtl/line_unit.v	if (rst | copy_finish)	if (rst | (copy_run & (copy_pending == 16'b0)))	rx_wait_clear_copy_read_dropped	equivalent: proved by `make proofs`, tests/proofs/line_copy.sby task rx_wait_clear_copy_read_dropped. copy_read is never high while copy_run is high and copy_pending is 0 (see finish_copy_read_dropped), so the clear condition is copy_finish in every reachable state
 rtl/line_unit.v	if (rst | copy_finish)	if (rst | (copy_run & (copy_pending == 16'b0) & copy_read))	rx_wait_clear_copy_read_inverted
 rtl/line_unit.v	if (rst | copy_finish)	if (rst & copy_finish)	rx_wait_clear_or_to_and
 rtl/line_unit.v	rx_wait <= 1'b0;	rx_wait <= 1'b1;	rx_wait_clear_value_inverted

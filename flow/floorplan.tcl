@@ -108,7 +108,33 @@ for {set x 0.30} {$x < $width} {set x [expr {$x + 5.40}]} {
     lappend strap_stretches -exclude top:$from-$to -exclude bottom:$from-$to
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}$strap_stretches
+# A speed grade keeps the pins of the released floorplan, each on the layer,
+# at the centre and of the size that its DEF gives, so that the chip sees the
+# same block edge.
+proc copy_pins {def} {
+    set channel [open $def]
+    set text [read $channel]
+    close $channel
+    regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units
+    set pattern {\n +- (\S+) \+ NET [^\n]*\n +\+ PORT\n +\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\n +\+ PLACED \( (-?\d+) (-?\d+) \) N ;}
+    set copied 0
+    foreach {- name layer x0 y0 x1 y1 x y} [regexp -all -inline $pattern $text] {
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {double($x) / $units}] [expr {double($y) / $units}]] \
+            -pin_size [list [expr {double($x1 - $x0) / $units}] [expr {double($y1 - $y0) / $units}]]
+        incr copied
+    }
+    set ports [llength [[ord::get_db_block] getBTerms]]
+    if {$copied != $ports} {
+        error "$def gives $copied pins, the netlist has $ports ports"
+    }
+}
+
+if {$::env(FLOW_PIN_DEF) ne ""} {
+    copy_pins $::env(FLOW_PIN_DEF)
+} else {
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 1 {*}$strap_stretches
+}
 
 # ============================================================================
 # Save

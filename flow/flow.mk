@@ -7,6 +7,10 @@
 FLOW_ROWS    ?= 910
 FLOW_DENSITY ?= 0.60
 
+# A floorplan DEF whose pins are copied, for a speed grade that keeps the
+# released block edge; without one the pins are placed.
+FLOW_PIN_DEF ?=
+
 # Hold margin in ps of the repair on the routed database, which covers the
 # gap to sign-off's extraction (about 0.5 ps on release 1.0)
 FLOW_ECO_HOLD_MARGIN ?= 10
@@ -48,14 +52,14 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
 	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_ROWS=$(FLOW_ROWS) FLOW_DENSITY=$(FLOW_DENSITY) \
 	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_TREE_BUILT=$(if $(filter $(FLOW_BUILT_STAGES),$(1)),1,0) \
-	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) \
+	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
 	FLOW_ECO_PARASITICS=$(if $(FLOW_ECO_PARASITICS),$(abspath $(FLOW_ECO_PARASITICS))) \
 	$(if $(filter %.odb,$(3)),FLOW_DB=$(abspath $(3))) \
 	$(PNR) $(FLOW_DIR)/$(1).tcl > $(1).log 2>&1 \
 	|| { rm -f $(1).odb; tail -20 $(1).log; exit 1; }
 endef
 
-$(eval $(call flow_stage,floorplan,flow/floorplan.tcl,$(FLOW_NETLIST),rows=$(FLOW_ROWS)))
+$(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(FLOW_PIN_DEF),$(FLOW_NETLIST),rows=$(FLOW_ROWS)))
 $(eval $(call flow_stage,pdn,flow/pdn.tcl,$(FLOW_OUT)/floorplan.odb,))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl flow/scan_trace.tcl,$(FLOW_OUT)/pdn.odb,))
 $(eval $(call flow_stage,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl,$(FLOW_OUT)/scan_swap.odb,density=$(FLOW_DENSITY)))

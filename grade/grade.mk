@@ -33,27 +33,38 @@ grade-src: $(GRADE_OUT)/design.json
 # and the recovery keeps the margin.
 GRADE_REPAIR := VT_FROM=eco FLOW_ECO_HOLD_MARGIN=12 VT_HOLD_MARGIN=10
 
+# Release 1.0's pins, which release 1.1 kept, from its floorplan
+GRADE_PINS := $(FLOW_OUT)/floorplan.def
+
 # The release's synthesis, layout stages, checks and views run in a make of
 # their own with the grade's build folder, RTL and settings. The RTL list is
 # passed unexpanded, so that the inner make reads the copy that eco-src made.
-GRADE_SETTINGS := BUILD=$(GRADE_OUT) \
+
+GRADE_SETTINGS := BUILD=$(GRADE_OUT) FLOW_PIN_DEF=$(GRADE_PINS) \
                   SYNTH_RTL='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))' SYNTH_SDC=$(GRADE_SDC) \
                   FLOW_SDC=$(GRADE_SDC) CHECKS_SDC=$(GRADE_SDC) VIEWS_FUNC_SDC=$(GRADE_SDC) \
                   CLOCK_SPREAD_PS=50 $(GRADE_REPAIR)
 
 GRADE_MAKE = $(MAKE) --no-print-directory $(GRADE_SETTINGS)
 
-.PHONY: grade-synth grade-place grade-layout grade-check-floorplan
+.PHONY: grade-synth grade-units grade-place grade-layout grade-check-floorplan
 grade-synth: eco-src
 	$(GRADE_MAKE) synth
 
-grade-place: eco-src
+# Cells per unit of the grade's synthesized netlist against release 1.1's
+grade-units: grade-synth eco-synth
+	python3 flow/unit_cells.py $(ECO_OUT)/synth.v > $(GRADE_OUT)/release_1.1_units.rpt
+	python3 grade/unit_table.py $(GRADE_OUT)/release_1.1_units.rpt $(GRADE_FLOW)/synth_units.rpt \
+	    "release 1.1" "1.0 GHz" > $(GRADE_OUT)/units.rpt
+	cat $(GRADE_OUT)/units.rpt
+
+grade-place: eco-src $(FLOW_OUT)/floorplan.odb
 	$(GRADE_MAKE) place
 
-grade-layout: eco-src
+grade-layout: eco-src $(FLOW_OUT)/floorplan.odb
 	$(GRADE_MAKE) layout
 
-grade-check-floorplan: eco-src
+grade-check-floorplan: eco-src $(FLOW_OUT)/floorplan.odb
 	$(GRADE_MAKE) check_floorplan
 
 # ============================================================================
@@ -115,3 +126,21 @@ grade-models: grade-views eco-views
 	        $(GRADE_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(GRADE_OUT)/views/models_$$corner.txt || exit 1; \
 	    echo "== $$corner"; head -12 $(GRADE_OUT)/views/models_$$corner.txt; \
 	done
+
+# ============================================================================
+# Worst paths
+# ============================================================================
+
+# The worst path of each FMA stage and of the bypass, and the five worst
+# port paths, at SS on the final layout with the sign-off run's parasitics
+$(GRADE_OUT)/stage_paths.txt: $(GRADE_FLOW)/final.odb $(GRADE_SIGNOFF)/parasitics/SS.spef grade/stage_paths.tcl
+	cd $(GRADE_OUT) && FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(abspath $(GRADE_FLOW))/final.odb FLOW_TREE_BUILT=1 \
+	FLOW_SDC=$(CURDIR)/$(GRADE_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
+	STAGE_SPEF=$(abspath $(GRADE_SIGNOFF))/parasitics/SS.spef STAGE_REPORT=$(abspath $@).new \
+	$(RELEASE_PNR) $(CURDIR)/grade/stage_paths.tcl > stage_paths.log 2>&1 \
+	|| { rm -f $@.new; tail -20 stage_paths.log; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: grade-paths
+grade-paths: $(GRADE_OUT)/stage_paths.txt

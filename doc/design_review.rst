@@ -216,3 +216,23 @@ G5     low       The limits keep ``cells = 96000``. Sign-off's size      Not cha
                                                                          (spec 6.1). The grade's growth is bounded by the
                                                                          utilization band of G2.
 =====  ========  ======================================================  ======================================================  ===========================================
+
+5.3 Results
+-----------
+
+Every check named above has run on the grade. The results come from the
+grade's whole sign-off and own checks (run 27).
+
+=====  =====================================================================  ======
+ID     Result                                                                 Status
+=====  =====================================================================  ======
+G1     setup +21.0 ps at SS and hold +11.0 ps in both modes under the         pass
+       absolute budgets; worst port path ``lx_rx_valid`` +20.4 ps, the
+       ``lx_tx_ready`` decode +25.6 ps inside its 370 ps share
+G2     54.0% at placement in release 1.0's outline (floorplan check)          pass
+G3     drop 2.03% on VDD and 1.99% on VSS with 3.34, 2.78 and 1.67 mW         pass
+       for the memories
+G4     no detailed-route or DRC violation; global routing last reported one   pass
+       over-capacity edge before none, as release 1.0 did
+G5     43,899 synthesized cells under the 96,000 ceiling (sign-off size)      pass
+=====  =====================================================================  ======

@@ -496,3 +496,131 @@ Longest scan chain           1,294        1,295        own scan flush
 The views of revision 2 are built by ``make eco-views`` into
 ``build/eco/views/`` and checked by ``make eco-views-check``, in the same way
 as release 1.0's (section 10).
+
+14. The 1.0 GHz grade
+=====================
+
+14.1 Period and step time
+-------------------------
+
+The 1.0 GHz grade (release 1.2) is revision 2 laid out anew for ``clk`` at
+1,000 ps. Its ``ID``, ``STATUS`` bits, registers and cycle counts are
+revision 2's (section 13.1), so a step takes the same cycles in less time.
+The step times are listed below.
+
+==========================  ======  ===========  ===========
+Case                        Cycles  Release 1.1  1.0 GHz
+==========================  ======  ===========  ===========
+Plain step, stated case     3,943   4.38 us      3.94 us
+Step with refactorization   5,236   5.82 us      5.24 us
+==========================  ======  ===========  ===========
+
+14.2 What differs at chip level
+-------------------------------
+
+Nothing changes at the pins. The outline, every pin's layer, place and
+size, the pin order, the supply pins and straps and the keep-outs are
+release 1.1's, as the grade's sign-off holds against release 1.1's final
+DEF (ports, pins, pin order and outline). An instance of the grade can
+replace an instance of release 1.1 without a change to the chip's wiring,
+grid or floorplan.
+
+The chip must run ``clk`` at 1,000 ps with 30 ps of setup uncertainty. The
+outside port budgets of section 4 stay in absolute time, so the neighbours
+and the host meet the same figures as before. The inside shares fall to
+370 ps for ``lx_``, 470 ps for ``src_`` and ``vout_`` and 570 ps for
+``step_`` and ``sw_``, and a line link between two instances of the grade
+keeps 600 - 370 = 230 ps for the top wire and the difference of the two
+clock arrivals. The reset pins' path to their synchronizers and the
+crossings between the clocks are bounded to 1,000 ps. ``cfg_clk`` and the
+register port are unchanged.
+
+14.3 Clock
+----------
+
+The grade's clock tree is new, built by the release's scripts from the same
+pin, trunk and taps. Its figures at each corner are listed below (run 27).
+
+=============================  ===========  ===========
+Figure                         SS           FF
+=============================  ===========  ===========
+Insertion delay, latest sink   307.2 ps     205.0 ps
+Skew over all sinks            66.2 ps      43.8 ps
+Port registers from the mean   13.5 ps      9.4 ps
+Mean arrival at the registers  240.2 ps     165.8 ps
+``cfg_clk`` mean arrival       70.5 ps      42.0 ps
+=============================  ===========  ===========
+
+The insertion delay stays within 350 ps and the skew within 80 ps at both
+corners, and port registers within 50 ps of the mean arrival. A top that
+balances its tree against release 1.1's mean arrival (258.9 ps at SS) sees
+the grade's 18.7 ps earlier.
+
+14.4 Port timing of the models
+------------------------------
+
+The grade's models were compared with release 1.1's, each table read at a
+20 ps transition and a 5 fF load (``make grade-models``). The moves by port
+group are listed below, as the range of each pin's largest move. A negative
+move is a shorter delay or a smaller setup need.
+
+=====================  =======================  ======================  ======================
+Ports                  Table                    SS                      FF
+=====================  =======================  ======================  ======================
+``vout_data``          clock to output          -150.5 to -57.7 ps      -85.2 to -37.9 ps
+``step_`` outputs      clock to output          -260.7 to -96.0 ps      -115.0 to -46.9 ps
+``src_data``           setup                    -39.7 to +160.1 ps      -26.0 to +68.8 ps
+``lx_rx_data``         setup                    -29.4 to +45.8 ps       -16.5 to +23.2 ps
+``lx_tx_data``         clock to output          -49.9 to +25.7 ps       -23.8 to +6.4 ps
+``sw_state``           setup                    -40.5 to +25.6 ps       -15.1 to +8.6 ps
+``reg_addr``           setup                    -104.9 to -21.5 ps      -39.1 to -10.2 ps
+``reg_rdata``          clock to output          -67.3 to +59.2 ps       -28.6 to +23.0 ps
+``reg_wdata``          setup                    -3.9 to +17.7 ps        +0.4 to +7.9 ps
+=====================  =======================  ======================  ======================
+
+Most outputs come earlier, since the grade's paths are faster. The setup
+need of some ``src_data`` bits grows, because their paths now run through
+more logic in the grade's netlist, but every input still meets its budget:
+sign-off's port paths hold at least +20.4 ps at SS. A top that timed the
+block with release 1.1's models must read the grade's.
+
+14.5 Power, drop and Vt mix
+---------------------------
+
+The figures of the grade that differ from release 1.1's are listed below
+(run 27).
+
+===========================  ===========  ===========  ==========================
+Figure                       Release 1.1  1.0 GHz      Measured by
+===========================  ===========  ===========  ==========================
+Power, workload              58.15 mW     64.33 mW     sign-off power
+Drop, VDD                    1.83%        2.03%,       sign-off ir
+                                          14.2 mV
+Drop, VSS                    1.79%        1.99%,       sign-off ir
+                                          13.9 mV
+SLVT, LVT, RVT cells         1.4, 1.1,    1.8, 1.5,    views Vt report
+                             97.5%        96.7%
+Leakage of the cells, TT     22.34 uW     25.57 uW     views Vt report
+Leakage before recovery, TT  33.98 uW     37.90 uW     views Vt report
+Routed standard cells        49,045       48,812       sign-off placement
+Setup slack, SS              +26.3 ps     +21.0 ps     sign-off slack
+Hold slack, FF               +9.0 ps      +11.0 ps     sign-off slack
+===========================  ===========  ===========  ==========================
+
+The drop check scales the memories' power by 1,000/900 (3.34 mW each
+2048x39, 2.78 mW the 256x128, 1.67 mW each other memory) and takes the
+cells' power from the workload at 1,000 ps. The memories' leakage (1.29 mW)
+and the drop share a top must add rest on their typical views, as in
+section 11.
+
+14.6 Views
+----------
+
+The grade's views are built by ``make grade-views`` into
+``build/grade/views/``, beside release 1.0's (``build/views/``) and release
+1.1's (``build/eco/views/``), with the same contents as section 10.1. Its
+functional constraints are ``func.sdc`` there, a copy of
+``constraints/func_1ghz.sdc``. ``make grade-views-check`` passed all four
+checks of section 10.2 on them, the models within 0.81 ps of the block's own
+timing, and ``make grade-views-check-negative`` saw each check fail on its
+damaged copy.

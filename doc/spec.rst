@@ -1228,3 +1228,40 @@ Floorplan       utilization of 53.5% to 54.5% and the items of section 13.8
 
 The grade is signed off when its configuration gives SIGNOFF PASS and every
 own check passes.
+
+13.10 Results
+-------------
+
+The grade's figures against its targets are listed below, from run 27, whose
+whole sign-off passed every check but the record of its figures, and from
+the project's own checks on the same layout.
+
+=================================  ==================  ===============  ==========================
+Target                             Limit               1.0 GHz grade    Measured by
+=================================  ==================  ===============  ==========================
+Setup at SS, 5% OCV                0 ps                +21.0 ps         sign-off slack
+Hold at SS and FF, both modes      0 ps, 10 ps margin  +11.0 ps         sign-off slack
+Worst FMA stage at SS              0 ps                +27.6 ps         ``make grade-paths``
+``lx_tx_ready`` decode at SS       370 ps share        +25.6 ps         ``make grade-paths``
+Clock insertion at SS, FF          350 ps              307.2, 205.0 ps  own clock check
+Clock skew at SS, FF               80 ps               66.2, 43.8 ps    own clock check
+Port registers from mean arrival   50 ps               13.5, 9.4 ps     own clock check
+Static drop, VDD and VSS           2.5%                2.03%, 1.99%     sign-off ir
+SLVT, RVT after recovery           at most 35%,        1.8%, 96.7%      own Vt check
+                                   at least 30%
+Leakage at TT, cells               reported            37.90 to         views Vt report
+                                                       25.57 uW
+Utilization at placement           53.5% to 54.5%      54.0%            floorplan check
+Global-route overflow              1 edge              1 edge           runs table
+Detailed-route and DRC violations  0                   0                sign-off routing, drc
+Synthesized cells                  96,000              43,899           sign-off size
+Routed standard cells              about 48,000        48,812           sign-off placement
+=================================  ==================  ===============  ==========================
+
+Timing was closed by synthesis at the grade's period, which took more LVT
+cells, and by the release's repair stages. Placement held +35.6 ps at SS
+at 54.0%, so no sizing or restructuring beyond the flow's own repair was
+needed, and Vt recovery returned all but 1.8% SLVT and 1.5% LVT of the cells
+to RVT. Of the area that section 13.8 leaves, the grade used little: 54.0%
+at placement against release 1.0's 53.9%, with 46,756 placed cells against
+46,655.

@@ -109,7 +109,10 @@ are release 1.0's, proved equivalent by ``make proofs``
 (``step_state == S_BRANCH`` stuck at 1 in the logic of ``step_finish``), is
 one that release 1.0's run set aside by rule, as changing only a memory's
 idle pins or unused reads; revision 2's run did not finish that analysis
-and counts it. No test was written for it, and no proof was run.
+and counts it. No test was written for it, and no proof was run then. The
+1.0 GHz grade's runs added its proof to ``make proofs`` (run record
+``r10_grade_1ghz.rst``), with those of the five mutants of the changed lines
+that were listed as equivalent.
 
 The layout carries no spare cells, so the ECO uses the base layers: 50 new
 cells, placed in gaps freed of fill, and every mask changes. The two new

@@ -169,6 +169,26 @@ least 27.6 ps, and the bypass, a multiplexer ahead of the input register,
 has most of the cycle to spare. The worst paths of the grade are port paths
 of the line exchange, as in release 1.0.
 
+Mutant proofs
+=============
+
+Revision 2's sign-off draw counted ``rtl/step_seq.v:302``
+(``step_state == S_BRANCH`` stuck at 1 in ``step_finish``) as a survivor,
+and it survives the grade's draws too, since the RTL and testbench are the
+same. ``make proofs`` now proves it equivalent by k-induction on a miter of
+the original and the mutated step sequencer with the branch unit behind its
+clock gate, and proves the five mutants of revision 2's changed lines that
+were listed as equivalent on reasoning, on a miter of the step sequencer,
+the injection unit and the mutated line unit. Every invariant that the
+proofs need is proved in the same miter, not assumed. The proof of
+``step_seq.v:302`` starts from the state after the first reset cycle: in
+that cycle alone the mutant can advance the step counter, which has no
+reset, so both designs leave reset with an arbitrary count. Each proof has
+a negative twin that fails (a dropped reset, and for two of the line unit's
+mutants a host free to take a line memory during line copy). On commit
+``9dd37e0`` ``make proofs`` passed its eight proofs in 58 s and ``make
+proofs-negative`` saw its ten twins fail in 125 s.
+
 Not checked
 ===========
 

@@ -28,7 +28,7 @@ grade-src: $(GRADE_OUT)/design.json
 # ============================================================================
 
 # The finished layout missed the 10 ps hold margin at FF by up to 1.8 ps on
-# the router's extraction, so the routed database gets the ECO stage's
+# the router's extraction (run 24), so the routed database gets the ECO stage's
 # repair on its own extraction, 2 ps beyond the margin, ahead of Vt recovery,
 # and the recovery keeps the margin.
 GRADE_REPAIR := VT_FROM=eco FLOW_ECO_HOLD_MARGIN=12 VT_HOLD_MARGIN=10
@@ -39,7 +39,6 @@ GRADE_PINS := $(FLOW_OUT)/floorplan.def
 # The release's synthesis, layout stages, checks and views run in a make of
 # their own with the grade's build folder, RTL and settings. The RTL list is
 # passed unexpanded, so that the inner make reads the copy that eco-src made.
-
 GRADE_SETTINGS := BUILD=$(GRADE_OUT) FLOW_PIN_DEF=$(GRADE_PINS) \
                   SYNTH_RTL='$$(sort $$(wildcard $(ECO_SRC)/rtl/*.v))' SYNTH_SDC=$(GRADE_SDC) \
                   FLOW_SDC=$(GRADE_SDC) CHECKS_SDC=$(GRADE_SDC) VIEWS_FUNC_SDC=$(GRADE_SDC) \
@@ -109,7 +108,7 @@ grade-early: grade-src grade-place
 GRADE_VIEW_VARS = VIEWS_SIGNED_NETLIST=$(GRADE_SIGNOFF)/layout/final.v
 
 .PHONY: grade-views grade-views-check grade-views-check-negative grade-models
-grade-views: eco-src
+grade-views: grade-layout
 	$(GRADE_MAKE) views
 
 grade-views-check: eco-src

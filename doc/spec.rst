@@ -994,9 +994,30 @@ recovery then run with the release's layout scripts and the grade's settings,
 in a build folder of their own (``build/grade``). The macro placement,
 channels and clock trunk of release 1.0 (sections 8 and 9) are the starting
 point, and a change to any of them needs a path or congestion report as its
-reason. The pins stay where release 1.1 has them. The grade's design
+reason. The pins stay where release 1.1 has them: the floorplan copies
+every pin's layer, centre and size from release 1.0's floorplan, which
+release 1.1 kept, instead of placing them. The grade's design
 description gives the testbench the grade's period, because the power check
 runs the workload at the period of the constraints.
+
+The settings in which the grade differs from release 1.0 are listed below,
+by stage. Every other setting, the placement density and the clock tree's
+skew bound among them, is the release's.
+
+============================  ==========================  ====================================
+Stage                         Release 1.0                 1.0 GHz grade
+============================  ==========================  ====================================
+Synthesis, constraints        ``func.sdc``, 1,111 ps      ``func_1ghz.sdc``, 1,000 ps
+Floorplan, pins               placed                      copied from release 1.0's floorplan
+ECO repair after finish       not run                     hold margin 12 ps, ends that miss it
+Vt recovery, start and floor  finished layout, hold 0 ps  ECO layout, hold 10 ps
+Clock check, port registers   56 ps                       50 ps
+============================  ==========================  ====================================
+
+The ECO stage came in because the finished layout of run 24 held only
++8.2 ps of hold at FF on the router's extraction, under the flow's 10 ps
+margin, which the route stage meets on global-route parasitics alone. Its
+2 ps beyond the margin covers the gap to sign-off's extraction.
 
 Releases 1.0 and 1.1 must still rebuild byte-identical from the same
 checkout.

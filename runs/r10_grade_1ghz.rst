@@ -135,6 +135,25 @@ Frozen pins and pin order      n/a          kept         moved        kept
 The placed cells of runs 26 and 27 differ because placement sees other pins.
 Skew rose by 25 ps with the release's pins; it stays under the 80 ps limit.
 
+Run 28
+======
+
+Run 28 rebuilt everything from a fresh clone of commit ``36e5dbe`` with an
+empty ``build/``, beside the lock folder. ``make signoff`` (run 28a) gave
+release 1.0's final DEF byte for byte (``ae59f282...a5230c``) and ended in
+SIGNOFF PASS with every own check passing, and ``make eco-signoff`` (run
+28b) gave release 1.1's ECO final DEF (``022d0182...ef21``) and ended in
+SIGNOFF PASS, frozen and record included. ``make grade-signoff
+SIGNOFF_FLAGS=--record`` (run 28c) built the grade with run 27's final DEF
+byte for byte (``4118aa23...5580910d``), ended in SIGNOFF PASS (29 passed;
+not applicable: antenna, rebuilt, levels, faults, and record, because the
+run wrote the grade's figures to ``runs/signoff.csv``), and every own check
+passed with run 27's figures. The three runs took 45, 39 and 41 minutes,
+the first beside a CI run. Their lines are in ``runs/signoff/``
+(``run28_signoff.txt``, ``run28_rev2_signoff.txt``,
+``run28_grade_signoff.txt``).
+
+
 Worst paths
 ===========
 

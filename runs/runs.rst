@@ -50,6 +50,9 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 25b    ECO         910        +19.0     0        +12.0     n/a       0      n/a     ``r10_grade_1ghz.rst``
 26     final mix   910        +21.7     0        +10.1     4 edges   0      49,219  ``r10_grade_1ghz.rst``
 27     final mix   910        +21.0     0        +11.0     1 edge    0      48,812  ``r10_grade_1ghz.rst``
+28a    clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r10_grade_1ghz.rst``
+28b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r10_grade_1ghz.rst``
+28c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r10_grade_1ghz.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -68,9 +71,14 @@ route only the touched nets, so no overflow is reported. Their slacks are
 sign-off's (run 22a from a run of the layout checks alone), and their cell
 column counts the routed standard cells without taps and fill.
 
-Runs 24 to 27 are the 1.0 GHz grade's, at a ``clk`` period of 1,000 ps in
-``build/grade``. Runs 24, 25a and 25b report the router's own extraction,
-and run 25b ran in a scratch folder. Runs 26 and 27 give sign-off's slacks, and
-their cell column counts the routed standard cells without taps and fill.
-The overflow of the grade's runs, as of release 1.0's, is the last count of
-over-capacity edges that global routing reported before it found none.
+Runs 24 to 27 and 28c are the 1.0 GHz grade's, at a ``clk`` period of
+1,000 ps in ``build/grade``. Runs 24, 25a and 25b report the router's own
+extraction, and run 25b ran in a scratch folder. The other runs of the grade
+give sign-off's slacks, and their cell column counts the routed standard
+cells without taps and fill. The overflow of the grade's runs, as of release
+1.0's, is the last count of over-capacity edges that global routing reported
+before it found none.
+
+Run 28 rebuilt release 1.0 (28a), release 1.1 (28b) and the grade (28c)
+from one fresh clone with an empty build folder, each with the final DEF of
+the run it repeats (20, 23 and 27).

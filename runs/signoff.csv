@@ -14,6 +14,21 @@ emt_solver,setup_slack_ns,0.026435
 emt_solver,synth_cells,43871
 emt_solver,timed_endpoints,47759
 emt_solver,wire_length_um,407039
+emt_solver_1ghz,bench_refactor_step_cycles,5236
+emt_solver_1ghz,bench_step_cycles,3943
+emt_solver_1ghz,cell_area_um2,7277.97
+emt_solver_1ghz,core_area_um2,39312.5
+emt_solver_1ghz,die_area_um2,39312.5
+emt_solver_1ghz,excepted_endpoints,18678
+emt_solver_1ghz,exceptions,13
+emt_solver_1ghz,hold_slack_ns,0.010985
+emt_solver_1ghz,max_delays_ns,11
+emt_solver_1ghz,period_ns,1
+emt_solver_1ghz,power_mw,64.3267
+emt_solver_1ghz,setup_slack_ns,0.021017
+emt_solver_1ghz,synth_cells,43899
+emt_solver_1ghz,timed_endpoints,47777
+emt_solver_1ghz,wire_length_um,396598
 emt_solver_rev2,bench_refactor_step_cycles,5236
 emt_solver_rev2,bench_step_cycles,3943
 emt_solver_rev2,cell_area_um2,7253.96

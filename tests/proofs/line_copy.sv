@@ -166,34 +166,7 @@ module line_copy (
     wire [294:0] mutant_state   = `LINE_STATE(u_mutant);
 
     // a reset in the first cycle, then one common state
-    reg first = 1'b1;
-    reg start = 1'b0;
-    always @(posedge clk) begin
-        first <= 1'b0;
-        start <= first;
-    end
-
-`ifndef NO_RESET
-    always @(*) if (first) assume (rst);
-`endif
-
-    always @(*) begin
-        if (start) begin
-            assume (mutant_outputs == outputs);
-            assume (mutant_state == state);
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Properties
-    // ------------------------------------------------------------------------
-
-    always @(*) begin
-        if (!first) begin
-            assert (mutant_outputs == outputs);
-            assert (mutant_state == state);
-        end
-    end
+`include "miter.svh"
 
     // The no_reset and host_free tasks keep only the comparison, and must
     // fail. Without a reset any start state is allowed.

@@ -140,34 +140,7 @@ module step_finish (
     // left high at power-up makes the mutant count that cycle into
     // step_count. step_count has no reset, so its value after reset is
     // undefined in both.
-    reg first = 1'b1;
-    reg start = 1'b0;
-    always @(posedge clk) begin
-        first <= 1'b0;
-        start <= first;
-    end
-
-`ifndef NO_RESET
-    always @(*) if (first) assume (rst);
-`endif
-
-    always @(*) begin
-        if (start) begin
-            assume (mutant_outputs == outputs);
-            assume (mutant_state == state);
-        end
-    end
-
-    // ------------------------------------------------------------------------
-    // Properties
-    // ------------------------------------------------------------------------
-
-    always @(*) begin
-        if (!first) begin
-            assert (mutant_outputs == outputs);
-            assert (mutant_state == state);
-        end
-    end
+`include "miter.svh"
 
     // The no_reset task keeps only the comparison, which must fail because
     // an unreset branch unit can finish outside S_BRANCH.

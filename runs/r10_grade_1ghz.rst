@@ -151,7 +151,10 @@ run wrote the grade's figures to ``runs/signoff.csv``), and every own check
 passed with run 27's figures. The three runs took 45, 39 and 41 minutes,
 the first beside a CI run. Their lines are in ``runs/signoff/``
 (``run28_signoff.txt``, ``run28_rev2_signoff.txt``,
-``run28_grade_signoff.txt``).
+``run28_grade_signoff.txt``). ``signoff run signoff/emt_solver_1ghz.toml
+--release`` on run 28c's build, with the figures it recorded, then ended in
+SIGNOFF PASS with the release bars, 30 checks passed with lock, frozen and
+record among them (``release_1ghz.txt``).
 
 
 Worst paths

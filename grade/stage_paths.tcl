@@ -8,29 +8,31 @@ read_spef -corner ss $::env(STAGE_SPEF)
 
 set out [open $::env(STAGE_REPORT) w]
 
-# One report of the worst path to or from the given objects: its slack,
-# start, end and the threshold voltages of the cells on its data path.
+# The worst path to or from the given objects: its slack, start, end and the
+# threshold voltages of the cells on its data path. The report gives one
+# path for each path group, and the one with the least slack is taken.
 proc worst_path {label arguments} {
     tee -quiet -variable text [list report_checks {*}$arguments -scenes ss -path_delay max \
         -group_path_count 1 -endpoint_path_count 1 -format full -digits 1]
-    set slack ""
-    set start ""
-    set end ""
-    set mix {SL 0 L 0 R 0}
-    foreach line [split $text \n] {
-        regexp {^Startpoint: (\S+)} $line -> start
-        regexp {^Endpoint: (\S+)} $line -> end
-        if {[regexp {^\s+(-?[0-9.]+)\s+slack} $line -> value]} {
-            if {$slack eq "" || $value < $slack} { set slack $value }
+    set worst {}
+    foreach path [lrange [split [string map [list "\nStartpoint: " "\x01"] "\n$text"] "\x01"] 1 end] {
+        set start [lindex [split $path] 0]
+        regexp {\nEndpoint: (\S+)} $path -> end
+        set mix {SL 0 L 0 R 0}
+        set slack ""
+        foreach line [split $path \n] {
+            if {[regexp {^\s+(-?[0-9.]+)\s+slack} $line -> slack]} break
+            if {[regexp {\(\S+_ASAP7_75t_(SL|L|R)\)} $line -> flavour]} { dict incr mix $flavour }
         }
-        if {$slack eq "" && [regexp {\(\S+_ASAP7_75t_(SL|L|R)\)} $line -> flavour]} {
-            dict incr mix $flavour
+        if {$slack eq ""} { error "stage_paths: a path for $label has no slack" }
+        if {![llength $worst] || $slack < [lindex $worst 1]} {
+            set worst [list $label $slack $start $end [dict get $mix SL] [dict get $mix L] [dict get $mix R]]
         }
     }
-    if {$slack eq ""} {
+    if {![llength $worst]} {
         error "stage_paths: no path for $label"
     }
-    list $label $slack $start $end [dict get $mix SL] [dict get $mix L] [dict get $mix R]
+    return $worst
 }
 
 proc write_row {channel row} {

@@ -214,6 +214,41 @@ the change at the unit's own outputs. The places that read the head
 (``refactor_seq.v`` lines 394 to 398, 472 to 478, 549 to 556, 711, 718 and
 763) were taken from the source and are not part of the proof.
 
+5.1 Mutants of revision 2
+-------------------------
+
+Revision 2's sign-off draw left one more survivor, ``step_seq.v:302``
+(``step_state == S_BRANCH`` stuck at 1 in ``step_finish``), and five mutants
+of revision 2's changed lines survive its runs (section 6.3). Each is proved
+equivalent by the same command, on the patched copy of the RTL, by a miter
+of the original and the mutated module under equal inputs that asserts equal
+outputs and equal state. A miter holds every unit whose behaviour the
+argument needs, behind its clock gate, and proves each invariant it uses.
+The runs are listed below. Each proof took under 12 s.
+
+=============================================  ======  ===============================================
+Script and task                                Result  Shows
+=============================================  ======  ===============================================
+``step_finish.sby`` ``reset``                  PASS    ``step_seq.v:302`` equal, with the branch unit
+                                                       busy and done only in ``S_BRANCH``
+``line_copy.sby``, one task per mutant         PASS    the five mutants of ``line_unit.v`` equal, with
+                                                       the step sequencer and the injection unit
+``step_finish.sby`` ``no_reset``               FAIL    an unreset branch unit finishes outside
+                                                       ``S_BRANCH``
+``line_copy.sby``, ``_no_reset`` of each       FAIL    without a reset any start state is allowed
+``line_copy.sby``, two ``_host_free`` tasks    FAIL    a host access during line copy sets
+                                                       ``rx_wait`` in one design only
+=============================================  ======  ===============================================
+
+Both designs take one common state after the first cycle, in which the
+reset is held. For ``step_seq.v:302`` that cycle matters: a ``branch_done``
+left high at power-up lets the mutant count it into ``step_count``, which
+has no reset, so the count after reset is arbitrary in both designs and the
+proof starts from the state after it. The ``_host_free`` tasks let the host
+take a line memory at any time, and fail at step 9, which shows that the
+step sequencer's exclusion of host access during a step is what the proofs
+of ``miss_read_blocked_dropped`` and ``miss_line_blocked_dropped`` rest on.
+
 6. Revision 2
 =============
 
@@ -297,7 +332,7 @@ changed. The results are listed below.
 Outcome                            Count    Mutants
 =================================  =======  ==============================================
 Caught                             80
-Listed as equivalent, survive      5        ``~read_blocked`` or ``~line_blocked`` dropped
+Proved equivalent, survive         5        ``~read_blocked`` or ``~line_blocked`` dropped
                                             from ``copy_miss``, ``~copy_read`` dropped from
                                             ``copy_finish``, and ``copy_run`` or
                                             ``~copy_read`` dropped from the expanded
@@ -306,10 +341,10 @@ Listed miss, survives              1        the expanded ``rx_wait`` clear with
                                             ``copy_run`` inverted
 =================================  =======  ==============================================
 
-The five equivalent mutants rest on reasoning, not on a proof. Line copy runs
-only during a step, when the sequencer serves no host access, so
-``read_blocked`` and ``line_blocked`` are low whenever ``copy_read`` is high,
-and ``copy_read`` is never high while ``copy_run`` is high with no end
+The five equivalent mutants are proved so by ``make proofs`` (section 5.1).
+Line copy runs only during a step, when the sequencer serves no host access,
+so ``read_blocked`` and ``line_blocked`` are low whenever ``copy_read`` is
+high, and ``copy_read`` is never high while ``copy_run`` is high with no end
 pending. The missed mutant clears ``rx_wait`` one ``clk`` cycle after line
 copy ends instead of at its end. That cycle is seen at no port, and a read of
 ``STATUS`` lags the core by up to three ``cfg_clk`` cycles, so no read at the

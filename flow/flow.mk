@@ -52,7 +52,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
 	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_ROWS=$(FLOW_ROWS) FLOW_DENSITY=$(FLOW_DENSITY) \
 	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_TREE_BUILT=$(if $(filter $(FLOW_BUILT_STAGES),$(1)),1,0) \
-	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
+	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_ECO_HOLD_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
 	FLOW_ECO_PARASITICS=$(if $(FLOW_ECO_PARASITICS),$(abspath $(FLOW_ECO_PARASITICS))) \
 	$(if $(filter %.odb,$(3)),FLOW_DB=$(abspath $(3))) \
 	$(PNR) $(FLOW_DIR)/$(1).tcl > $(1).log 2>&1 \
@@ -72,7 +72,7 @@ $(eval $(call flow_stage,finish,flow/finish.tcl,$(FLOW_OUT)/route.odb,))
 # extraction where none is named.
 FLOW_ECO_PARASITICS ?=
 FLOW_ECO_SPEF        = $(if $(FLOW_ECO_PARASITICS),$(FLOW_ECO_PARASITICS)/SS.spef $(FLOW_ECO_PARASITICS)/FF.spef)
-$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF),$(FLOW_OUT)/finish.odb,hold=$(FLOW_ECO_HOLD_MARGIN)))
+$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF),$(FLOW_OUT)/finish.odb,hold=$(FLOW_ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_OPTIONS)))
 
 # ============================================================================
 # Final views and GDS

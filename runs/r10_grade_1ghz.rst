@@ -49,8 +49,8 @@ recovery, with its own extraction and a 12 ps margin, 2 ps beyond the flow's
 to cover the gap to sign-off's extraction. Run 25a used the repair's default,
 which also pads ends that already meet the margin: 1,148 buffers and 375
 resized cells for 48 ends under it, with hold at +14.5 ps. Run 25b, in a
-scratch folder, mended only the ends that missed (``-hold_missed_only``):
-36 buffers and +12.0 ps. The ECO stage now does so (``flow/eco.tcl``), and
+scratch folder, mended only the ends that missed, by an option of the
+router's repair: 36 buffers and +12.0 ps. The ECO stage now does so (``flow/eco.tcl``), and
 Vt recovery keeps a 10 ps hold floor for the grade.
 
 Run 26

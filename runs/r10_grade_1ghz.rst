@@ -156,6 +156,13 @@ the first beside a CI run. Their lines are in ``runs/signoff/``
 SIGNOFF PASS with the release bars, 30 checks passed with lock, frozen and
 record among them (``release_1ghz.txt``).
 
+After run 28 the ECO stage's hold repair took its option from the tool
+fragment (commit ``3ad9c3b``), which changed the stage's settings but not
+what runs. The working build then rebuilt release 1.0 and the grade from the
+floorplan on, with the same final DEFs (``ae59f282...a5230c`` and
+``4118aa23...5580910d``), and release 1.1's ECO stages did not rerun. No
+sign-off was run on that commit.
+
 
 Worst paths
 ===========

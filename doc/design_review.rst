@@ -221,7 +221,8 @@ G5     low       The limits keep ``cells = 96000``. Sign-off's size      Not cha
 -----------
 
 Every check named above has run on the grade. The results come from the
-grade's whole sign-off and own checks (run 27).
+grade's whole sign-off and own checks (runs 27 and 28c, the clean build with
+the same final DEF).
 
 =====  =====================================================================  ======
 ID     Result                                                                 Status

@@ -1253,9 +1253,9 @@ own check passes.
 13.10 Results
 -------------
 
-The grade's figures against its targets are listed below, from run 27, whose
-whole sign-off passed every check but the record of its figures, and from
-the project's own checks on the same layout.
+The grade's figures against its targets are listed below, from its whole
+sign-off and the project's own checks. Run 28c, the clean build, gave run
+27's final DEF and figures and ended in SIGNOFF PASS.
 
 =================================  ==================  ===============  ==========================
 Target                             Limit               1.0 GHz grade    Measured by

@@ -109,8 +109,8 @@ eight chains, the four-state check, clock insertion 307.2 ps and skew
 of the mean (9.4 ps at FF), the Vt mix, and the floorplan check at 54.0%.
 
 The figures of runs 26 and 27 are listed below with release 1.0's and
-release 1.1's (runs 20 and 23). Slacks are sign-off's; the Vt mix and the
-leakage are the recovery stage's.
+release 1.1's (runs 20 and 23). Slacks, power and drop are sign-off's, the
+clock figures the own check's, and the Vt mix the recovery stage's.
 
 =============================  ===========  ===========  ===========  ===========
 Figure                         Release 1.0  Release 1.1  Run 26       Run 27
@@ -133,7 +133,7 @@ Frozen pins and pin order      n/a          kept         moved        kept
 =============================  ===========  ===========  ===========  ===========
 
 The placed cells of runs 26 and 27 differ because placement sees other pins.
-Skew rose by 25 ps with the release's pins; it stays under the 80 ps limit.
+Skew rose by 25 ps with the release's pins and stays under the 80 ps limit.
 
 Run 28
 ======

@@ -9,8 +9,9 @@ read_spef -corner ss $::env(STAGE_SPEF)
 set out [open $::env(STAGE_REPORT) w]
 
 # The worst path to or from the given objects: its slack, start, end and the
-# threshold voltages of the cells on its data path. The report gives one
-# path for each path group, and the one with the least slack is taken.
+# threshold voltages of the cells on its data path, or nothing where no path
+# is timed. The report gives one path for each path group, and the one with
+# the least slack is taken.
 proc worst_path {label arguments} {
     tee -quiet -variable text [list report_checks {*}$arguments -scenes ss -path_delay max \
         -group_path_count 1 -endpoint_path_count 1 -format full -digits 1]
@@ -29,9 +30,6 @@ proc worst_path {label arguments} {
             set worst [list $label $slack $start $end [dict get $mix SL] [dict get $mix L] [dict get $mix R]]
         }
     }
-    if {![llength $worst]} {
-        error "stage_paths: no path for $label"
-    }
     return $worst
 }
 
@@ -49,18 +47,29 @@ proc write_row {channel row} {
 # each stage. The bypass is the result register back into the input
 # register.
 set units {u_subst_fma u_branch_unit/g_lane*.u_lane/u_fma}
-set cells [get_cells *]
+set fma_cells {}
+foreach cell [get_cells *] {
+    set name [get_full_name $cell]
+    foreach unit $units {
+        if {[string match "$unit/*" $name]} { lappend fma_cells $name $cell; break }
+    }
+}
 
-proc registers {units group} {
+proc registers {group} {
     set found {}
-    foreach cell $::cells {
-        set name [get_full_name $cell]
-        foreach unit $units {
+    foreach {name cell} $::fma_cells {
+        foreach unit $::units {
             if {[string match "$unit/${group}_*" $name]} { lappend found $cell; break }
         }
     }
     if {![llength $found]} { error "stage_paths: no register of group $group" }
     return $found
+}
+
+proc stage_row {label arguments} {
+    set row [worst_path $label $arguments]
+    if {![llength $row]} { error "stage_paths: no path for $label" }
+    return $row
 }
 
 puts $out "FMA stages at SS, worst setup path of each (slack in ps; cells on the data path)"
@@ -72,23 +81,24 @@ foreach {label group} {
     "add"                    add
     "normalize and round"    rnd
 } {
-    write_row $out [worst_path $label [list -to [registers $units $group]]]
+    write_row $out [stage_row $label [list -to [registers $group]]]
 }
-write_row $out [worst_path "bypass" [list -from [registers $units rnd] -to [registers $units in]]]
+write_row $out [stage_row "bypass" [list -from [registers rnd] -to [registers in]]]
 
 # ============================================================================
 # Port paths
 # ============================================================================
 
 # The five worst paths that start at an input or end at an output, each to
-# or from its own port
+# or from its own port. Ports that no path reaches, such as the unread bits
+# of the word formats, are passed over.
 set rows {}
 foreach port [concat [all_inputs] [all_outputs]] {
     set name [get_full_name $port]
     if {$name in {clk cfg_clk}} continue
     set direction [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-    if {[catch {worst_path $name [list $direction $port]} row]} continue
-    lappend rows $row
+    set row [worst_path $name [list $direction $port]]
+    if {[llength $row]} { lappend rows $row }
 }
 if {[llength $rows] < 5} {
     error "stage_paths: only [llength $rows] ports have a timed path"

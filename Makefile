@@ -21,6 +21,7 @@ include flow/views.mk
 include tests/proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
+include lp/lp.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

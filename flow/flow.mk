@@ -11,6 +11,11 @@ FLOW_DENSITY ?= 0.60
 # released block edge; without one the pins are placed.
 FLOW_PIN_DEF ?=
 
+# Clock gates on the memory clock pins, kept by the clock tree, and spare
+# cells in the placement, both for a base that has them (1 on, else off)
+FLOW_MEMORY_GATES ?=
+FLOW_SPARES       ?=
+
 # Hold margin in ps of the repair on the routed database, which covers the
 # gap to sign-off's extraction (about 0.5 ps on release 1.0)
 FLOW_ECO_HOLD_MARGIN ?= 10
@@ -54,6 +59,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
 	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_TREE_BUILT=$(if $(filter $(FLOW_BUILT_STAGES),$(1)),1,0) \
 	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_ECO_HOLD_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
 	FLOW_ECO_PARASITICS=$(if $(FLOW_ECO_PARASITICS),$(abspath $(FLOW_ECO_PARASITICS))) \
+	FLOW_MEMORY_GATES=$(FLOW_MEMORY_GATES) FLOW_SPARES=$(FLOW_SPARES) \
 	$(if $(filter %.odb,$(3)),FLOW_DB=$(abspath $(3))) \
 	$(PNR) $(FLOW_DIR)/$(1).tcl > $(1).log 2>&1 \
 	|| { rm -f $(1).odb; tail -20 $(1).log; exit 1; }
@@ -62,8 +68,8 @@ endef
 $(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(FLOW_PIN_DEF),$(FLOW_NETLIST),rows=$(FLOW_ROWS)))
 $(eval $(call flow_stage,pdn,flow/pdn.tcl,$(FLOW_OUT)/floorplan.odb,))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl flow/scan_trace.tcl,$(FLOW_OUT)/pdn.odb,))
-$(eval $(call flow_stage,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl,$(FLOW_OUT)/scan_swap.odb,density=$(FLOW_DENSITY)))
-$(eval $(call flow_stage,cts,flow/cts.tcl flow/scan_trace.tcl,$(FLOW_OUT)/place.odb,options=$(PNR_CTS_OPTIONS)))
+$(eval $(call flow_stage,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(if $(FLOW_SPARES),flow/spares.tcl),$(FLOW_OUT)/scan_swap.odb,density=$(FLOW_DENSITY)$(if $(FLOW_SPARES), spares=$(FLOW_SPARES))))
+$(eval $(call flow_stage,cts,flow/cts.tcl flow/scan_trace.tcl,$(FLOW_OUT)/place.odb,options=$(PNR_CTS_OPTIONS)$(if $(FLOW_MEMORY_GATES), gates=$(FLOW_MEMORY_GATES))))
 $(eval $(call flow_stage,route,flow/route.tcl,$(FLOW_OUT)/cts.odb,))
 $(eval $(call flow_stage,finish,flow/finish.tcl,$(FLOW_OUT)/route.odb,))
 

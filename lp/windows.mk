@@ -1,0 +1,59 @@
+# ============================================================================
+# windows.mk : power windows of the workload and release 1.2's baseline
+# ============================================================================
+
+WINDOWS_OUT := $(LP_OUT)/windows
+WINDOWS_BIN := $(WINDOWS_OUT)/obj/windows_tb
+
+WINDOWS_CONFIGS := steps=signoff/emt_solver_1ghz_steps.toml \
+                   plain_step=signoff/emt_solver_1ghz_plain_step.toml \
+                   steps=signoff/emt_solver_1ghz_lp_steps.toml \
+                   plain_step=signoff/emt_solver_1ghz_lp_plain_step.toml
+
+# ============================================================================
+# Windows
+# ============================================================================
+
+# Revision 2's bench and RTL under a monitor of the step strobes. The file
+# lists are expanded when the recipe runs, after the copy exists.
+$(WINDOWS_BIN): $(ECO_SRC)/design.json lp/windows_tb.sv lp/windows.mk
+	@mkdir -p $(WINDOWS_OUT)
+	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
+	    --top-module windows_tb --Mdir $(WINDOWS_OUT)/obj -o windows_tb \
+	    $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(sort $(wildcard $(ECO_SRC)/rtl/*.v)) \
+	    $(ECO_SRC)/tb/emt_solver_tb.sv $(sort $(wildcard $(ECO_SRC)/tb/tb_*.sv)) lp/windows_tb.sv \
+	    > $(WINDOWS_OUT)/build.log 2>&1 || { tail -40 $(WINDOWS_OUT)/build.log; exit 1; }
+
+WINDOWS_RUN = python3 lp/windows.py --design $(GRADE_OUT)/design.json --bench $(WINDOWS_BIN) \
+                  --out $(WINDOWS_OUT)
+
+# The grade's workload run at its own period, against the committed bounds
+.PHONY: lp-windows lp-windows-write
+lp-windows: $(WINDOWS_BIN) $(GRADE_OUT)/design.json lp/windows.py
+	$(WINDOWS_RUN) $(WINDOWS_CONFIGS)
+
+lp-windows-write: $(WINDOWS_BIN) $(GRADE_OUT)/design.json lp/windows.py
+	$(WINDOWS_RUN) --write $(WINDOWS_CONFIGS)
+
+# ============================================================================
+# Power by window
+# ============================================================================
+
+# Power and drop of release 1.2 over the whole workload, the stepping window
+# and one plain step, one run after another.
+WINDOWS_BASELINE := $(BUILD)/signoff/emt_solver_1ghz_workload \
+                    $(BUILD)/signoff/emt_solver_1ghz_steps \
+                    $(BUILD)/signoff/emt_solver_1ghz_plain_step
+
+.PHONY: lp-baseline-power lp-baseline-split
+lp-baseline-power: grade-src
+	$(SIGNOFF) run signoff/emt_solver_1ghz.toml --only power,ir -j 2 --out $(word 1,$(WINDOWS_BASELINE))
+	$(SIGNOFF) run signoff/emt_solver_1ghz_steps.toml --only power,ir -j 2 --out $(word 2,$(WINDOWS_BASELINE))
+	$(SIGNOFF) run signoff/emt_solver_1ghz_plain_step.toml --only power,ir -j 2 --out $(word 3,$(WINDOWS_BASELINE))
+
+# The split of each run by class and by macro and unit
+lp-baseline-split: lp/power_split.py
+	@mkdir -p $(WINDOWS_OUT)
+	python3 lp/power_split.py workload=$(word 1,$(WINDOWS_BASELINE)) steps=$(word 2,$(WINDOWS_BASELINE)) \
+	    plain_step=$(word 3,$(WINDOWS_BASELINE)) > $(WINDOWS_OUT)/baseline_split.txt
+	cat $(WINDOWS_OUT)/baseline_split.txt

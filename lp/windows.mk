@@ -57,3 +57,26 @@ lp-baseline-split: lp/power_split.py
 	python3 lp/power_split.py workload=$(word 1,$(WINDOWS_BASELINE)) steps=$(word 2,$(WINDOWS_BASELINE)) \
 	    plain_step=$(word 3,$(WINDOWS_BASELINE)) > $(WINDOWS_OUT)/baseline_split.txt
 	cat $(WINDOWS_OUT)/baseline_split.txt
+
+# The split must refuse a damaged copy of the whole run: a column dropped,
+# an empty list, and a list without one macro's wrapper.
+WINDOWS_BAD   := $(WINDOWS_OUT)/bad
+WINDOWS_SPLIT := lp/power_split.py
+
+.PHONY: lp-power-split-bad
+lp-power-split-bad: $(WINDOWS_SPLIT)
+	@rm -rf $(WINDOWS_BAD)
+	@for copy in column empty macro; do \
+	   mkdir -p $(WINDOWS_BAD)/$$copy/power; \
+	   cp $(word 1,$(WINDOWS_BASELINE))/report.json $(WINDOWS_BAD)/$$copy/ || exit 1; \
+	 done
+	@cut -f1,2,3,4,6 $(word 1,$(WINDOWS_BASELINE))/power/instances.tsv > $(WINDOWS_BAD)/column/power/instances.tsv
+	@: > $(WINDOWS_BAD)/empty/power/instances.tsv
+	@grep -v '^u_lu_mem/' $(word 1,$(WINDOWS_BASELINE))/power/instances.tsv > $(WINDOWS_BAD)/macro/power/instances.tsv
+	@status=0; \
+	 for copy in column empty macro; do \
+	   if python3 $(WINDOWS_SPLIT) workload=$(WINDOWS_BAD)/$$copy > /dev/null; then \
+	     echo "lp-power-split-bad: the $$copy copy passed"; status=1; \
+	   fi; \
+	 done; \
+	 [ $$status -eq 0 ] && echo "lp-power-split-bad: PASS, every damaged copy refused"

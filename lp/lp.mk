@@ -66,3 +66,61 @@ lp-layout: lp-src $(FLOW_OUT)/floorplan.odb
 
 lp-check-floorplan: lp-src $(FLOW_OUT)/floorplan.odb
 	$(LP_MAKE) check_floorplan
+
+# The early check of the placed database, which also compares the lock
+.PHONY: lp-early
+lp-early: lp-src lp-place
+	$(SIGNOFF) run signoff/emt_solver_1ghz_lp.toml --early $(LP_FLOW)/place.def -j $(THREADS) \
+	    --out $(BUILD)/ci/early_1ghz_lp
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# As the grade's: the own checks read the final layout, the clock check the
+# sign-off run's slow parasitics, the Vt check the layout before and after
+# recovery, and the floorplan check the placed layout with its spare cells.
+# The frozen check reads release 1.2's final DEF.
+LP_CHECK_VARS = CHECK_DEF=$(LP_FLOW)/final.def VT_DEF=$(LP_FLOW)/final.def \
+                VT_BEFORE_DEF=$(LP_FLOW)/finish.def SCAN_NETLIST=$(LP_FLOW)/final.v \
+                CLOCK_SPEF=$(LP_SIGNOFF)/parasitics/SS.spef
+
+.PHONY: lp-signoff lp-checks
+lp-signoff: lp-src lp-layout grade-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/emt_solver_1ghz_lp.toml -j 8 --out $(LP_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory lp-checks || status=1; \
+	exit $$status
+
+lp-checks: lp-src
+	@status=0; \
+	$(LP_MAKE) -k $(LP_CHECK_VARS) check-scan check-clock check-vt || status=1; \
+	$(MAKE) --no-print-directory lp-xcheck || status=1; \
+	$(LP_MAKE) check_floorplan || status=1; \
+	exit $$status
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The release's view rules in build/lp, beside the views of releases 1.0 to
+# 1.2, checked against the netlist that release 1.3's sign-off read
+LP_VIEW_VARS = VIEWS_SIGNED_NETLIST=$(LP_SIGNOFF)/layout/final.v
+
+.PHONY: lp-views lp-views-check lp-views-check-negative lp-models
+lp-views: lp-layout
+	$(LP_MAKE) views
+
+lp-views-check: lp-src
+	$(LP_MAKE) $(LP_VIEW_VARS) views-check
+
+lp-views-check-negative: lp-src
+	$(LP_MAKE) $(LP_VIEW_VARS) views-check-negative
+
+# Port timing of release 1.3's models against release 1.2's
+lp-models: lp-views grade-views
+	@for corner in $(VIEWS_CORNERS); do \
+	    python3 eco/compare_models.py $(GRADE_OUT)/views/$(FLOW_TOP)_$$corner.lib \
+	        $(LP_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(LP_OUT)/views/models_$$corner.txt || exit 1; \
+	    echo "== $$corner"; head -12 $(LP_OUT)/views/models_$$corner.txt; \
+	done

@@ -31,9 +31,10 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export FLOW_DIR     := $(CURDIR)/flow
 
 # A stamp whose date moves only when the content of its inputs moves, so that
-# a stage reruns on a real change and not on a touched file.
-content_sum = { sha256sum $(1) && echo '$(2)'; } > $@.new \
-              && { cmp -s $@.new $@ && rm -f $@.new || mv -f $@.new $@; }
+# a stage reruns on a real change and not on a touched file. Each make writes
+# its own scratch copy, so that makes running side by side can share stamps.
+content_sum = { sha256sum $(1) && echo '$(2)'; } > $@.$$$$ \
+              && { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
 
 FLOW_NETLIST ?= $(FLOW_OUT)/synth.v
 FLOW_COMMON  := flow/setup.tcl flow/kit_views.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk

@@ -8,11 +8,19 @@ source $::env(FLOW_DIR)/scan_trace.tcl
 
 set out $::env(FLOW_OUT)
 
+# Spare cells are placed only for a base that carries them (FLOW_SPARES=1).
+set spares [expr {[info exists ::env(FLOW_SPARES)] && $::env(FLOW_SPARES) eq "1"}]
+
 # ============================================================================
 # Global placement
 # ============================================================================
 
 global_placement -timing_driven -routability_driven -density $::env(FLOW_DENSITY)
+
+# Spare flops must exist before the stitch, so that they join the chains.
+if {$spares} {
+    source $::env(FLOW_DIR)/spares.tcl
+}
 
 source $::env(FLOW_DIR)/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $::env(FLOW_DENSITY)
@@ -34,6 +42,12 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 
 detailed_placement
+
+# Spare cells were held at their grid points through placement and repair.
+# Later stages may move them by a few sites to legalize their own cells.
+if {$spares} {
+    foreach inst [spare_cells] { $inst setPlacementStatus PLACED }
+}
 
 # ============================================================================
 # Checks

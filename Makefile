@@ -37,27 +37,53 @@ units: $(addprefix unit-,$(UNIT_TESTS))
 # ----------------------------------------------------------------------------
 
 # Each step runs even when an earlier one fails, and the last line counts
-# them. A step that cannot run counts as failed.
+# them. A step that cannot run counts as failed. The steps run in three
+# waves, each a set of lanes side by side: a lane is a thread count and its
+# steps, which run one after another at that count. The first wave builds
+# what later lanes share (the release's placement and the patched copies),
+# so that no two lanes build the same result at once.
 CI_OUT   := $(BUILD)/ci
 SIGNOFF  ?= signoff
-CI_STEPS := model-test cases-current units proofs signoff-bench xcheck flow equiv signoff-early \
-            eco-sim eco-mutants eco-bench eco-xcheck eco-check-floorplan \
-            grade-early grade-check-floorplan
+comma    := ,
+CI_WAVE1 := 4:model-test,cases-current,ci-sources,flow
+CI_WAVE2 := 4:signoff-bench 4:eco-bench 2:units,proofs,xcheck,eco-sim,eco-mutants,eco-xcheck,lp-sim \
+            4:equiv,signoff-early,eco-check-floorplan
+CI_WAVE3 := 8:grade-early,grade-check-floorplan 8:lp-early,lp-check-floorplan
+CI_LANES := $(CI_WAVE1) $(CI_WAVE2) $(CI_WAVE3)
+CI_STEPS := $(subst $(comma), ,$(foreach lane,$(CI_LANES),$(word 2,$(subst :, ,$(lane)))))
 
-.PHONY: ci cases-current signoff-bench signoff-early
+.PHONY: ci ci-lane ci-sources cases-current signoff-bench signoff-early
 ci:
-	@mkdir -p $(CI_OUT); passed=0; failed=0; \
+	@mkdir -p $(CI_OUT); rm -f $(CI_OUT)/*.status; start=$$(date +%s); \
+	for wave in "$(CI_WAVE1)" "$(CI_WAVE2)" "$(CI_WAVE3)"; do \
+	    for lane in $$wave; do \
+	        $(MAKE) --no-print-directory ci-lane THREADS=$${lane%%:*} CI_LANE=$${lane#*:} & \
+	    done; \
+	    wait; \
+	done; \
+	passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
-	    echo "=== $$step"; \
-	    if $(MAKE) --no-print-directory $$step > $(CI_OUT)/$$step.log 2>&1; then \
-	        passed=$$((passed + 1)); echo "    passed"; \
+	    if [ "$$(cut -d' ' -f1 $(CI_OUT)/$$step.status 2>/dev/null)" = 0 ]; then \
+	        passed=$$((passed + 1)); echo "=== $$step: passed in $$(cut -d' ' -f2 $(CI_OUT)/$$step.status) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "    FAILED, last lines of $(CI_OUT)/$$step.log:"; \
-	        tail -n 25 $(CI_OUT)/$$step.log | sed 's/^/    /'; \
+	        failed=$$((failed + 1)); echo "=== $$step: FAILED, last lines of $(CI_OUT)/$$step.log:"; \
+	        tail -n 25 $(CI_OUT)/$$step.log 2>/dev/null | sed 's/^/    /'; \
 	    fi; \
 	done; \
+	echo "ci took $$(( $$(date +%s) - start )) s"; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# One lane: its steps one after another, each with its status and seconds
+ci-lane:
+	@for step in $(subst $(comma), ,$(CI_LANE)); do \
+	    begin=$$(date +%s); \
+	    $(MAKE) --no-print-directory THREADS=$(THREADS) $$step > $(CI_OUT)/$$step.log 2>&1; \
+	    echo "$$? $$(( $$(date +%s) - begin ))" > $(CI_OUT)/$$step.status; \
+	done
+
+# The patched copies, which several lanes read
+ci-sources: eco-src grade-src lp-src
 
 # The committed cases must be what the generator writes now.
 cases-current: cases
@@ -78,5 +104,6 @@ eco-bench: eco-src
 	$(SIGNOFF) run signoff/emt_solver_rev2.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
 	    --out $(CI_OUT)/signoff_rev2
 
-# The 1.0 GHz grade: the early check of its placed database, which also
-# compares the lock, and its floorplan check. Both are in grade/grade.mk.
+# The 1.0 GHz grade and release 1.3: the early check of each placed
+# database, which also compares the lock, and each floorplan check. They are
+# in grade/grade.mk and lp/lp.mk, beside release 1.3's testbench runs.

@@ -124,3 +124,6 @@ lp-models: lp-views grade-views
 	        $(LP_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(LP_OUT)/views/models_$$corner.txt || exit 1; \
 	    echo "== $$corner"; head -12 $(LP_OUT)/views/models_$$corner.txt; \
 	done
+
+# Power windows of the workload
+include lp/windows.mk

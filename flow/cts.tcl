@@ -35,15 +35,44 @@ proc centroid {weighted} {
 # The tree builder would give the memories a macro tree of their own, clocked
 # well before the flops. Their clock pins leave the net here and get leaf
 # buffers of their own on the register tree afterwards.
+#
+# With FLOW_MEMORY_GATES=1 a pin behind a clock gate stays on the gate's net,
+# and the gate leaves the clock net in its place. It is then neither a trunk
+# sink nor moved to a centroid, and it gets no tree of its own.
+set gated_memories [expr {[info exists ::env(FLOW_MEMORY_GATES)] && $::env(FLOW_MEMORY_GATES) eq "1"}]
 set memory_clocks {}
+set memory_gates {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach pin {clk rclk wclk} {
         set iterm [$inst findITerm $pin]
         if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+        if {$gated_memories} {
+            lassign [driver_of [$iterm getNet]] kind term
+            if {$kind eq "iterm" && [string match ICG* [[[$term getInst] getMaster] getName]]} {
+                dict lappend memory_gates [$term getInst] $iterm
+                continue
+            }
+        }
         dict lappend memory_clocks $inst $iterm
         $iterm disconnect
     }
+}
+
+dict for {gate pins} $memory_gates {
+    set loads [lmap load [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$load isOutputSignal]} continue
+        set load
+    }]
+    if {[llength $loads] != [llength $pins]} {
+        error "[$gate getName] clocks other cells beside memory clock pins"
+    }
+    set input [$gate findITerm CLK]
+    if {[$input getNet] eq "NULL" || [[$input getNet] getName] ne "clk"} {
+        error "[$gate getName] is not clocked from the clock net"
+    }
+    $input disconnect
+    puts "memory gate [$gate getName]: [llength $pins] clock pins, off the clock net"
 }
 
 # ============================================================================
@@ -220,10 +249,19 @@ foreach inst [$block getInsts] {
 }
 
 # Each memory takes a leaf buffer beside its clock pins, fed from the net that
-# feeds the nearest such leaf, so that it is clocked with the flops.
+# feeds the nearest such leaf, so that it is clocked with the flops. A gated
+# pin keeps its gate: the gate takes that feed and drives the leaf, which
+# drives the pin, because an ICGx1 alone cannot drive a macro clock pin
+# within the tree's slew and insertion limits. The gate stands beside its
+# leaf.
+set branches {}
+dict for {inst pins} $memory_clocks { lappend branches $pins {} }
+dict for {gate pins} $memory_gates  { lappend branches $pins $gate }
+
 set count 0
-set memory_leaves {}
-dict for {inst pins} $memory_clocks {
+set memory_inputs {}
+foreach {pins gate} $branches {
+    set inst [[lindex $pins 0] getInst]
     lassign [[lindex $pins 0] getAvgXY] found x y
     set box [$inst getBBox]
     set side [expr {$x < ([$box xMin] + [$box xMax]) / 2 ? -1 : 1}]
@@ -236,25 +274,33 @@ dict for {inst pins} $memory_clocks {
         if {$gap < $distance} { set distance $gap; set nearest $leaf }
     }
     set feed [[$nearest findITerm A] getNet]
-    foreach pin $pins { $pin connect $feed }
     set names [lmap pin $pins { string cat [$inst getName] / [[$pin getMTerm] getName] }]
-    set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$feed getName] -load_pins $names \
-        -location [list [microns $x] [microns $y]] \
-        -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count]
-    puts "[$inst getName]: leaf [$leaf getName], fed beside [$nearest getName]"
-    lappend memory_leaves $leaf
+    if {$gate eq ""} {
+        foreach pin $pins { $pin connect $feed }
+        set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net [$feed getName] -load_pins $names \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count]
+        puts "[$inst getName]: leaf [$leaf getName], fed beside [$nearest getName]"
+        lappend memory_inputs $leaf [$leaf findITerm A]
+    } else {
+        [$gate findITerm CLK] connect $feed
+        set leaf [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL \
+            -net [[[$gate findITerm GCLK] getNet] getName] -load_pins $names \
+            -location [list [microns $x] [microns $y]] \
+            -buffer_name clkbuf_memory_$count -net_name clknet_memory_$count]
+        $gate setLocation [expr {round($x + $side * 2 * $micron)}] $y
+        puts "[$inst getName]: leaf [$leaf getName] behind [$gate getName], fed beside [$nearest getName]"
+        lappend memory_inputs $leaf [$gate findITerm CLK]
+    }
     incr count
 }
 detailed_placement
 
 # A memory far from the nearest leaf arrived up to 50 ps after the registers
-# through the long wire to its own leaf. Such a leaf is fed one level higher
-# in the tree, up to the tap, until its memory is within 10 ps of the
-# registers' mean arrival at SS.
-estimate_parasitics -placement
-set register_mean [mean_arrival [concat $main_registers $north_registers]]
-foreach leaf $memory_leaves {
-    set input [$leaf findITerm A]
+# through the long wire to its own leaf. Such a leaf, or the gate in front of
+# it, is fed one level higher in the tree, up to the tap, until its memory is
+# within 10 ps of the registers' mean arrival at SS.
+proc climb {leaf input register_mean} {
     while {1} {
         set load [lindex [lmap iterm [[[$leaf findITerm Y] getNet] getITerms] {
             if {[$iterm isOutputSignal]} continue
@@ -269,7 +315,37 @@ foreach leaf $memory_leaves {
         $input connect $upper
         estimate_parasitics -placement
     }
+    return $arrival
+}
+
+# The feed of a gate can lie 100 um and more from it. Straight on the gate's
+# clock pin that wire left up to 82 ps of slew at TT, over the 60 ps that
+# register clock pins are held to, so a gate that sees more than 60 ps at SS
+# gets a small buffer beside it, which takes the wire and then climbs in the
+# gate's place.
+estimate_parasitics -placement
+set register_mean [mean_arrival [concat $main_registers $north_registers]]
+set relays 0
+foreach {leaf input} $memory_inputs {
+    set arrival [climb $leaf $input $register_mean]
+    set gate [$input getInst]
+    if {[dict exists $memory_gates $gate]} {
+        set slew [get_property [get_pins [$gate getName]/CLK] slew_max]
+        if {$slew > 60.0} {
+            lassign [$gate getLocation] x y
+            set relay [insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [[$input getNet] getName] \
+                -load_pins [list [$gate getName]/CLK] -location [list [microns $x] [microns $y]] \
+                -buffer_name clkbuf_memory_feed -net_name clknet_memory_feed]
+            estimate_parasitics -placement
+            set arrival [climb $leaf [$relay findITerm A] $register_mean]
+            puts [format "%s: %.1f ps of slew at SS, fed through %s" [$gate getName] $slew [$relay getName]]
+            incr relays
+        }
+    }
     puts [format "%s: %.1f ps at SS, registers' mean %.1f ps" [$leaf getName] $arrival $register_mean]
+}
+if {$relays} {
+    detailed_placement
 }
 
 # Repair would size or drop the buffers that were put in by hand.
@@ -277,6 +353,9 @@ foreach inst [$block getInsts] {
     if {[regexp {^clk_(trunk|tap)|^clkbuf_memory} [$inst getName]]} {
         set_dont_touch [$inst getName]
     }
+}
+foreach gate [dict keys $memory_gates] {
+    set_dont_touch [$gate getName]
 }
 
 # ============================================================================

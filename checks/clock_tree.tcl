@@ -25,6 +25,39 @@ proc arrival_ps {pin} {
     expr {[$path arrival] * 1e12}
 }
 
+# The leaf buffer that drives a memory clock pin and the clock gate above it,
+# if any, each with the clock's arrival at its input
+proc memory_branch {iterm edge} {
+    set branch {gate {none 0.0} leaf {none 0.0}}
+    set net [$iterm getNet]
+    set level 0
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} { set driver [$candidate getInst] }
+        }
+        if {$driver eq ""} break
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set input CLK
+            set role gate
+        } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+            set input A
+            set role [expr {$level ? "tree" : "leaf"}]
+        } else {
+            break
+        }
+        if {[dict exists $branch $role] && [lindex [dict get $branch $role] 0] eq "none"} {
+            set pin [get_pins [string cat [$driver getName] / $input]]
+            dict set branch $role [list [get_full_name [get_cells [$driver getName]]] \
+                [expr {[arrival_ps $pin] - $edge}]]
+        }
+        set net [[$driver findITerm $input] getNet]
+        incr level
+    }
+    return $branch
+}
+
 run_check clock_tree {
     read_views [list $corner]
     read_layout $::env(CLOCK_DEF)
@@ -55,6 +88,7 @@ run_check clock_tree {
     }
 
     set macros {}
+    set branches {}
     set unclocked_macros {}
     foreach inst [[ord::get_db_block] getInsts] {
         if {![[$inst getMaster] isBlock]} continue
@@ -63,6 +97,8 @@ run_check clock_tree {
             if {![sta::is_clock $pin]} continue
             if {$clock ni [lmap found [get_property $pin clocks] { get_name $found }]} continue
             dict set macros [get_full_name $pin] [expr {[arrival_ps $pin] - $edge}]
+            dict set branches [get_full_name $pin] \
+                [memory_branch [$inst findITerm [get_property $pin lib_pin_name]] $edge]
             incr clock_pins
         }
         if {!$clock_pins} { lappend unclocked_macros [$inst getName] }
@@ -119,6 +155,23 @@ run_check clock_tree {
     }
 
     # ========================================================================
+    # Memory branches
+    # ========================================================================
+
+    # Memory clock pins, behind their leaf buffers and any clock gate, are
+    # held to the port registers' limit around the registers' mean arrival.
+    # A memory clocked away from the registers spends setup on one side of
+    # its pins and hold on the other.
+    set memory_latest 0.0
+    set memory_spread 0.0
+    set leafless {}
+    dict for {pin arrival} $macros {
+        set memory_latest [expr {max($memory_latest, $arrival)}]
+        set memory_spread [expr {max($memory_spread, abs($arrival - $mean))}]
+        if {[lindex [dict get $branches $pin leaf] 0] eq "none"} { lappend leafless $pin }
+    }
+
+    # ========================================================================
     # Figures
     # ========================================================================
 
@@ -132,17 +185,35 @@ run_check clock_tree {
     puts [format "  mean     %7.1f ps  over the registers" $mean]
     puts [format "  farthest %7.1f ps  %s (%s)" [dict get $registers $farthest] $farthest \
         [dict get $port_registers $farthest]]
+    dict for {pin arrival} $macros {
+        set branch [dict get $branches $pin]
+        puts [format "  memory   %7.1f ps  %s, %+.1f ps from the mean" $arrival $pin [expr {$arrival - $mean}]]
+        foreach role {gate leaf} {
+            lassign [dict get $branch $role] name input
+            if {$name eq "none"} {
+                puts [format "    %-4s none" $role]
+            } else {
+                puts [format "    %-4s %7.1f ps  at the input of %s" $role $input $name]
+            }
+        }
+    }
 
-    figure clock_insertion_${tag}_ps [format %.1f $insertion]
-    figure clock_skew_${tag}_ps      [format %.1f $skew]
-    figure port_spread_${tag}_ps     [format %.1f $spread]
+    figure clock_insertion_${tag}_ps  [format %.1f $insertion]
+    figure clock_skew_${tag}_ps       [format %.1f $skew]
+    figure port_spread_${tag}_ps      [format %.1f $spread]
+    figure memory_insertion_${tag}_ps [format %.1f $memory_latest]
+    figure memory_spread_${tag}_ps    [format %.1f $memory_spread]
 
     set misses {}
-    if {$insertion > $insertion_limit_ps} { lappend misses "insertion delay over $insertion_limit_ps ps" }
-    if {$skew > $skew_limit_ps}           { lappend misses "skew over $skew_limit_ps ps" }
-    if {$spread > $spread_limit_ps}       { lappend misses "port register spread over $spread_limit_ps ps" }
+    if {$insertion > $insertion_limit_ps}  { lappend misses "insertion delay over $insertion_limit_ps ps" }
+    if {$skew > $skew_limit_ps}            { lappend misses "skew over $skew_limit_ps ps" }
+    if {$spread > $spread_limit_ps}        { lappend misses "port register spread over $spread_limit_ps ps" }
+    if {$memory_spread > $spread_limit_ps} { lappend misses "memory clock pin spread over $spread_limit_ps ps" }
     if {[llength $unclocked]} {
         lappend misses "[llength $unclocked] register clock pins without a clock, first [lindex $unclocked 0]"
+    }
+    if {[llength $leafless]} {
+        lappend misses "memory clock pins without a leaf buffer: [join $leafless {, }]"
     }
     if {[llength $unclocked_macros]} {
         lappend misses "memories without $clock: [join $unclocked_macros {, }]"

@@ -48,9 +48,10 @@ lp-xcheck: lp-src
 
 # The grade's settings, with the copy's RTL and the memory gates and spare
 # cells switched on in the layout scripts.
+# LP_SPARES=0 leaves the spare cells out, for a trial of the gates alone.
 LP_SPARES   ?= 1
 LP_SETTINGS := $(subst $(GRADE_OUT),$(LP_OUT),$(subst $(ECO_SRC),$(LP_SRC),$(GRADE_SETTINGS))) \
-               FLOW_MEMORY_GATES=1 FLOW_SPARES=$(LP_SPARES)
+               FLOW_MEMORY_GATES=1 FLOW_SPARES=$(filter 1,$(LP_SPARES))
 
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)
 

@@ -12,7 +12,9 @@
 # it as equivalent, and a listed equivalent that is caught fails as well. A
 # survivor that the list gives as a miss still fails, with its reason,
 # unless the pending list holds it open under the key eco-mutants; it then
-# counts as open, and a row for a mutant that is caught fails.
+# counts as open, and a row for a mutant that is caught fails. A list may
+# also give a survivor as caught by a check outside the bench, which runs
+# and must fail elsewhere; it passes here only if it survives the bench.
 #
 # Exit status: 0 when every mutant passed, 1 when some mutant failed, 2 when
 # a step could not run (a missing file or text, a build that failed, a bench
@@ -71,11 +73,13 @@ def read_list(path):
                 raise Stop(f"{path}:{number}: expected file, original, replacement, name and an optional note")
             note = fields[4] if len(fields) == 5 else ""
             kind, _, reason = note.partition(": ")
-            if note and (kind not in ("equivalent", "miss") or not reason):
-                raise Stop(f"{path}:{number}: a note must be 'equivalent: reason' or 'miss: reason'")
+            if note and (kind not in ("equivalent", "miss", "caught") or not reason):
+                raise Stop(f"{path}:{number}: a note must be 'equivalent: reason', 'miss: reason' "
+                           f"or 'caught: reason'")
             mutants.append({"file": fields[0], "original": fields[1], "replacement": fields[2],
                             "name": fields[3], "equivalent": reason if kind == "equivalent" else "",
-                            "miss": reason if kind == "miss" else "", "line": number})
+                            "miss": reason if kind == "miss" else "",
+                            "caught": reason if kind == "caught" else "", "line": number})
     names = [m["name"] for m in mutants]
     if not mutants:
         raise Stop(f"{path}: no mutant")
@@ -305,12 +309,16 @@ def main():
         else:
             if caught and mutant["equivalent"]:
                 results[index] = ("failed", f"listed as equivalent but {caught}")
+            elif caught and mutant["caught"]:
+                results[index] = ("failed", f"listed as caught elsewhere but {caught}")
             elif caught and mutant["name"] in open_rows:
                 results[index] = ("failed", f"held open in {args.pending} but {caught}")
             elif caught:
                 results[index] = ("passed", f"caught: {caught}")
             elif mutant["equivalent"]:
                 results[index] = ("passed", f"survives, listed as equivalent: {mutant['equivalent']}")
+            elif mutant["caught"]:
+                results[index] = ("passed", f"survives the bench, caught by: {mutant['caught']}")
             elif mutant["miss"] and mutant["name"] in open_rows:
                 results[index] = ("open", f"SURVIVES every run, listed miss held open in {args.pending}: "
                                           f"{mutant['miss']}")
@@ -336,7 +344,9 @@ def main():
             errors += state == "error"
     equivalent = sum(1 for mutant in mutants if mutant["equivalent"])
     misses = sum(1 for mutant in mutants if mutant["miss"])
-    say(f"mutants: {equivalent} listed as equivalent, {misses} listed as misses, {held} of them open "
+    elsewhere = sum(1 for mutant in mutants if mutant["caught"])
+    listed = f"{elsewhere} listed as caught by other checks, " if elsewhere else ""
+    say(f"mutants: {equivalent} listed as equivalent, {listed}{misses} listed as misses, {held} of them open "
         f"in the pending list, {errors} could not run")
     say(f"{passed} passed, {failed} failed, {held} open")
     if errors:

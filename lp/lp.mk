@@ -128,3 +128,6 @@ lp-models: lp-views grade-views
 
 # Power windows of the workload
 include lp/windows.mk
+
+# Proofs, mutants and gate measure
+include lp/proofs.mk

@@ -1286,3 +1286,230 @@ needed, and Vt recovery returned all but 1.8% SLVT and 1.5% LVT of the cells
 to RVT. Of the area that section 13.8 leaves, the grade used little: 54.0%
 at placement against release 1.0's 53.9%, with 46,756 placed cells against
 46,655.
+
+14. Release 1.3, gated memory clocks
+====================================
+
+14.1 Definition
+---------------
+
+Release 1.3 is the 1.0 GHz grade with a clock gate on each of the 14 memory
+clock pins and spare cells in its base. Its function, registers, ID, cycle
+counts and the cycle-by-cycle behaviour of every port are revision 2's, and it
+keeps release 1.2's pins, pin order, outline, clocks and constraints, so it is
+a drop-in for release 1.2 at chip level. The change is a patch on revision 2's
+RTL (``lp/rtl.patch``), which make applies to a copy after revision 2's
+patches, and the locked testbench runs on that copy unchanged. The layout is
+new, made with the grade's scripts and settings in ``build/lp`` from release
+1.2's macro placement, channels, trunk and pins.
+
+14.2 Power of release 1.2
+-------------------------
+
+Release 1.2 draws 64.33 mW on the sign-off workload at 1,000 ps. The workload
+is the stated case. The host first loads the factors, coefficients and lists
+with about 8,300 register accesses, and the core then runs six steps, three of
+them refactorizing, in 27.95 us, so loading is over 90% of the run. The power
+check adds each macro's locked power (22.82 mW for the ten) as a fixed share,
+and the macros' typical view charges 1.345 pJ on each edge of each clock pin
+whether or not the macro is selected. The ten macros have 14 clock pins,
+because each register file has a read and a write clock, and at 1 GHz these
+draw about 37.66 mW. The memories leak 1.33 mW, which leaves about 2.5 mW for
+the standard cells over the whole run.
+
+The split of release 1.2's power by class is listed below, over the whole
+workload, over the stepping window and over one plain step (section 14.7).
+The macro class holds the fixed share, the clock pins and the memories'
+leakage.
+
+=============  ===============  ===============  ==========
+Class          Whole workload   Stepping window  Plain step
+=============  ===============  ===============  ==========
+Clock          1.131 mW         2.607 mW         2.657 mW
+Sequential     1.203 mW         4.969 mW         5.236 mW
+Combinational  0.205 mW         2.206 mW         2.357 mW
+Macro          61.788 mW        62.015 mW        62.017 mW
+Total          64.327 mW        71.797 mW        72.266 mW
+=============  ===============  ===============  ==========
+
+Each register file draws 7.18 mW over the whole run, each 2048x39 memory
+6.16 mW, the coefficient memory 5.60 mW and each line memory 4.49 mW, and no
+macro moves by more than 0.13 mW between the windows. The saving is therefore
+in the macros' clocks, while register banks and the clock tree together draw
+under 8 mW even while stepping and are left as they are.
+
+14.3 Memory clock gates
+-----------------------
+
+Each macro clock pin is driven by a clock gate (the kit's ``ICGx1``) inside its
+memory wrapper. A register file's read and write clocks have a gate each, and
+both stay on the core clock. A memory whose enables are low changes neither
+its contents nor its read data, so a gate that is open in every cycle in which
+its port is used keeps the function exact. The gate's latch needs its enable
+about 40 ps ahead of the macro's own enable pin, for the gate and the leaf
+buffer behind it, plus the gate's setup, while the macros' enable trees close
+with about 20 ps to spare. Each gate is therefore enabled by a flag that comes
+from registers through one OR gate: the phase registers of the step sequencer
+whose units may use the port, the host-select bit that the access decode sets
+one cycle ahead of a host access, and for the line memories the line unit's
+access registers. The gates and their flags are listed below.
+
+===================  ============  ====================  ==========================================
+Macro pin            Gate          Flag                  Flag is set by
+===================  ============  ====================  ==========================================
+``u_lu_mem`` clk     clock gate    ``lu_clock_on``       refactorization, substitution, host
+``u_ybase_mem`` clk  clock gate    ``ybase_clock_on``    refactorization, host
+``u_elim_mem`` clk   clock gate    ``elim_clock_on``     refactorization, host
+``u_coef_mem`` clk   clock gate    ``coef_clock_on``     refactorization, injection, branch update,
+                                                         host
+``u_bstate_mem0/1``  read gate     ``bstateN_read_on``   line copy, injection, branch update, host
+rclk                                                     read
+``u_bstate_mem0/1``  write gate    ``bstateN_write_on``  line copy, injection, branch update, host
+wclk                                                     write
+``u_line_mem0/1``    clock gate    ``lineN_clock_on``    line unit busy (``copy_run``,
+clk                                                      ``copy_read``, ``rx_full``, ``rx_read``),
+                                                         host
+``u_node_mem0/1``    read gate     ``nodeN_read_on``     refactorization, injection, substitution,
+rclk                                                     branch update, host read
+``u_node_mem0/1``    write gate    ``nodeN_write_on``    refactorization, injection, substitution,
+wclk                                                     host write
+===================  ============  ====================  ==========================================
+
+Inside a phase the clock also runs in cycles in which the port is idle, so the
+gates save the clock power of the phases that leave a memory alone and of the
+loading time between host accesses. The branch lanes never write the node
+memories, so the node write gates stay closed in the branch update. A core
+reset clears the phase and select registers, so the gates close in reset. In
+scan shift the gate's test input (``scan_en``) runs every macro clock as in
+release 1.2.
+
+14.4 Clock tree
+---------------
+
+The clock structure of section 9 and the grade's settings (section 13.5) are
+kept. Behind the setting ``FLOW_MEMORY_GATES``, which releases 1.0 to 1.2 leave
+off, the clock-tree script keeps each macro clock pin on its gate's net and
+takes the memory gates off the clock net before the trunk, so that they are no
+trunk sinks, stay out of the move of unit gates to their registers' centre and
+are not given to the tree builder. After the trees each memory gate takes the
+feed that the memory's leaf buffer took in release 1.2, and the gate drives
+the memory's leaf buffer, which drives the pin, because an ``ICGx1`` can
+drive neither a register file's 50 fF nor a 25 fF pin within the tree's slew
+and insertion limits. The leaf rule of section 9, which moves a memory's feed
+up the tree until the pin arrives within 10 ps of the registers' mean at SS,
+now moves the gate's clock input, so it counts the gate's delay. A gate whose
+feed wire gives more than 60 ps of slew at SS gets a small buffer beside it.
+The own clock check adds each memory pin's arrival through its gate and leaf,
+and holds the memory pins' spread from the registers' mean to the port
+registers' 50 ps.
+
+14.5 Spare cells
+----------------
+
+The base carries spare cells, so that a later change can be made in the metal
+layers alone. Behind the setting ``FLOW_SPARES`` the placement stage puts a
+group of spares at each point of a 20 um grid over the standard-cell rows,
+after the first global placement and before the scan chains are stitched. A
+grid point over a macro, its halo or a channel gets no group. The cells of a
+group are listed below. All are RVT, and the kit has no multiplexer, so an
+AO22 with an inverter stands in for one.
+
+=================  =====  ==============================================
+Cell               Count  Connection
+=================  =====  ==============================================
+``SDFHx1``         1      clock from the tree, D tied, on a scan chain
+``INVx1``          2      input tied, output open
+``BUFx2``          1      input tied, output open
+``NAND2x1``        1      inputs tied, output open
+``NOR2x1``         1      inputs tied, output open
+``AOI21x1``        1      inputs tied, output open
+``OAI21x1``        1      inputs tied, output open
+``XOR2x1``         1      inputs tied, output open
+``AO22x1``         1      inputs tied, output open
+``TIELOx1``        1      ties the group's inputs
+=================  =====  ==============================================
+
+The spare flops are ordinary scan flops on the chains, so the scan, clock and
+floorplan checks need no exemption for them. The combinational spares and the
+tie cell are kept from repair by a dont-touch. Each group is named
+``spare_NN``, and the spare cells count in utilization.
+
+14.6 Targets
+------------
+
+The figures of release 1.3 are listed below, with how each is measured. Every
+other figure is held as in release 1.2 (section 13).
+
+=============================  ===========================  ======================================
+Figure                         Limit                        Measured by
+=============================  ===========================  ======================================
+Power on the whole workload    at most 32.0 mW              sign-off power, goal of the locked
+                                                            limits
+Power in the stepping window   at least 20% below release   sign-off power in the window
+                               1.2's 71.80 mW, so at most   configuration, on both releases
+                               57.44 mW
+Static drop in the stepping    at most 2.5% per rail        sign-off ir in the window
+window                                                      configuration
+Energy of one plain step       reported against release    sign-off power over the step's window
+                               1.2's 284.9 nJ
+Memory pins from the           50 ps                        own clock check, SS and FF
+registers' mean arrival
+Utilization at placement       53.5% to 54.5%, spares       floorplan check
+                               counted
+=============================  ===========================  ======================================
+
+14.7 Windows
+------------
+
+The locked testbench prints no time figure and both releases run it cycle for
+cycle alike, so the windows are fixed times in the workload run at 1,000 ps.
+They are derived by ``lp/windows.py`` from a simulation of the workload on
+revision 2's RTL, in which a monitor around the unchanged testbench records the
+step strobes, and written into the window configurations, which say so. ``make
+lp-windows`` runs the simulation again and fails when its bounds differ from
+the committed ones. The windows are listed below.
+
+===========  ===========  ===========  ===========  =========================================
+Window       From         To           Length       Bounds
+===========  ===========  ===========  ===========  =========================================
+Whole run    0 ns         380,393.5    380,393.5    the whole workload run
+                          ns           ns
+Stepping     331,716.0    359,668.5    27,952.5 ns  first rising ``step_start`` to the fall
+             ns           ns                        of the last ``step_done``
+Plain step   337,036.0    340,978.5    3,942.5 ns   the second step, plain, 3,943 cycles
+             ns           ns
+===========  ===========  ===========  ===========  =========================================
+
+The steps of the workload run refactorizing, plain, plain, refactorizing,
+refactorizing and plain. A window that ends on the fall of ``step_done``
+holds every clock edge that the testbench counts for the step, so its length
+is the cycle count less one half, times the period. The window configurations
+of release 1.3 take the grade's limits and not release 1.3's, because the
+32.0 mW goal applies to the whole workload and would misjudge a window. Their
+configurations are listed below.
+
+===========  ============================================  ==============================================
+Window       Release 1.2                                   Release 1.3
+===========  ============================================  ==============================================
+Whole run    ``signoff/emt_solver_1ghz.toml``              ``signoff/emt_solver_1ghz_lp.toml``
+Stepping     ``signoff/emt_solver_1ghz_steps.toml``        ``signoff/emt_solver_1ghz_lp_steps.toml``
+Plain step   ``signoff/emt_solver_1ghz_plain_step.toml``   ``signoff/emt_solver_1ghz_lp_plain_step.toml``
+===========  ============================================  ==============================================
+
+Each runs with ``--only power,ir``. The whole run's drop is taken at the run's
+average power, which after gating lies far below the stepping power, so the
+stepping window's drop is the figure for the chip.
+
+14.8 Sign-off
+-------------
+
+Release 1.3 is signed off by ``signoff/emt_solver_1ghz_lp.toml`` under the
+locked limits ``signoff/emt_solver_1ghz_lp.limits.toml``, which are the
+grade's with the power goal added. Its frozen table is against release 1.2's
+final DEF and keeps ports, pins, pin order and outline. The own checks run on
+its final-mix database as for the grade: scan flush through every chain,
+the four-state check of the patched RTL, clock insertion, skew, port
+registers and memory pins at SS and FF, the Vt mix with leakage before and
+after recovery, and the floorplan check with the spares. ``make lp-signoff``
+rebuilds it from a clean checkout and runs the whole sign-off and the own
+checks.

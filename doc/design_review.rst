@@ -237,3 +237,65 @@ G4     no detailed-route or DRC violation; global routing last reported one   pa
        over-capacity edge before none, as release 1.0 did
 G5     43,899 synthesized cells under the 96,000 ceiling (sign-off size)      pass
 =====  =====================================================================  ======
+
+6. Release 1.3
+==============
+
+6.1 Scope
+---------
+
+Release 1.3 gates the memory clocks of the 1.0 GHz grade and adds spare cells
+to its base (Specification, section 14). Its plan and draft limits were read
+against the requirements, the released design and the memories' views by one
+reviewer who had no part in them. The cases worked through were the power
+split of release 1.2, the clock-tree script's handling of a gated memory pin,
+the enable timing of the gates, the windows in which power is judged, and the
+spare flops against the project's own checks. Each finding below was shown
+with its failing case, and the plan and limits were fixed.
+
+6.2 Findings
+------------
+
+The findings of release 1.3 are listed below, in the columns of section 2.
+
+=====  ========  ======================================================  ======================================================  ===========================================
+ID     Severity  Failing case                                            Fix, or reason for none                                 Test or run
+=====  ========  ======================================================  ======================================================  ===========================================
+P1     high      The draft split the power as 27 mW in the macros'       The split is restated (spec 14.2). The goal is 32.0 mW  split of release 1.2 by class, macro and
+                 clocks and set the goal at 48.0 mW. The power check     on the whole workload, half of release 1.2's, against   unit; sign-off power of release 1.3
+                 adds the locked macro power (22.82 mW) as a fixed       about 28 to 30 mW with every macro clock gated. Banks
+                 share, and the four register files have two clock       and tree are changed only where the split shows a
+                 pins each, so the 14 pins draw 37.66 mW and the cells   saving worth the margins they spend.
+                 about 2.5 mW. Gating the register files alone gives
+                 about 44 mW and passes 48.0 with six macros ungated.
+P2     high      The clock-tree script disconnects every macro clock     The gate drives the memory's leaf buffer. The script    own clock check (insertion 350 ps, skew
+                 pin and hangs it on a leaf of the ungated tree, so a    keeps macro pins on their gate's net, leaves memory     80 ps, memory pins 50 ps at SS and FF);
+                 gate at the pin is bypassed, and its move of gates to   gates out of the move and counts the gate's delay in    rebuilds of releases 1.0 to 1.2 with their
+                 their registers divides by zero for a gate with no      the leaf rule, behind a setting that releases 1.0 to    released final DEFs
+                 registers. An ``ICGx1`` cannot drive a register file's  1.2 leave off (spec 14.4).
+                 50 fF and puts a 25 fF pin past 400 ps of insertion.
+P3     medium    Averaged over the whole workload release 1.3 draws      The stepping window and one plain step are measured in  sign-off power and ir in the window
+                 about 28 to 30 mW, but 44 to 50 mW while stepping. The  configurations of their own on both releases, with the  configurations, on releases 1.2 and 1.3
+                 drop judged at the average falls on paper to about      stepping power at least 20% below release 1.2's and
+                 0.9%, an energy over the window covers six steps and    its drop within 2.5% (spec 14.6, 14.7).
+                 the host's reads, and a 10% window target is met by
+                 gating four macros.
+P4     medium    The draft let the gate's enable meet the gate's setup   Each gate is enabled by a flag from registers through   sign-off timing of release 1.3, the gates'
+                 where it meets the macro's. The latch needs it about    one OR gate: phase registers, the host-select bit and   enable checks; enable paths in the run
+                 40 ps earlier, for gate and leaf, plus 34 to 57 ps of   the line unit's access registers (spec 14.3).           record
+                 gate setup, and the enable trees (``node0_re`` joins
+                 five sources) close with about 20 ps today.
+P5     medium    Spare flops with a tied D fail the scan check ("no      The spare flops are scan flops on the chains, clocked   own scan flush, clock and floorplan checks
+                 scan flop"), a scan spare off the chains fails the      from the tree with D tied. An AO22 with an inverter     of release 1.3; spare cells in the
+                 chain check and the flush, a tied clock pin fails the   replaces the multiplexer (spec 14.5).                   integration notes
+                 clock check, and the draft's two-input multiplexer is
+                 not in the kit.
+=====  ========  ======================================================  ======================================================  ===========================================
+
+The same reading found the following sound. A memory with its enables low
+changes neither its contents nor its read data, so the gated design keeps
+revision 2's behaviour at every port, loading, line writes, back-pressure and
+the scatter-add's delayed write included. The first cycle after a gate opens
+is served, in reset the flags fall and the gates close, and in shift the test
+input runs the macro clocks as before. Ten gates and about 490 spare cells fit
+within the 200 um2 left under 54.5%.

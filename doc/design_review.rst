@@ -297,5 +297,5 @@ changes neither its contents nor its read data, so the gated design keeps
 revision 2's behaviour at every port, loading, line writes, back-pressure and
 the scatter-add's delayed write included. The first cycle after a gate opens
 is served, in reset the flags fall and the gates close, and in shift the test
-input runs the macro clocks as before. Ten gates and about 490 spare cells fit
+input runs the macro clocks as before. The 14 gates and about 490 spare cells fit
 within the 200 um2 left under 54.5%.

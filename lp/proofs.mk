@@ -12,27 +12,30 @@ LP_MUT_JOBS ?= 3
 
 LP_WRAPPERS := sram_2048x39 sram_256x128 sram_256x64 regfile_128x64
 
-# One dropped term of each gate flag, the twins of lp_gates.sby
+# One dropped term of each gate flag, the twins of lp_gates.sby, and the
+# flag mutant that only the property catches
 LP_TWINS := lu_phase_subst_dropped ybase_phase_refac_dropped elim_host2_dropped \
             coef_phase_inject_dropped bstate0_read_phase_branch_dropped \
             bstate0_write_own_bstate_inject_dropped bstate1_read_host_bstate1_read_dropped \
-            bstate1_write_phase_branch_dropped line0_inject_active_dropped line1_host7_dropped \
+            bstate1_write_phase_branch_dropped line0_inject_line_busy_dropped line1_host7_dropped \
             node0_read_host_node0_read_dropped node0_write_phase_subst_dropped \
-            node1_read_node_phases_dropped node1_write_phase_inject_dropped
+            node1_read_node_phases_dropped node1_write_phase_inject_dropped \
+            node1_read_host_node1_read_dropped
 
 # Mutants of lp/mutants.txt that survive the bench: flags that run a gate
 # in more cycles, each proved to keep the gate property
 LP_EQUAL := $(shell sed -n 's/^rtl\/emt_solver.v\t.*\t\([a-z0-9_]*\)\tequivalent: .*/\1/p' lp/mutants.txt)
 
 PROOF_RUNS += $(addprefix lp_memory:,$(LP_WRAPPERS)) lp_top:equal lp_gates:all_gates lp_gates:lines \
-              $(addprefix lp_gates:,$(LP_EQUAL))
+              $(addprefix lp_gates:,$(LP_EQUAL)) lp_gates:memory_busy_stuck_1
 PROOF_NEGATIVE += $(addprefix lp_memory:,$(addsuffix _free,$(LP_WRAPPERS))) lp_top:scan_out_tied \
                   $(addprefix lp_gates:,$(LP_TWINS))
 
 LP_PROOF_COPIES := $(PROOF_MUTANTS)/lp_rtl.v $(PROOF_MUTANTS)/emt_solver_lp.v \
                    $(PROOF_MUTANTS)/emt_solver_rev2.v $(PROOF_MUTANTS)/wrappers_rev2.v \
                    $(PROOF_MUTANTS)/emt_solver_scan_out_tied.v \
-                   $(patsubst %,$(PROOF_MUTANTS)/emt_solver_%.v,$(LP_TWINS) $(LP_EQUAL))
+                   $(patsubst %,$(PROOF_MUTANTS)/emt_solver_%.v,$(LP_TWINS) $(LP_EQUAL)) \
+                   $(PROOF_MUTANTS)/lp_rtl_memory_busy_stuck_1.v
 
 proofs proofs-negative: $(LP_PROOF_COPIES)
 
@@ -42,6 +45,12 @@ $(PROOF_MUTANTS)/lp_rtl.v: lp-src
 	@mkdir -p $(@D)
 	cat $(filter-out %/emt_solver.v,$(sort $(wildcard $(LP_SRC)/rtl/*.v))) \
 	    $(sort $(wildcard $(LP_SRC)/tb/models/*.v)) > $@
+
+$(PROOF_MUTANTS)/lp_rtl_memory_busy_stuck_1.v: $(PROOF_MUTANTS)/lp_rtl.v lp/mutants.txt tests/proofs/mutate.py
+	python3 tests/proofs/mutate.py --list lp/mutants.txt memory_busy_stuck_1 $(LP_SRC)/rtl/line_unit.v $@.unit
+	cat $(filter-out %/emt_solver.v %/line_unit.v,$(sort $(wildcard $(LP_SRC)/rtl/*.v))) $@.unit \
+	    $(sort $(wildcard $(LP_SRC)/tb/models/*.v)) > $@
+	rm -f $@.unit
 
 $(PROOF_MUTANTS)/emt_solver_lp.v: lp-src
 	@mkdir -p $(@D)

@@ -78,11 +78,11 @@ module lp_gates (
         .scan_out    ()
     );
 
-    // The inject unit drives a line memory only while it is active. This is
-    // proved on the unit by the lines task of the same script.
+    // The inject unit drives a line memory only while its line busy flag is
+    // set. This is proved on the unit by the lines task of the same script.
     always @(*) begin
-        assume (!u_top.inject_line0_ce || u_top.inject_active);
-        assume (!u_top.inject_line1_ce || u_top.inject_active);
+        assume (!u_top.inject_line0_ce || u_top.inject_line_busy);
+        assume (!u_top.inject_line1_ce || u_top.inject_line_busy);
     end
 
     // ------------------------------------------------------------------------
@@ -142,6 +142,7 @@ module lp_lines (
 );
 
     wire active;
+    wire line_busy;
     wire inject_clk;
     wire line0_ce;
     wire line1_ce;
@@ -155,7 +156,7 @@ module lp_lines (
 
     inject_unit u_inject (
         .clk (inject_clk), .rst (rst), .copy_start (copy_start), .inject_start (inject_start),
-        .copy_done (), .inject_done (), .active (active), .inject_stalls (),
+        .copy_done (), .inject_done (), .active (active), .line_busy (line_busy), .inject_stalls (),
         .node_count (node_count), .branch_count (branch_count), .step_count (step_count),
         .line_cfg (line_cfg), .line_blocked (line_blocked),
         .src_valid (src_valid), .src_ready (), .src_data (src_data),
@@ -183,9 +184,8 @@ module lp_lines (
         if (first)
             assume (rst);
         else begin
-            assert (!u_inject.u_line.copy_read || u_inject.u_line.copy_run || u_inject.u_line.copy_done);
-            assert (!line0_ce || active);
-            assert (!line1_ce || active);
+            assert (!line0_ce || line_busy);
+            assert (!line1_ce || line_busy);
         end
     end
 

@@ -26,9 +26,9 @@ LP_TWINS := lu_phase_subst_dropped ybase_phase_refac_dropped elim_host2_dropped 
 # in more cycles, each proved to keep the gate property
 LP_EQUAL := $(shell sed -n 's/^rtl\/emt_solver.v\t.*\t\([a-z0-9_]*\)\tequivalent: .*/\1/p' lp/mutants.txt)
 
-PROOF_RUNS += $(addprefix lp_memory:,$(LP_WRAPPERS)) lp_top:equal lp_gates:all_gates lp_gates:lines \
+PROOF_RUNS += lp_top:equal lp_gates:all_gates lp_gates:lines \
               $(addprefix lp_gates:,$(LP_EQUAL)) lp_gates:memory_busy_stuck_1
-PROOF_NEGATIVE += $(addprefix lp_memory:,$(addsuffix _free,$(LP_WRAPPERS))) lp_top:scan_out_tied \
+PROOF_NEGATIVE += lp_top:scan_out_tied \
                   $(addprefix lp_gates:,$(LP_TWINS))
 
 LP_PROOF_COPIES := $(PROOF_MUTANTS)/lp_rtl.v $(PROOF_MUTANTS)/emt_solver_lp.v \
@@ -38,6 +38,13 @@ LP_PROOF_COPIES := $(PROOF_MUTANTS)/lp_rtl.v $(PROOF_MUTANTS)/emt_solver_lp.v \
                    $(PROOF_MUTANTS)/lp_rtl_memory_busy_stuck_1.v
 
 proofs proofs-negative: $(LP_PROOF_COPIES)
+
+# The wrapper miters are bounded and slow, so they run apart from make
+# proofs, the free twins included.
+.PHONY: lp-memory-proofs
+lp-memory-proofs: $(LP_PROOF_COPIES)
+	@$(call proof_loop,$(addprefix lp_memory:,$(LP_WRAPPERS)),PASS)
+	@$(call proof_loop,$(addprefix lp_memory:,$(addsuffix _free,$(LP_WRAPPERS))),FAIL)
 
 # The copies are cut from the patched folders, which are remade on every
 # run, so they are written again each time.

@@ -111,11 +111,12 @@ lp-mutants: lp-src lp/mutants.txt eco/mutants.py
 # Gate measure on the workload
 # ----------------------------------------------------------------------------
 
-LP_MEASURE := $(LP_PROOFS)/measure
+LP_MEASURE      := $(LP_PROOFS)/measure
+LP_MEASURE_JOBS ?= 2
 
 lp-gate-measure: lp-src lp/gate_measure.sv
 	@mkdir -p $(LP_MEASURE)
-	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
+	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(LP_MEASURE_JOBS) \
 	    --top-module gate_measure --Mdir $(LP_MEASURE)/obj -o gate_measure \
 	    $(sort $(wildcard $(LP_SRC)/tb/models/*.v)) $(sort $(wildcard $(LP_SRC)/rtl/*.v)) \
 	    $(LP_SRC)/tb/emt_solver_tb.sv $(sort $(wildcard $(LP_SRC)/tb/tb_*.sv)) lp/gate_measure.sv \

@@ -49,8 +49,12 @@ lp-xcheck: lp-src
 # The grade's settings, with the copy's RTL and the memory gates and spare
 # cells switched on in the layout scripts.
 # LP_SPARES=0 leaves the spare cells out, for a trial of the gates alone.
+# The ECO stage's hold margin is 15 ps, because sign-off's extraction read
+# a scan input's hold path 4.9 ps below the router's on the first layout,
+# under the flow's 10 ps (run 30).
 LP_SPARES   ?= 1
-LP_SETTINGS := $(subst $(GRADE_OUT),$(LP_OUT),$(subst $(ECO_SRC),$(LP_SRC),$(GRADE_SETTINGS))) \
+LP_SETTINGS := $(subst FLOW_ECO_HOLD_MARGIN=12,FLOW_ECO_HOLD_MARGIN=15, \
+                 $(subst $(GRADE_OUT),$(LP_OUT),$(subst $(ECO_SRC),$(LP_SRC),$(GRADE_SETTINGS)))) \
                FLOW_MEMORY_GATES=1 FLOW_SPARES=$(filter 1,$(LP_SPARES))
 
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)

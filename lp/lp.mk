@@ -49,11 +49,14 @@ lp-xcheck: lp-src
 # The grade's settings, with the copy's RTL and the memory gates and spare
 # cells switched on in the layout scripts.
 # LP_SPARES=0 leaves the spare cells out, for a trial of the gates alone.
-# The ECO stage's hold margin is 15 ps, because sign-off's extraction read
-# a scan input's hold path 4.9 ps below the router's on the first layout,
-# under the flow's 10 ps (run 30).
+# The ECO stage's hold margin is 20 ps, because sign-off read the hold path
+# from scan_in[2] into the substitution engine at +7.2 ps at FF, against
+# the router's 12.1 ps on the first layout (run 30), and still at +7.1 ps
+# after an ECO at 15 ps (run 31). Sign-off counts the port's input delay
+# from a register at the mean clock arrival, which the capture flop trails
+# by 32 ps at FF, and the router's repair read the path at 15 ps or more.
 LP_SPARES   ?= 1
-LP_SETTINGS := $(subst FLOW_ECO_HOLD_MARGIN=12,FLOW_ECO_HOLD_MARGIN=15, \
+LP_SETTINGS := $(subst FLOW_ECO_HOLD_MARGIN=12,FLOW_ECO_HOLD_MARGIN=20, \
                  $(subst $(GRADE_OUT),$(LP_OUT),$(subst $(ECO_SRC),$(LP_SRC),$(GRADE_SETTINGS)))) \
                FLOW_MEMORY_GATES=1 FLOW_SPARES=$(filter 1,$(LP_SPARES))
 

@@ -138,3 +138,21 @@ include lp/windows.mk
 
 # Proofs, mutants and gate measure
 include lp/proofs.mk
+
+# ============================================================================
+# Gate enable paths
+# ============================================================================
+
+# Setup at SS and hold at FF at each memory gate's enable on the final
+# layout, with the sign-off run's parasitics
+$(LP_OUT)/gate_paths.txt: $(LP_FLOW)/final.odb $(LP_SIGNOFF)/parasitics/SS.spef lp/gate_paths.tcl
+	cd $(LP_OUT) && FLOW_DIR=$(FLOW_DIR) FLOW_DB=$(abspath $(LP_FLOW))/final.odb FLOW_TREE_BUILT=1 \
+	FLOW_SDC=$(CURDIR)/$(GRADE_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
+	GATE_SPEF_SS=$(abspath $(LP_SIGNOFF))/parasitics/SS.spef GATE_SPEF_FF=$(abspath $(LP_SIGNOFF))/parasitics/FF.spef \
+	GATE_REPORT=$(abspath $@).new $(RELEASE_PNR) $(CURDIR)/lp/gate_paths.tcl > gate_paths.log 2>&1 \
+	|| { rm -f $@.new; tail -20 gate_paths.log; exit 1; }
+	mv $@.new $@
+	cat $@
+
+.PHONY: lp-gate-paths
+lp-gate-paths: $(LP_OUT)/gate_paths.txt

@@ -53,6 +53,10 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 28a    clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r10_grade_1ghz.rst``
 28b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r10_grade_1ghz.rst``
 28c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r10_grade_1ghz.rst``
+29     final mix   910        +25.1     0        +10.9     7 edges   0      n/a     ``r11_lp_1ghz.rst``
+30     final mix   910        +26.5     0        +7.2      2 edges   0      49,407  ``r11_lp_1ghz.rst``
+31     final mix   910        +26.5     0        +7.1      2 edges   0      49,561  ``r11_lp_1ghz.rst``
+32     final mix   910        +26.5     0        +11.1     2 edges   0      51,259  ``r11_lp_1ghz.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -82,3 +86,12 @@ before it found none.
 Run 28 rebuilt release 1.0 (28a), release 1.1 (28b) and the grade (28c)
 from one fresh clone with an empty build folder, each with the final DEF of
 the run it repeats (20, 23 and 27).
+
+Runs 29 to 32 are release 1.3's, the grade with gated memory clocks and
+spare cells (``r11_lp_1ghz.rst``). Run 29 ran in a scratch folder with the
+gates alone and no spares. Runs 30 to 32 are ``make lp-layout`` in
+``build/lp``, with ECO hold margins of 12, 15 and 20 ps. Their slacks are
+sign-off's, from runs of its timing checks alone (run 29 with a scratch copy
+of the configuration pointed at its folder), and their cell column counts
+the routed standard cells without taps and fill, spares included.
+

@@ -1450,7 +1450,7 @@ Power in the stepping window   at least 20% below release   sign-off power in th
                                57.44 mW
 Static drop in the stepping    at most 2.5% per rail        sign-off ir in the window
 window                                                      configuration
-Energy of one plain step       reported against release    sign-off power over the step's window
+Energy of one plain step       reported against release     sign-off power over the step's window
                                1.2's 284.9 nJ
 Memory pins from the           50 ps                        own clock check, SS and FF
 registers' mean arrival

@@ -356,3 +356,113 @@ counts it as open.
 The check is seen to fail: ``make eco-mutants-negative`` runs the same list
 against release 1.0's testbench with only the ``ID`` and the script folder of
 revision 2, and 31 mutants survive there.
+
+7. Release 1.3
+==============
+
+7.1 Release runs
+----------------
+
+Release 1.3 is simulated from its patched copy (Specification, section 14.1),
+made from revision 2's copy and ``lp/rtl.patch``. The locked testbench, as
+revision 2's patch leaves it, runs unchanged with all 14 runs (``make
+lp-sim``), and sign-off runs its 12 runs on the RTL, the synthesized netlist
+and the final netlist. The four-state check runs on the patched RTL (``make
+lp-xcheck``). A memory whose enables are low changes nothing, so no run can
+see a gate that is open too often, and a gate that is closed when its port is
+used shows only where a run uses that port in that cycle. The gates are
+therefore checked by the proofs below.
+
+7.2 Proofs
+----------
+
+The proofs of ``make proofs`` on release 1.3 are listed below. Each has a
+negative twin in ``make proofs-negative`` that must fail.
+
+==============================  ============================================  ==================================
+Proof                           Passes when                                   Twin
+==============================  ============================================  ==================================
+Gate flags (``lp_gates.sby``)   on release 1.3's top, with the units cut to   each flag with one term dropped
+                                free inputs, each port enable implies its     (15 twins), all fail
+                                gate's flag in every cycle, for all 14 gates
+Line flag (``lp_gates.sby``)    from a reset, the line memories' enables      part of the twins above
+                                imply the line unit's ``memory_busy``, by
+                                induction
+Top miter (``lp_top.sby``)      with the four memory wrappers black-boxed in  the scan outputs tied, fails
+                                both versions, every output and every common
+                                wrapper input of release 1.3's top equals
+                                revision 2's, by induction
+Wrapper miters                  each wrapper equals revision 2's at its       not run
+(``lp_memory.sby``)             ports while each port enable implies its
+                                flag
+==============================  ============================================  ==================================
+
+The gate is taken as a clock enable in these proofs, which holds while its
+enable meets the gate's setup and hold, and sign-off's timing checks that.
+The wrapper miters did not close. SymbiYosys induction and PDR, Yosys
+``equiv_induct`` (540 s) and ABC ``dsec`` (600 s) reached no depth on the
+256x64 wrapper, and the other sizes were not run, so release 1.3 is not
+proved equal to revision 2 at its ports. The item stands open in
+``signoff/pending`` (``lp-wrappers``). A wrapper of two 2-bit words with the
+same gate was proved equal, and its twin with a free flag failed.
+
+The other direction holds only at the flags' grain. A gate is open in every
+cycle of the phases that its flag names, whether or not the port is used in
+that cycle. ``make lp-gate-measure`` counts both over the workload (345,150
+cycles) with a monitor around the unchanged testbench. No port was used
+with its gate closed. The counts are listed below.
+
+====================  ===========  ===========
+Gate                  Cycles open  Cycles used
+====================  ===========  ===========
+``lu``                23,295       17,379
+``ybase``             4,136        1,430
+``elim``              4,575        2,574
+``coef``              10,523       3,650
+``bstate0`` read      6,800        1,856
+``bstate0`` write     6,656        944
+``bstate1`` read      6,800        1,856
+``bstate1`` write     6,656        944
+``line0``             368          278
+``line1``             380          290
+``node0`` read        27,315       23,235
+``node0`` write       24,879       6,720
+``node1`` read        27,315       8,823
+``node1`` write       24,879       6,756
+====================  ===========  ===========
+
+The measure was not seen to fail on a damaged enable.
+
+7.3 Mutants of the changed lines
+--------------------------------
+
+``make lp-mutants`` applies the mutants of each line that ``lp/rtl.patch``
+adds or changes (``lp/mutants.txt``) to a copy of the patched RTL and runs
+the testbench's runs on each, as for revision 2 (section 6.3). Every term of
+every flag and of ``memory_busy`` is dropped, every flag is stuck at 1 and at
+0, and in each wrapper the gate's enable and test input are stuck, the gate
+is bypassed and a register file's two gates are swapped. The results are
+listed below.
+
+=================================  =======  ==============================================
+Outcome                            Count    Mutants
+=================================  =======  ==============================================
+Caught by the testbench            67
+Proved equivalent, survive         16       each flag and ``memory_busy`` stuck at 1,
+                                            proved by the gate-flag proofs
+Equivalent on reasoning, survive   13       a wrapper's gate enable or test input stuck
+                                            at 1, or its gate bypassed
+Caught by the gate-flag proof      1        the host read term dropped from
+                                            ``node1_read_on``
+Open, survive                      2        ``copy_read`` or ``rx_read`` dropped from
+                                            ``memory_busy``
+=================================  =======  ==============================================
+
+The 16 proved mutants keep each port enable's implication, so the top stays
+equal to revision 2's once the wrappers are. That, and the 13 on reasoning,
+rest on the wrapper miters of section 7.2. No run makes a host read of node
+memory 1 outside the node phases, so only the proof catches the dropped host
+term. The two open mutants are probably redundant (``copy_run`` seems to stay
+high while ``copy_read`` is, and ``rx_read`` to imply ``rx_full``), but the
+gate-flag proof on them was undecided. They stand in ``signoff/pending``
+under ``lp-mutants``, and ``make lp-mutants`` counts them as open.

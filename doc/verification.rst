@@ -399,6 +399,9 @@ Wrapper miters                  each wrapper equals revision 2's at its       no
 
 The gate is taken as a clock enable in these proofs, which holds while its
 enable meets the gate's setup and hold, and sign-off's timing checks that.
+The top miter starts both versions with every flop at zero and steps both
+clocks together, and both of its tops use release 1.3's inject and line
+units, whose only change is the added ``memory_busy`` output.
 The wrapper miters did not close. SymbiYosys induction and PDR, Yosys
 ``equiv_induct`` (540 s) and ABC ``dsec`` (600 s) reached no depth on the
 256x64 wrapper, and the other sizes were not run, so release 1.3 is not

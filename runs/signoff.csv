@@ -29,6 +29,21 @@ emt_solver_1ghz,setup_slack_ns,0.021017
 emt_solver_1ghz,synth_cells,43899
 emt_solver_1ghz,timed_endpoints,47777
 emt_solver_1ghz,wire_length_um,396598
+emt_solver_1ghz_lp,bench_refactor_step_cycles,5236
+emt_solver_1ghz_lp,bench_step_cycles,3943
+emt_solver_1ghz_lp,cell_area_um2,7482.73
+emt_solver_1ghz_lp,core_area_um2,39312.5
+emt_solver_1ghz_lp,die_area_um2,39312.5
+emt_solver_1ghz_lp,excepted_endpoints,18802
+emt_solver_1ghz_lp,exceptions,13
+emt_solver_1ghz_lp,hold_slack_ns,0.011072
+emt_solver_1ghz_lp,max_delays_ns,11
+emt_solver_1ghz_lp,period_ns,1
+emt_solver_1ghz_lp,power_mw,27.8929
+emt_solver_1ghz_lp,setup_slack_ns,0.026538
+emt_solver_1ghz_lp,synth_cells,43935
+emt_solver_1ghz_lp,timed_endpoints,47963
+emt_solver_1ghz_lp,wire_length_um,403443
 emt_solver_rev2,bench_refactor_step_cycles,5236
 emt_solver_rev2,bench_step_cycles,3943
 emt_solver_rev2,cell_area_um2,7253.96

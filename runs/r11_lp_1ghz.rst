@@ -116,3 +116,52 @@ gate. Release 1.2's single edge lay at (54.2, 47.3) um. Detailed routing and
 sign-off's routing and DRC checks are clean. No change was made for it, so
 the project's target of no more than one edge stays missed (section 14.6 of
 the specification).
+
+Run 33
+======
+
+Run 33 rebuilt every release from one fresh clone with an empty build
+folder, beside the lock folder, and ran each release's sign-off target in
+turn: ``make signoff`` (33a) and ``make eco-signoff`` (33b) at commit
+``cea04ab``, then ``make grade-signoff`` (33c), and ``make lp-signoff
+SIGNOFF_FLAGS=--record`` (33d) after pulling commit ``f349a32``, whose
+changes since ``cea04ab`` touch release 1.3's settings, proofs and
+documents alone. The grade's layout was built beside run 33a, and release
+1.3's beside run 33b. The results are listed below.
+
+=====  ============  =====================================  ==============  ===========
+Run    Release       Sign-off                               Final DEF       Time
+=====  ============  =====================================  ==============  ===========
+33a    1.0           SIGNOFF PASS, 29 passed, own checks    ae59f282...     40.6 min
+                     pass
+33b    1.1           SIGNOFF PASS, 30 passed, own checks    022d0182...     33.7 min
+                     pass
+33c    1.2           SIGNOFF PASS, 30 passed, own checks    4118aa23...     30.8 min
+                     pass
+33d    1.3           SIGNOFF PASS, 29 passed (record N/A,   c0bf1413...     34.6 min
+                     written), own checks pass
+=====  ============  =====================================  ==============  ===========
+
+The final DEFs of runs 33a to 33c are the released ones byte for byte, so
+the memory-gate and spare-cell settings and the other changes of the flow
+left releases 1.0 to 1.2 as they were. Run 33d gave run 32's final DEF.
+Release 1.3's sign-off read 27.89 mW on the whole workload, against the
+32.0 mW goal, +26.5 ps of setup at SS and +11.1 ps of hold at FF. Its own
+checks read the clock tree below, against release 1.2's.
+
+==========================  ================  ================
+Figure, SS / FF             Run 33d           Release 1.2
+==========================  ================  ================
+Insertion                   284.9 / 193.3 ps  307.2 / 205.0 ps
+Skew                        56.2 / 43.5 ps    66.2 / 43.8 ps
+Port registers from mean    20.2 / 6.7 ps     13.5 / 9.4 ps
+Latest memory pin           282.3 / 188.6 ps  n/a
+Memory pins from mean       32.9 / 28.2 ps    26.4 ps at SS
+==========================  ================  ================
+
+The gated memory branches kept the skew at SS 10 ps under release 1.2's and
+24 ps under the 80 ps limit, and setup gained 5.5 ps on release 1.2's
++21.0 ps. The memory pins spread further from the registers' mean than in
+release 1.2, because the leaf rule corrects only late arrivals and each
+climb moves a branch by 30 to 40 ps, but they stay within the 50 ps of the
+port registers. The runs' lines are in ``runs/signoff/run33_*.txt``.

@@ -57,6 +57,10 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 30     final mix   910        +26.5     0        +7.2      2 edges   0      49,407  ``r11_lp_1ghz.rst``
 31     final mix   910        +26.5     0        +7.1      2 edges   0      49,561  ``r11_lp_1ghz.rst``
 32     final mix   910        +26.5     0        +11.1     2 edges   0      51,259  ``r11_lp_1ghz.rst``
+33a    clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r11_lp_1ghz.rst``
+33b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r11_lp_1ghz.rst``
+33c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r11_lp_1ghz.rst``
+33d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r11_lp_1ghz.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -94,4 +98,9 @@ gates alone and no spares. Runs 30 to 32 are ``make lp-layout`` in
 sign-off's, from runs of its timing checks alone (run 29 with a scratch copy
 of the configuration pointed at its folder), and their cell column counts
 the routed standard cells without taps and fill, spares included.
+
+Run 33 rebuilt release 1.0 (33a), release 1.1 (33b), the grade (33c) and
+release 1.3 (33d) from one fresh clone with an empty build folder, each with
+the final DEF of the run it repeats (20, 23, 27 and 32), and each ended its
+whole sign-off in SIGNOFF PASS.
 

@@ -1513,3 +1513,44 @@ registers and memory pins at SS and FF, the Vt mix with leakage before and
 after recovery, and the floorplan check with the spares. ``make lp-signoff``
 rebuilds it from a clean checkout and runs the whole sign-off and the own
 checks.
+
+14.9 Results
+------------
+
+Release 1.3's figures against its targets are listed below, from its clean
+build and whole sign-off (run 33d), the window runs on its final DEF and the
+project's own checks. Run 33d ended in SIGNOFF PASS.
+
+=================================  ==================  ================  ================  ==========================
+Target                             Limit               Release 1.2       Release 1.3       Measured by
+=================================  ==================  ================  ================  ==========================
+Power, whole workload              32.0 mW             64.33 mW          27.89 mW          sign-off power
+Power, stepping window             57.44 mW            71.80 mW          50.74 mW          window configuration
+Energy of one plain step           reported            284.9 nJ          199.9 nJ          window configuration
+Static drop, stepping, VDD / VSS   2.5%                2.09%, 2.03%      1.99%, 1.94%      window configuration
+Setup at SS, 5% OCV                0 ps                +21.0 ps          +26.5 ps          sign-off slack
+Hold at SS and FF, both modes      0 ps, 10 ps margin  +11.0 ps          +11.1 ps          sign-off slack
+Clock insertion at SS, FF          350 ps              307.2, 205.0 ps   284.9, 193.3 ps   own clock check
+Clock skew at SS, FF               80 ps               66.2, 43.8 ps     56.2, 43.5 ps     own clock check
+Port registers from mean arrival   50 ps               13.5, 9.4 ps      20.2, 6.7 ps      own clock check
+Memory pins from mean arrival      50 ps               26.4 ps at SS     32.9, 28.2 ps     own clock check
+Worst gate enable, setup at SS     0 ps                n/a               +259.2 ps         ``make lp-gate-paths``
+SLVT, RVT after recovery           at most 35%,        1.8%, 96.7%       1.2%, 97.2%       own Vt check
+                                   at least 30%
+Leakage at TT, cells               reported            37.90 to          31.69 to          own Vt check
+                                                       25.57 uW          22.20 uW
+Utilization at placement           53.5% to 54.5%      54.0%             54.3%             floorplan check
+Global-route overflow              1 edge              1 edge            2 edges           runs table
+Detailed-route and DRC violations  0                   0                 0                 sign-off routing, drc
+Routed standard cells              about 48,000        48,812            51,259            sign-off placement
+=================================  ==================  ================  ================  ==========================
+
+The gates cut the macros' clock power wherever a memory is idle, so the
+whole workload, which is mostly loading, fell to 43% of release 1.2's, and
+the stepping window to 71%. Placement held +53.4 ps at SS with the spares
+counted, and the clock tree's gated branches kept skew and setup better
+than release 1.2's. The sign-off's hold figure needed an ECO hold margin of
+20 ps, which added 1,886 hold buffers, and these with the 528 spares raise
+the routed cells to 51,259. Global routing last reported 2 over-capacity
+edges before none, one more than the target, and that target stays missed
+(``signoff/pending``, ``lp-overflow``).

@@ -299,3 +299,28 @@ the scatter-add's delayed write included. The first cycle after a gate opens
 is served, in reset the flags fall and the gates close, and in shift the test
 input runs the macro clocks as before. The 14 gates and about 490 spare cells fit
 within the 200 um2 left under 54.5%.
+
+6.3 Results
+-----------
+
+Every check named above has run on release 1.3. The results come from its
+clean build and whole sign-off (run 33d), the window runs on its final DEF
+and the project's own checks.
+
+=====  =====================================================================  ========
+ID     Result                                                                 Status
+=====  =====================================================================  ========
+P1     release 1.2 split by class, macro and unit (spec 14.2); release 1.3    pass
+       draws 27.89 mW on the whole workload against the 32.0 mW goal
+P2     insertion 284.9 and 193.3 ps, skew 56.2 and 43.5 ps, memory pins       pass
+       32.9 and 28.2 ps from the mean at SS and FF; releases 1.0 to 1.2
+       rebuilt with their released final DEFs (runs 33a to 33c)
+P3     stepping window 50.74 mW against release 1.2's 71.80 mW (29.3%         pass
+       lower), drop 1.99% and 1.94% there; one plain step 199.9 nJ against
+       284.9 nJ
+P4     every gate enable starts at a register, worst setup +259.2 ps at SS    pass
+       and hold +65.7 ps at FF (``make lp-gate-paths``); sign-off's slack
+       check passes
+P5     spare flops on the chains: the scan flush passes on all eight          pass
+       chains, the clock and floorplan checks pass with 528 spares counted
+=====  =====================================================================  ========

@@ -624,3 +624,156 @@ functional constraints are ``func.sdc`` there, a copy of
 checks of section 10.2 on them, the models within 0.81 ps of the block's own
 timing, and ``make grade-views-check-negative`` saw each check fail on its
 damaged copy.
+
+15. Release 1.3
+===============
+
+15.1 What differs at chip level
+-------------------------------
+
+Release 1.3 is the 1.0 GHz grade with gated memory clocks and spare cells
+(Specification, section 14). Nothing changes at the pins. The outline, every
+pin's layer, place and size, the pin order, the supply pins and straps and the
+keep-outs are release 1.2's, as its sign-off holds against release 1.2's
+final DEF, so an instance of release 1.3 can replace an instance of release
+1.2 without a change to the chip's wiring, grid or floorplan. The ``ID``,
+``STATUS`` bits, registers, cycle counts and port behaviour are revision 2's,
+and the clocks, constraints and port budgets are the grade's (section 14.2).
+
+15.2 Power
+----------
+
+The power of both releases by class is listed below, over the whole
+workload, the stepping window and one plain step (Specification, section
+14.7). Release 1.3's figures come from run 33d and the window runs on its
+final DEF, release 1.2's from the baseline runs on run 28c's.
+
+=============  ===========  ===========  ===========  ===========  ===========  ===========
+Class          Whole, 1.2   Whole, 1.3   Steps, 1.2   Steps, 1.3   Plain, 1.2   Plain, 1.3
+=============  ===========  ===========  ===========  ===========  ===========  ===========
+Clock          1.131        1.057        2.607        2.724        2.657        2.818
+Sequential     1.203        1.267        4.969        5.036        5.236        5.305
+Combinational  0.205        0.207        2.206        2.259        2.357        2.416
+Macro          61.788       25.362       62.015       40.719       62.017       40.164
+Total, mW      64.327       27.893       71.797       50.738       72.266       50.703
+=============  ===========  ===========  ===========  ===========  ===========  ===========
+
+The macro class holds the locked macro power of 22.82 mW, which no gate
+removes, the macros' clock pins and their leakage. Over the whole workload
+the gates cut the power by 57%, because the memories' clocks stop
+between host accesses during loading. In the stepping window they cut it by
+29.3%, to 50.74 mW against the limit of 57.44 mW, because a memory's clock
+runs only in the phases whose units may use it. One plain step takes
+199.9 nJ against release 1.2's 284.9 nJ. The standard cells draw slightly
+more than in release 1.2, for the gates, their leaf buffers and the hold
+buffers of the ECO stage.
+
+15.3 Drop
+---------
+
+After gating, the whole run's average power lies far below the stepping
+power, so the drop at the stepping power is the figure to use at chip level.
+The drops are listed below, each at the power of its window.
+
+==================  ===============  ===============
+Window              VDD              VSS
+==================  ===============  ===============
+Whole workload      0.62%, 4.3 mV    0.60%, 4.2 mV
+Stepping            1.99%, 14.0 mV   1.94%, 13.6 mV
+Plain step          2.00%, 14.0 mV   1.95%, 13.6 mV
+==================  ===============  ===============
+
+The worst drop lies at ``u_node_mem1`` on VDD and ``u_node_mem0`` on VSS, as
+in release 1.2, whose stepping drop was 2.09% and 2.03%. The node memories'
+clocks run through most of a step, so gating lowers the stepping drop
+little, while over the whole workload, where they are mostly stopped, it
+falls to 0.62%. The memories' power rests on their typical views, and these
+figures are estimates (section 11).
+
+15.4 Clock
+----------
+
+Each memory clock pin is driven through a gate and the memory's leaf buffer
+(Specification, sections 14.3 and 14.4). The gates open only in the phases
+that may use their port and in the cycle of a host access to it, and in scan
+shift ``scan_en`` opens all of them. The figures of the tree at each corner
+are listed below (run 33d).
+
+=============================  ===========  ===========
+Figure                         SS           FF
+=============================  ===========  ===========
+Insertion delay, latest sink   284.9 ps     193.3 ps
+Skew over all sinks            56.2 ps      43.5 ps
+Port registers from the mean   20.2 ps      6.7 ps
+Memory pins from the mean      32.9 ps      28.2 ps
+=============================  ===========  ===========
+
+The mean clock arrival at the registers is 242.0 ps at SS and 165.3 ps at
+FF, within 2 ps of release 1.2's 240.2 and 165.8 ps, so a top that balances
+its tree against release 1.2 needs no change.
+
+15.5 Spare cells
+----------------
+
+The base carries 48 groups of spare cells on a 20 um grid over the
+standard-cell rows, 528 cells in all (Specification, section 14.5). Each group
+holds an ``SDFHx1`` scan flop on a chain with D tied, two ``INVx1``, one
+each of ``BUFx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``,
+``XOR2x1`` and ``AO22x1``, and a ``TIELOx1`` that ties the group's inputs.
+All are RVT, outputs are open, and the instances are named
+``spare_NN_KIND`` (for example ``spare_07_nand2``). A metal-only change
+disconnects the tie from the inputs it needs and wires the cells in. The
+groups' lower left corners are listed below, in um from the die's origin.
+
+============  =======  =======  ============  =======  =======  ============  =======  =======  ============  =======  =======
+Group         x (um)   y (um)   Group         x (um)   y (um)   Group         x (um)   y (um)   Group         x (um)   y (um)
+============  =======  =======  ============  =======  =======  ============  =======  =======  ============  =======  =======
+``spare_00``      7.6     12.7  ``spare_01``     27.6     12.7  ``spare_02``     67.6     12.7  ``spare_03``     27.6     32.7
+``spare_04``     67.6     32.7  ``spare_05``     27.6     52.6  ``spare_06``     67.6     52.6  ``spare_07``     27.6     72.6
+``spare_08``     47.6     72.6  ``spare_09``     67.6     72.9  ``spare_10``     27.6     92.6  ``spare_11``     47.6     92.6
+``spare_12``     67.6     92.9  ``spare_13``     27.6    112.6  ``spare_14``     47.6    112.6  ``spare_15``     67.6    112.6
+``spare_16``     27.6    132.8  ``spare_17``     47.6    132.8  ``spare_18``     67.6    132.8  ``spare_19``     27.6    152.8
+``spare_20``     47.6    152.8  ``spare_21``     67.6    152.8  ``spare_22``      7.6    172.8  ``spare_23``     27.6    172.8
+``spare_24``     47.6    172.8  ``spare_25``     67.6    172.8  ``spare_26``     87.6    172.8  ``spare_27``    107.6    172.8
+``spare_28``    127.6    172.8  ``spare_29``    147.6    172.8  ``spare_30``      7.6    192.8  ``spare_31``     27.6    192.8
+``spare_32``     47.6    192.8  ``spare_33``     67.6    192.8  ``spare_34``     87.6    192.8  ``spare_35``    107.6    192.8
+``spare_36``    127.6    192.8  ``spare_37``    147.6    192.8  ``spare_38``      7.6    212.8  ``spare_39``     27.6    212.8
+``spare_40``     47.6    212.8  ``spare_41``     67.6    212.8  ``spare_42``    109.4    212.8  ``spare_43``      7.6    232.7
+``spare_44``     27.6    232.7  ``spare_45``     47.6    232.7  ``spare_46``     67.6    232.7  ``spare_47``    109.4    232.7
+============  =======  =======  ============  =======  =======  ============  =======  =======  ============  =======  =======
+
+15.6 Port timing of the models
+------------------------------
+
+Release 1.3's models were compared with release 1.2's, each table read at a
+20 ps transition and a 5 fF load (``make lp-models``). The moves by port
+group are listed below, as the range of each pin's largest move. A negative
+move is a shorter delay or a smaller setup need.
+
+=====================  =======================  ======================  ======================
+Ports                  Table                    SS                      FF
+=====================  =======================  ======================  ======================
+``src_data``           setup                    -123.5 to +156.4 ps     -49.7 to +55.7 ps
+``lx_rx_data``         setup                    -58.9 to +14.5 ps       -25.9 to +5.2 ps
+``lx_tx_data``         clock to output          -35.9 to +42.8 ps       -14.7 to +16.7 ps
+``vout_data``          clock to output          -32.2 to +72.6 ps       -13.7 to +43.5 ps
+``step_`` outputs      clock to output          +101.8 to +147.1 ps     +43.8 to +63.6 ps
+``sw_state``           setup                    -32.5 to -6.3 ps        -16.4 to -3.9 ps
+``reg_`` and ``cfg_``  either                   -64.9 to +46.7 ps       -26.9 to +18.7 ps
+=====================  =======================  ======================  ======================
+
+The layout is new, so every port moves, but every port path still meets its
+budget in sign-off. A top that timed the block with release 1.2's models
+must read release 1.3's.
+
+15.7 Views
+----------
+
+Release 1.3's views are built by ``make lp-views`` into ``build/lp/views/``,
+beside those of releases 1.0 to 1.2, with the contents of section 10.1.
+Its functional constraints are ``func.sdc`` there, a copy of
+``constraints/func_1ghz.sdc``. ``make lp-views-check`` passed all four checks
+of section 10.2 on them, on the database of run 33d, the models within
+0.31 ps of the block's own timing, and ``make lp-views-check-negative`` saw
+each check fail on its damaged copy.
+

@@ -774,6 +774,6 @@ beside those of releases 1.0 to 1.2, with the contents of section 10.1.
 Its functional constraints are ``func.sdc`` there, a copy of
 ``constraints/func_1ghz.sdc``. ``make lp-views-check`` passed all four checks
 of section 10.2 on them, on the database of run 33d, the models within
-0.31 ps of the block's own timing, and ``make lp-views-check-negative`` saw
+0.84 ps of the block's own timing, and ``make lp-views-check-negative`` saw
 each check fail on its damaged copy.
 

@@ -56,9 +56,9 @@ lp-xcheck: lp-src
 # from a register at the mean clock arrival, which the capture flop trails
 # by 32 ps at FF, and the router's repair read the path at 15 ps or more.
 LP_SPARES   ?= 1
-LP_SETTINGS := $(subst FLOW_ECO_HOLD_MARGIN=12,FLOW_ECO_HOLD_MARGIN=20, \
+LP_SETTINGS := $(filter-out FLOW_ECO_HOLD_MARGIN=%, \
                  $(subst $(GRADE_OUT),$(LP_OUT),$(subst $(ECO_SRC),$(LP_SRC),$(GRADE_SETTINGS)))) \
-               FLOW_MEMORY_GATES=1 FLOW_SPARES=$(filter 1,$(LP_SPARES))
+               FLOW_ECO_HOLD_MARGIN=20 FLOW_MEMORY_GATES=1 FLOW_SPARES=$(filter 1,$(LP_SPARES))
 
 LP_MAKE = $(MAKE) --no-print-directory $(LP_SETTINGS)
 

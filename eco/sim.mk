@@ -21,13 +21,17 @@ ECO_RELEASED_ARGS = $(foreach run,$(TB_RUNS),$(TB_ARGS_$(run))|)
 # The copy is remade whenever a copied file or a patch changes, so its
 # design.json stands for all of its files. The file lists are expanded when
 # the recipe runs, after the copy exists.
+# A patched copy's bench under a top module of its own: the top, the build
+# folder, the copy, files added after the bench's and the build's jobs
+copy_bench = $(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(5) \
+    --top-module $(1) --Mdir $(2)/obj -o $(1) \
+    $(sort $(wildcard $(3)/tb/models/*.v)) $(sort $(wildcard $(3)/rtl/*.v)) \
+    $(3)/tb/emt_solver_tb.sv $(sort $(wildcard $(3)/tb/tb_*.sv)) $(4) \
+    > $(2)/build.log 2>&1 || { tail -40 $(2)/build.log; exit 1; }
+
 $(ECO_BIN): $(ECO_SRC)/design.json eco/sim.mk
 	@mkdir -p $(ECO_SIM)
-	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
-	    --top-module emt_solver_tb --Mdir $(ECO_SIM)/obj -o emt_solver_tb \
-	    $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(sort $(wildcard $(ECO_SRC)/rtl/*.v)) \
-	    $(ECO_SRC)/tb/emt_solver_tb.sv $(sort $(wildcard $(ECO_SRC)/tb/tb_*.sv)) \
-	    > $(ECO_SIM)/build.log 2>&1 || { tail -40 $(ECO_SIM)/build.log; exit 1; }
+	$(call copy_bench,emt_solver_tb,$(ECO_SIM),$(ECO_SRC),,2)
 
 # ----------------------------------------------------------------------------
 # Runs

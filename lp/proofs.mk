@@ -116,11 +116,7 @@ LP_MEASURE_JOBS ?= 2
 
 lp-gate-measure: lp-src lp/gate_measure.sv
 	@mkdir -p $(LP_MEASURE)
-	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(LP_MEASURE_JOBS) \
-	    --top-module gate_measure --Mdir $(LP_MEASURE)/obj -o gate_measure \
-	    $(sort $(wildcard $(LP_SRC)/tb/models/*.v)) $(sort $(wildcard $(LP_SRC)/rtl/*.v)) \
-	    $(LP_SRC)/tb/emt_solver_tb.sv $(sort $(wildcard $(LP_SRC)/tb/tb_*.sv)) lp/gate_measure.sv \
-	    > $(LP_MEASURE)/build.log 2>&1 || { tail -40 $(LP_MEASURE)/build.log; exit 1; }
+	$(call copy_bench,gate_measure,$(LP_MEASURE),$(LP_SRC),lp/gate_measure.sv,$(LP_MEASURE_JOBS))
 	$(LP_MEASURE)/obj/gate_measure $(TB_ARGS_workload) +period_ns=$(TB_PERIOD_NS) \
 	    > $(LP_MEASURE)/workload.log 2>&1 < /dev/null
 	@grep -v '^- ' $(LP_MEASURE)/workload.log | grep -q '^BENCH PASS' \

@@ -18,11 +18,7 @@ WINDOWS_CONFIGS := steps=signoff/emt_solver_1ghz_steps.toml \
 # lists are expanded when the recipe runs, after the copy exists.
 $(WINDOWS_BIN): $(ECO_SRC)/design.json lp/windows_tb.sv lp/windows.mk
 	@mkdir -p $(WINDOWS_OUT)
-	$(VERILATE) --binary --timing -Wno-fatal --timescale 1ns/1ps -j 2 \
-	    --top-module windows_tb --Mdir $(WINDOWS_OUT)/obj -o windows_tb \
-	    $(sort $(wildcard $(ECO_SRC)/tb/models/*.v)) $(sort $(wildcard $(ECO_SRC)/rtl/*.v)) \
-	    $(ECO_SRC)/tb/emt_solver_tb.sv $(sort $(wildcard $(ECO_SRC)/tb/tb_*.sv)) lp/windows_tb.sv \
-	    > $(WINDOWS_OUT)/build.log 2>&1 || { tail -40 $(WINDOWS_OUT)/build.log; exit 1; }
+	$(call copy_bench,windows_tb,$(WINDOWS_OUT),$(ECO_SRC),lp/windows_tb.sv,2)
 
 WINDOWS_RUN = python3 lp/windows.py --design $(GRADE_OUT)/design.json --bench $(WINDOWS_BIN) \
                   --out $(WINDOWS_OUT)

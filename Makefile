@@ -22,6 +22,7 @@ include tests/proofs/proofs.mk
 include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
+include rev3/rev3.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

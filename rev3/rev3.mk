@@ -58,3 +58,93 @@ include rev3/sim.mk
 
 # Mask comparison against release 1.3
 include rev3/masks.mk
+
+# ============================================================================
+# Spare map
+# ============================================================================
+
+# The map is committed. Its generator must still write it, byte for byte,
+# from the delta netlist and release 1.3's final database.
+REV3_DELTA  := rev3/delta.txt
+REV3_MAP    := rev3/spare_map.txt
+REV3_SCRIPT := rev3/delta.tcl
+
+$(REV3_OUT)/spare_map.txt: $(REV3_DELTA) $(REV3_SCRIPT) rev3/spare_map.tcl $(LP_FLOW)/final.odb
+	@mkdir -p $(REV3_OUT)
+	cd $(REV3_OUT) && REV3_DIR=$(CURDIR)/rev3 REV3_DELTA=$(CURDIR)/$(REV3_DELTA) REV3_MAP=$(abspath $@).new \
+	FLOW_DB=$(abspath $(LP_FLOW))/final.odb $(PNR) $(CURDIR)/rev3/spare_map.tcl > spare_map.log 2>&1 \
+	|| { rm -f $@.new; tail -20 spare_map.log; exit 1; }
+	mv $@.new $@
+
+.PHONY: rev3-map
+rev3-map: $(REV3_OUT)/spare_map.txt
+	diff $(REV3_MAP) $< && echo "rev3-map: the committed map is the generator's"
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+# Release 1.3's final-mix database is the start. Each stage is redone when
+# the content of its inputs changes; the layout scripts and constraints are
+# the release's.
+REV3_START  := $(LP_FLOW)/final.odb
+REV3_COMMON := flow/setup.tcl flow/kit_views.tcl flow/supply.tcl $(GRADE_SDC) $(FLOW_SHIFT) rev3/rev3.mk
+
+define rev3_stage
+$(REV3_FLOW)/$(1).sum: flow_always | $(REV3_FLOW) $(2) $(3)
+	@$$(call content_sum,$(2) $(REV3_COMMON) $(3),$(1))
+
+$(REV3_FLOW)/$(1).odb: $(REV3_FLOW)/$(1).sum
+	cd $(REV3_FLOW) && \
+	FLOW_DIR=$(FLOW_DIR) REV3_DIR=$(CURDIR)/rev3 REV3_OUT=$(abspath $(REV3_FLOW)) REV3_STAGE=$(1) \
+	REV3_DELTA=$(CURDIR)/$(REV3_DELTA) REV3_MAP=$(CURDIR)/$(REV3_MAP) \
+	FLOW_SDC=$(CURDIR)/$(GRADE_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) FLOW_TREE_BUILT=1 \
+	FLOW_DB=$(abspath $(3)) \
+	$(PNR) $(CURDIR)/rev3/$(1).tcl > $(1).log 2>&1 \
+	|| { rm -f $(1).odb; tail -20 $(1).log; exit 1; }
+endef
+
+$(REV3_FLOW):
+	mkdir -p $@
+
+$(eval $(call rev3_stage,patch,rev3/patch.tcl $(REV3_SCRIPT) $(REV3_DELTA) $(REV3_MAP),$(REV3_START)))
+$(eval $(call rev3_stage,route,rev3/route.tcl,$(REV3_FLOW)/patch.odb))
+
+.PHONY: rev3-patch rev3-route
+rev3-patch: $(REV3_FLOW)/patch.odb
+rev3-route: $(REV3_FLOW)/route.odb
+
+# ============================================================================
+# Final views and GDS
+# ============================================================================
+
+$(REV3_FLOW)/final.sum: flow_always | $(REV3_FLOW)/route.odb
+	@$(call content_sum,$(REV3_FLOW)/route.odb,route)
+
+$(REV3_FLOW)/final.odb: $(REV3_FLOW)/final.sum
+	for kind in odb def v; do cp -f $(REV3_FLOW)/route.$$kind $(REV3_FLOW)/final.$$kind; done
+
+$(REV3_FLOW)/final.def $(REV3_FLOW)/final.v: $(REV3_FLOW)/final.odb ;
+
+# KLayout finds the LEFs of a .lyt from the DEF's folder.
+$(REV3_FLOW)/klayout.lyt: flow/flow.mk | $(REV3_FLOW)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --output $@ --lef-files $(FLOW_LEFS) --reference-dir $(REV3_FLOW)
+
+$(REV3_FLOW)/final.gds: $(REV3_FLOW)/final.def $(REV3_FLOW)/klayout.lyt
+	cd $(REV3_FLOW) && GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=$(FLOW_TOP) \
+	    -rd in_def=final.def -rd in_files="$(FLOW_GDS)" -rd seal_file="" -rd layer_map="" \
+	    -rd tech_file=klayout.lyt -rd out_file=final_stream.gds \
+	    -r $(FLOW_HOME)/util/def2stream.py > final_gds.log 2>&1 \
+	    || { tail -20 final_gds.log; rm -f final_stream.gds; exit 1; }
+	mv -f $(REV3_FLOW)/final_stream.gds $@
+
+# The used spares and the changed nets alone, over the macros
+$(REV3_FLOW)/rev3.png: $(REV3_FLOW)/final.odb eco/picture.tcl
+	cd $(REV3_FLOW) && PICTURE_DEF=$(abspath $(REV3_FLOW))/final.def PICTURE_PNG=$(abspath $@) \
+	PICTURE_CELLS=$(abspath $(REV3_FLOW))/patch_cells.txt PICTURE_NETS=$(abspath $(REV3_FLOW))/patch_nets.txt \
+	PICTURE_RESOLUTION=0.2 QT_QPA_PLATFORM=offscreen \
+	$(PICTURE) $(CURDIR)/eco/picture.tcl > rev3_picture.log 2>&1
+
+.PHONY: rev3-layout
+rev3-layout: $(REV3_FLOW)/final.gds $(REV3_FLOW)/rev3.png

@@ -1,0 +1,144 @@
+# ============================================================================
+# spare_map.tcl : spare cells for the delta's gates, by distance
+# ============================================================================
+
+read_db $::env(FLOW_DB)
+source $::env(REV3_DIR)/delta.tcl
+
+set block  [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+lassign [read_delta $::env(REV3_DELTA)] gates moves
+
+# ============================================================================
+# Free spares
+# ============================================================================
+
+# A spare is free while every input sits on its group's tie net.
+set free {}
+foreach inst [$block getInsts] {
+    set kind [spare_kind [$inst getName]]
+    if {$kind eq "" || [lindex $kind 1] eq "tie"} continue
+    set group [lindex $kind 0]
+    set used 0
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne "spare_${group}_low"} { set used 1 }
+    }
+    if {!$used} { dict lappend free [lindex $kind 1] $inst }
+}
+
+# ============================================================================
+# Anchors
+# ============================================================================
+
+# A released net is found where its driver stands, a released pin where its
+# cell stands. A new net is found at the spares already chosen for the
+# gates on it.
+proc released_point {name} {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} { error "spare_map: release 1.3 has no net $name" }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [centre_of [$iterm getInst]] }
+    }
+    error "spare_map: net $name has no driving cell"
+}
+
+set net_gates [dict create]
+foreach gate $gates {
+    dict for {pin net} [dict get $gate pins] {
+        if {[is_new_net $net]} { dict lappend net_gates $net [dict get $gate name] }
+    }
+}
+set move_points [dict create]
+foreach move $moves {
+    lassign $move path net
+    dict lappend move_points $net [centre_of [[released_pin $block $path] getInst]]
+}
+
+proc anchors {gate chosen} {
+    set points {}
+    dict for {pin net} [dict get $gate pins] {
+        if {![is_new_net $net]} {
+            lappend points [released_point $net]
+            continue
+        }
+        if {[dict exists $::move_points $net]} {
+            lappend points {*}[dict get $::move_points $net]
+        }
+        foreach other [dict get $::net_gates $net] {
+            if {$other ne [dict get $gate name] && [dict exists $chosen $other]} {
+                lappend points [centre_of [dict get $chosen $other]]
+            }
+        }
+    }
+    return $points
+}
+
+# ============================================================================
+# Assignment
+# ============================================================================
+
+# Gates with the most known neighbours go first; each takes the free spare of
+# its kind nearest to the mean of its anchors.
+set chosen [dict create]
+set rows {}
+while {[dict size $chosen] < [llength $gates]} {
+    set best ""
+    foreach gate $gates {
+        if {[dict exists $chosen [dict get $gate name]]} continue
+        set count [llength [anchors $gate $chosen]]
+        if {$best eq "" || $count > [lindex $best 1]} { set best [list $gate $count] }
+    }
+    lassign $best gate count
+    set name [dict get $gate name]
+    set kind [dict get $gate kind]
+    if {$count == 0} { error "spare_map: gate $name has no anchor" }
+
+    set points [anchors $gate $chosen]
+    set x 0
+    set y 0
+    foreach point $points {
+        set x [expr {$x + [lindex $point 0]}]
+        set y [expr {$y + [lindex $point 1]}]
+    }
+    set x [expr {$x / double([llength $points])}]
+    set y [expr {$y / double([llength $points])}]
+
+    if {![dict exists $free $kind] || ![llength [dict get $free $kind]]} {
+        error "spare_map: no free spare of kind $kind for $name"
+    }
+    set nearest ""
+    foreach inst [dict get $free $kind] {
+        lassign [centre_of $inst] sx sy
+        set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} { set nearest [list $inst $distance] }
+    }
+    lassign $nearest inst distance
+    dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+    dict set chosen $name $inst
+    lappend rows [list $name $kind [$inst getName] [expr {$x / $micron}] [expr {$y / $micron}] \
+        [expr {$distance / double($micron)}]]
+}
+
+# ============================================================================
+# Map
+# ============================================================================
+
+set flops 0
+foreach row $rows { if {[lindex $row 1] eq "flop"} { incr flops } }
+
+set map [open $::env(REV3_MAP) w]
+puts $map "# Generated by rev3/spare_map.tcl from rev3/delta.txt on release 1.3's final"
+puts $map "# database; do not edit. Distance is from the mean of the gate's anchors"
+puts $map "# to the spare's centre, in um."
+puts $map [format "# %d gates on %d spares, %d of them flops" [llength $rows] [llength $rows] $flops]
+puts $map ""
+puts $map [format "%-16s %-6s %-16s %9s %9s %9s" gate kind spare anchor_x anchor_y distance]
+foreach row $rows {
+    lassign $row name kind spare x y distance
+    puts $map [format "%-16s %-6s %-16s %9.3f %9.3f %9.3f" $name $kind $spare $x $y $distance]
+}
+close $map
+puts "spare_map: [llength $rows] gates mapped, $flops flops"

@@ -4,7 +4,7 @@
 
 REV3_OUT     := $(BUILD)/rev3
 REV3_SRC     := $(REV3_OUT)/src
-REV3_FLOW    := $(REV3_OUT)/flow
+REV3_FLOW    := $(REV3_OUT)/eco
 REV3_SIGNOFF := $(BUILD)/signoff/emt_solver_1ghz_rev3
 
 # Revision 2's patches, release 1.3's gates, then revision 3's own
@@ -43,9 +43,9 @@ rev3-xcheck: rev3-src
 # Synthesis of the patched RTL
 # ============================================================================
 
-# Release 1.3's settings in this folder. Only synthesis runs here: the
-# netlist is the reference of the equivalence check, and the layout is the
-# ECO on release 1.3's database below.
+# Release 1.3's settings in this folder. Only synthesis runs in its flow
+# folder: the netlist is the reference of the equivalence check, and the
+# layout is the ECO on release 1.3's database in a folder of its own below.
 REV3_SETTINGS := $(subst $(LP_OUT),$(REV3_OUT),$(subst $(LP_SRC),$(REV3_SRC),$(LP_SETTINGS)))
 REV3_MAKE      = $(MAKE) --no-print-directory $(REV3_SETTINGS)
 
@@ -148,3 +148,78 @@ $(REV3_FLOW)/rev3.png: $(REV3_FLOW)/final.odb eco/picture.tcl
 
 .PHONY: rev3-layout
 rev3-layout: $(REV3_FLOW)/final.gds $(REV3_FLOW)/rev3.png
+
+# ============================================================================
+# Sign-off of revision 3
+# ============================================================================
+
+# The whole sign-off of the ECO layout, then the own checks on it: the scan
+# flush of the ECO netlist, the clock tree with the sign-off run's slow
+# parasitics, the Vt mix against release 1.3's recovery input, the
+# four-state check of the patched RTL, release 1.3's floorplan check (the
+# ECO moves no cell, so its placed view is release 1.3's) and the spares
+# used and left.
+REV3_CHECK_VARS = CHECK_DEF=$(REV3_FLOW)/final.def VT_DEF=$(REV3_FLOW)/final.def \
+                  VT_BEFORE_DEF=$(LP_FLOW)/finish.def SCAN_NETLIST=$(REV3_FLOW)/final.v \
+                  CLOCK_SPEF=$(REV3_SIGNOFF)/parasitics/SS.spef
+
+.PHONY: rev3-signoff rev3-checks rev3-check-spares rev3-check-spares-negative
+rev3-signoff: rev3-src rev3-synth lp-layout rev3-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/emt_solver_1ghz_rev3.toml -j 8 --out $(REV3_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory rev3-checks || status=1; \
+	exit $$status
+
+rev3-checks: rev3-src
+	@status=0; \
+	$(REV3_MAKE) -k $(REV3_CHECK_VARS) check-scan check-clock check-vt || status=1; \
+	$(MAKE) --no-print-directory rev3-xcheck || status=1; \
+	$(LP_MAKE) check_floorplan || status=1; \
+	$(MAKE) --no-print-directory rev3-check-spares || status=1; \
+	exit $$status
+
+# At most 48 spares and 4 spare flops, exactly those of the map, in their
+# released places, each flop still on its clock and chain
+rev3-check-spares: $(REV3_FLOW)/final.def
+	python3 rev3/check_spares.py --base $(LP_FLOW)/final.def --eco $(REV3_FLOW)/final.def \
+	    --map $(REV3_MAP) > $(REV3_OUT)/spares.txt || { cat $(REV3_OUT)/spares.txt; exit 1; }
+	cat $(REV3_OUT)/spares.txt
+
+# Release 1.3's own DEF in place of the ECO's uses none of the mapped spares,
+# so the check must fail on it.
+rev3-check-spares-negative:
+	@if python3 rev3/check_spares.py --base $(LP_FLOW)/final.def --eco $(LP_FLOW)/final.def \
+	    --map $(REV3_MAP) > $(REV3_OUT)/spares_negative.txt; then \
+	    echo "rev3-check-spares-negative: FAIL, release 1.3's DEF passed"; exit 1; fi; \
+	grep MISS $(REV3_OUT)/spares_negative.txt; \
+	echo "rev3-check-spares-negative: PASS, the check fails on release 1.3's DEF"
+
+# ============================================================================
+# Hand-off views of revision 3
+# ============================================================================
+
+# The release's view rules on the ECO database. The Vt report compares
+# release 1.3's recovery input with the ECO database, since the ECO itself
+# does no recovery. The view checks compare with the netlist and DEF that
+# revision 3's sign-off read.
+REV3_VIEW_VARS = VIEWS_DB=$(REV3_FLOW)/final.odb VIEWS_GDS=$(REV3_FLOW)/final.gds \
+                 VIEWS_VT_INPUT=$(LP_FLOW)/vt_input.odb VIEWS_SIGNED_DEF=$(REV3_FLOW)/final.def \
+                 VIEWS_SIGNED_NETLIST=$(REV3_SIGNOFF)/layout/final.v
+
+.PHONY: rev3-views rev3-views-check rev3-views-check-negative rev3-models
+rev3-views: rev3-layout
+	$(REV3_MAKE) $(REV3_VIEW_VARS) views
+
+rev3-views-check: rev3-src
+	$(REV3_MAKE) $(REV3_VIEW_VARS) views-check
+
+rev3-views-check-negative: rev3-src
+	$(REV3_MAKE) $(REV3_VIEW_VARS) views-check-negative
+
+# Port timing of revision 3's models against release 1.3's
+rev3-models: rev3-views lp-views
+	@for corner in $(VIEWS_CORNERS); do \
+	    python3 eco/compare_models.py $(LP_OUT)/views/$(FLOW_TOP)_$$corner.lib \
+	        $(REV3_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(REV3_OUT)/views/models_$$corner.txt || exit 1; \
+	    echo "== $$corner"; head -12 $(REV3_OUT)/views/models_$$corner.txt; \
+	done

@@ -223,3 +223,20 @@ rev3-models: rev3-views lp-views
 	        $(REV3_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(REV3_OUT)/views/models_$$corner.txt || exit 1; \
 	    echo "== $$corner"; head -12 $(REV3_OUT)/views/models_$$corner.txt; \
 	done
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+# Sign-off's bench, coverage and mutants on the patched copy, and the early
+# check of the patched RTL's synthesized netlist, which also compares the
+# lock. CI does not build release 1.3's routed database, so the layout of
+# revision 3 is judged only by the whole sign-off.
+.PHONY: rev3-bench rev3-early
+rev3-bench: rev3-src
+	$(SIGNOFF) run signoff/emt_solver_1ghz_rev3.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/ci/signoff_rev3
+
+rev3-early: rev3-synth
+	$(SIGNOFF) run signoff/emt_solver_1ghz_rev3.toml --early $(REV3_OUT)/flow/synth.v -j $(THREADS) \
+	    --out $(BUILD)/ci/early_rev3

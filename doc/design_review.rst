@@ -324,3 +324,68 @@ P4     every gate enable starts at a register, worst setup +259.2 ps at SS    pa
 P5     spare flops on the chains: the scan flush passes on all eight          pass
        chains, the clock and floorplan checks pass with 528 spares counted
 =====  =====================================================================  ========
+
+7. Revision 3 by metal-only ECO
+===============================
+
+7.1 Scope
+---------
+
+Revision 3 adds the read-only register ``LAST_WAITS`` (``0x000A``), which
+keeps whether the last step waited on a neighbor, and raises the ``ID`` to
+``0x454D5403``. It is made in release 1.3's spare cells by a metal-only ECO
+and released as 1.4. The plan of release 1.4 (Specification, section 15) was
+read against the requirements and the released design by one reviewer who
+had no part in it. The cases worked through were a host read of the new
+register around the next ``step_start``, a refused step between two reads,
+the fan-in of the read data against the spare groups, and the new flops under
+scan, both resets and the crossing rules. Each finding below was shown with
+its failing case, and the plan was fixed.
+
+7.2 Findings
+------------
+
+The findings of revision 3 are listed below, in the columns of section 2.
+
+=====  ========  ======================================================  ======================================================  ===========================================
+ID     Severity  Failing case                                            Fix, or reason for none                                 Test or run
+=====  ========  ======================================================  ======================================================  ===========================================
+M1     high      The draft cleared the flags in the cycle that accepts   An accepted step clears the flags when it leaves its    bench runs of revision 3 with
+                 a step. A read of ``0x000A`` that the core begins       hold, in its first cycle of line copy, once an access   ``step_start`` 2 and 3 cycles after a read
+                 after ``step_done`` is captured in its read state up    that the core had begun has finished. A refused step    of ``0x000A`` begins, after a step that
+                 to three cycles later, and acceptance does not wait     clears them with ``step_error``, when ``LAST_CYCLES``   waited; a refused step between two reads
+                 for the access, only the hold does. Under a scheduler   is rewritten. The interface specification gives the
+                 that raises ``step_start`` 2 or 3 cycles after          case among the requests that meet (interface sections
+                 ``step_done`` the read returns 0 for every step that    4.5 and 7).
+                 waited, while ``LAST_CYCLES`` read in the same place
+                 returns the last step's count.
+M2     high      The draft took revision 2's ECO method, which copies    The change is a committed delta netlist on the          sign-off frozen (0 cells added, moved or
+                 the fan-in cone of each differing point. The cone of a  released nets, in the spare kinds only (INV, BUF,       resized) and sign-off equivalence of the
+                 ``core_rdata`` bit is the whole read multiplexer. The   NAND2, NOR2, AOI21, OAI21, XOR2, AO22 and SDFHx1). An   revision 3 configuration; spares used, from
+                 128-entry row table alone takes about 250 cells a       OR term at the D of each ``core_rdata`` bit is          the map
+                 bit, and with the ``LINE_CFG``, register and            qualified by the read state and the address, the
+                 memory-word multiplexers two bits need about 500 to     flags are spare flops with a set-and-clear gate on
+                 600 cells, against 48 spares allowed and 528 in the     their own QN, and the ``ID`` bit is ORed into the
+                 base. The resynthesized cones also use AND, OR,         front end's answer. A generator maps the gates onto
+                 three- and four-input and AO21 cells, which the spare   named spares by distance, and sign-off's equivalence
+                 groups lack.                                            check proves the result against the resynthesized
+                                                                         revision 3 RTL.
+=====  ========  ======================================================  ======================================================  ===========================================
+
+The same reading found the following sound. A wait register stays high for
+at least one whole cycle, so a flag catches every wait, and both wait
+registers are low at least three cycles before ``busy`` falls. An overrun
+leaves the flags, and a refused step clears them. A core reset clears them and a
+configuration reset leaves them, and a read in the first cycle after either
+reset returns what interface section 4.5 gives. Scan shift passes through the
+spare flops in use, and the chain lengths do not change. The flags are read
+through the core's existing read path, a qualified crossing from
+``core_rdata`` to ``reg_rdata``, and no new crossing arises. Eight spare
+groups at the west end of the north band lie near the existing routes of the
+wait bits. The power stays within the goal, and the frozen check's keep list
+is met.
+
+The reading left four risks to the design: the setup slack of the
+``core_rdata`` bits, new loads on existing nets such as the core reset, hold
+at the flags' inputs, and which runs CI makes for revision 3. The runs and
+checks of the last column have no results yet.

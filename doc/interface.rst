@@ -95,7 +95,8 @@ any time. All other accesses are served by the core between steps.
 ==============  =====================  ======  ===============================================
 Address         Name                   Access  Contents
 ==============  =====================  ======  ===============================================
-0x0000          ``ID``                 RO, F   ``0x454D5401``, revision 2 ``0x454D5402``
+0x0000          ``ID``                 RO, F   ``0x454D5401``, revision 2 ``0x454D5402``,
+                                               revision 3 ``0x454D5403``
 0x0001          ``STATUS``             RO, F   see section 4.2
 0x0002          ``CONTROL``            WO      see section 4.3
 0x0003          ``FACTORED_SW``        RW      switch state of the stored factors
@@ -105,6 +106,8 @@ Address         Name                   Access  Contents
 0x0007          ``REFAC_ROW``          RW      first row of the trailing block (bits 6:0)
 0x0008          ``LU_END``             RW      end address of the last row (bits 11:0)
 0x0009          ``LAST_CYCLES``        RO      cycles of the last accepted step
+0x000A          ``LAST_WAITS``         RO      revision 3: waits of the last step, see
+                                               section 4.5
 0x0010-0x001F   ``LINE_CFG[e]``        RW      line end e, see section 4.4
 0x0100-0x017F   ``ROW_START[i]``       RW      first LU address of row i (bits 10:0)
 0x1000-0x1FFF   ``u_lu_mem``           RW      word a: parts at 0x1000 + 2a + p
@@ -128,9 +131,10 @@ the lower parts from the staging register. The host therefore writes a word's
 parts in ascending order. A read reads the memory word and returns the part.
 ``LAST_CYCLES`` counts from the cycle that accepts a step to the cycle of its
 ``step_done``, both included, so a refused step counts 2. A core reset clears
-it. Writes to ``ID``, ``STATUS`` and ``LAST_CYCLES`` are acknowledged and
-ignored. When ``CONTROL`` bits 1 and 2 are written together, the clear wins,
-and a flag raised in the same cycle as a bit 3 clear stays set.
+it. Writes to ``ID``, ``STATUS``, ``LAST_CYCLES`` and ``LAST_WAITS`` are
+acknowledged and ignored. When ``CONTROL`` bits 1 and 2 are written together,
+the clear wins, and a flag raised in the same cycle as a bit 3 clear stays
+set.
 
 Configuration registers (``FACTORED_SW`` to ``LU_END``, ``LINE_CFG`` and
 ``ROW_START``) and the memories keep their contents through either reset and
@@ -183,7 +187,9 @@ which adds one ``clk`` cycle to the lag, and behaves as follows.
 
 A wait shorter than about one ``cfg_clk`` cycle may show in no read, and a
 read may show a wait that ended up to three ``cfg_clk`` cycles before. A step
-that a neighbor holds for good shows its bit in every read.
+that a neighbor holds for good shows its bit in every read. In revision 3
+every wait of the last step, however short, is kept in ``LAST_WAITS``
+(section 4.5).
 
 4.3 CONTROL
 -----------
@@ -215,6 +221,58 @@ Bits     Field       Meaning
 =======  ==========  ========================================================
 
 The slot of a word sent in step ``n`` is ``(n + delay) mod 32``.
+
+4.5 LAST_WAITS
+--------------
+
+``LAST_WAITS`` shows whether the last step waited on a neighbor. Revision 3
+adds it, and in revisions 1 and 2 its address lies outside the map and reads
+0. The two flags are core registers on ``clk`` and are read through the core
+like ``LAST_CYCLES``, so they catch a wait of a single ``clk`` cycle and add
+no crossing. The bits are listed below.
+
+=======  ===========  ============================================================
+Bits     Field        Meaning
+=======  ===========  ============================================================
+0        ``rx_late``  the core register of ``STATUS`` bit 7 (``rx_wait``) was high
+                      in at least one ``clk`` cycle of the last step
+1        ``tx_late``  the core register of ``STATUS`` bit 8 (``tx_wait``) was high
+                      in at least one ``clk`` cycle of the last step
+31:2                  read 0
+=======  ===========  ============================================================
+
+Host software reads ``LAST_WAITS`` after ``step_done`` and before the next
+``step_start``. A nonzero value means that the step waited on a neighbor's
+line word (bit 0) or on the transmit handshake (bit 1), and ``LAST_CYCLES``
+gives how long the step took.
+
+A flag is set at the end of each ``clk`` cycle in which its wait register is
+high, and holds until it is cleared. A clear in the same cycle as a wait
+wins. No wait is lost to it, because both wait registers are low between
+steps and ``rx_wait`` rises no earlier than the second cycle of line copy.
+After power-up the flags are unknown until the first core reset. The events
+that act on the flags are listed below.
+
+===========================  ===================================================
+Event                        Both flags
+===========================  ===================================================
+step accepted                Cleared at the end of the step's first cycle of
+                             line copy, which is the second cycle after the
+                             cycle that accepts the step. The core serves an
+                             access in four cycles, from the one in which it
+                             begins the access to the one in which it captures
+                             the read data. A step accepted in the last three
+                             of them waits for the access, and its line copy
+                             begins in the second cycle after the capture.
+step refused                 Cleared at the end of the cycle of ``step_error``,
+                             the edge at which ``LAST_CYCLES`` becomes 2.
+``step_start`` while busy    No change.
+core reset                   Cleared at the end of the first ``clk`` cycle of
+                             the reset, with ``LAST_CYCLES``. The first read
+                             after the reset returns 0.
+configuration reset          No change. The first read after the reset returns
+                             the flags of the last step.
+===========================  ===================================================
 
 5. Register port protocol
 =========================
@@ -274,6 +332,8 @@ wait bits at a core reset       In revision 2 ``rx_wait`` and ``tx_wait`` clear 
 wait bits at a cfg reset        In revision 2 ``STATUS`` bits 7 and 8 do not change. A
                                 wait that goes on through the reset reads 1 in the first
                                 ``STATUS`` read after it.
+``LAST_WAITS`` at a reset       In revision 3 a core reset clears both flags, and a
+                                configuration reset leaves them (section 4.5).
 ==============================  ==============================================================
 
 After a request has fallen before its acknowledge, or after a configuration
@@ -281,8 +341,9 @@ reset, the front end takes a new request only once the acknowledge has been
 low for seven ``cfg_clk`` cycles, so that a late acknowledge of the old request
 is never taken for the new one. This needs ``clk`` to run at least 1.75 times
 as fast as ``cfg_clk``. A request that a core reset interrupts after the core
-has served it is served again when the reset ends; every access gives the same
-result when repeated.
+has served it is served again when the reset ends. A repeated write has the
+same effect, and a repeated read returns the register as it is after the
+reset, which for ``LAST_CYCLES`` and ``LAST_WAITS`` is 0.
 
 Because every core reset clears ``state_valid``, the host must restore the
 branch state, the line words with their full flags, ``STEP_COUNT`` and the
@@ -303,6 +364,15 @@ host access during a step                waits without an acknowledge until ``st
 host access and ``step_start`` together  an access that the core has begun serving completes first;
                                          otherwise the step starts and the access waits
 ``step_start`` while busy                ignored, sets ``overrun``
+``LAST_WAITS`` read, step accepted       a read that the core began before ``step_start`` returns
+                                         the last step's flags, as ``LAST_CYCLES`` returns its
+                                         count, because the step clears them only once the access
+                                         is done (section 4.5)
+``LAST_WAITS`` read, step refused        a read that the core began in the cycle before
+                                         ``step_start`` returns both flags 0, because the clear
+                                         comes before the capture, and a ``LAST_CYCLES`` read
+                                         there returns 2. A read begun earlier returns the last
+                                         step's flags and count.
 two scatter-adds to one node             applied in branch order; forwarding gives the sequential
                                          result, and close matches stall
 line word for a slot not yet copied      held in the receive register, ``lx_rx_ready`` low

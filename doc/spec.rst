@@ -1554,3 +1554,163 @@ than release 1.2's. The sign-off's hold figure needed an ECO hold margin of
 the routed cells to 51,259. Global routing last reported 2 over-capacity
 edges before none, one more than the target, and that target stays missed
 (``signoff/pending``, ``lp-overflow``).
+
+15. Revision 3, metal-only ECO
+==============================
+
+15.1 Definition
+---------------
+
+Revision 2's wait bits are levels that reach ``STATUS`` through two-stage
+synchronizers on ``cfg_clk``, so a wait shorter than about one ``cfg_clk``
+cycle can show in no read, and host software cannot tell whether a step
+waited on a neighbour. Revision 3 adds the read-only register ``LAST_WAITS``
+at ``0x000A``, whose flags record whether ``rx_wait`` or ``tx_wait`` was high
+in any ``clk`` cycle of the last step, and raises the ID to ``0x454D5403``
+(Interface, section 4.5). Every other register, cycle count and port is
+revision 2's. Revision 3 is made on release 1.3's routed final-mix database
+in the metal and via layers alone, with the spare cells of its base (section
+14.5), so that the base masks of release 1.3 are kept. It is released as
+1.4.
+
+The flags are core registers, because every spare flop is a scan flop on
+``clk``. A new ``STATUS`` bit would need two synchronizer flops on
+``cfg_clk``, which the base does not hold. ``LAST_WAITS`` is read through the
+core's read path (``core_rdata`` to ``reg_rdata``, a qualified crossing), so
+no new crossing arises.
+
+15.2 ECO rules
+--------------
+
+The RTL, testbench, constraints, design description and scripts of releases
+1.0 to 1.3 are not edited, and each release still rebuilds byte for byte.
+Revision 3's RTL change (``rev3/rtl.patch``) and testbench change
+(``rev3/tb.patch``) are applied by make to a copy in ``build/rev3``, after
+revision 2's patches and release 1.3's gate patch. The layout change is a
+scripted stage on release 1.3's final database, which make rebuilds first. No
+cell is added, removed, moved, resized or turned. Timing on the changed nets
+is closed by routing and, where needed, by spare buffers and inverters, and a
+hold miss would be mended on its own path with a spare buffer, never by a
+global margin.
+
+Revision 2's method copied the fan-in cone of each point that differs. Here a
+``core_rdata`` bit's cone holds the whole read multiplexer, about 250 cells a
+bit for the row table alone, and a resynthesized cone uses cell kinds that
+the spare groups lack. The change is therefore written by hand as a delta
+netlist on release 1.3's nets, in the spare kinds only.
+
+15.3 Delta netlist
+------------------
+
+``rev3/delta.txt`` holds 16 gates. Each names its spare kind and the nets on
+its pins, either nets of release 1.3's final netlist or new ones, and three
+pin lines move an input pin of a released cell onto a new net. The gates are
+listed below.
+
+================  ======  =====================================================
+Gate              Kind    Function
+================  ======  =====================================================
+waits_address     NOR2    ``addr_r[7:0]`` is ``0x0A``, from two released
+                          decodes of the read multiplexer
+waits_address_n   INV     its inverse
+clear_error       NAND2   ``step_error`` or core reset, from the registers'
+                          QN and a buffered copy of the core reset
+clear_hold        INV     its inverse
+clear_all         NAND2   the flags' clear: core reset, ``step_error`` or
+                          ``copy_start``
+rx_late           SDFHx1  flag, clocked by the tree, on its scan chain
+rx_late_next      AOI21   ``rx_late`` or ``rx_wait``, unless the clear
+tx_late           SDFHx1  flag, clocked by the tree, on its scan chain
+tx_late_next      AOI21   ``tx_late`` or ``tx_wait``, unless the clear
+register0_old     INV     register value bit 0 of the read multiplexer,
+                          inverted
+register0_or      OAI21   bit 0 of the register value, or ``rx_late`` at
+                          ``0x0A``; drives the multiplexer's pin in its place
+register1_old     INV     register value bit 1, inverted
+register1_or      OAI21   bit 1 of the register value, or ``tx_late`` at
+                          ``0x0A``
+id_select         NAND2   the front end's local answer is being taken
+id_old            INV     ``reg_rdata[0]``'s next state of revision 2,
+                          inverted
+id_or             OAI21   that next state, or 1 for a local read of
+                          ``0x0000``; drives ``reg_rdata[0]``'s D
+================  ======  =====================================================
+
+Each flag's D is a set-and-clear gate of its own QN, since a spare flop has
+no reset pin: the flag is held or set by the wait unless the clear is high,
+and the clear wins. The wait registers' QN serve as the inverted waits.
+The flags join each bit's register value of the read multiplexer, which is
+qualified further on by ``addr_r[15:8]`` and the read state, and not the
+``core_rdata`` register's input. At the input the multiplexer leaves about
+10 ps at SS, against about 60 ps for the two gates (run 34a), while the
+register branch has about 100 ps. The RTL patch adds the register as a case
+of the same register value, so its next-state functions are those of the
+delta. New loads on the core reset are taken from a buffered copy with
+330 ps of setup slack, not from the synchronizer's output.
+
+15.4 Spare map
+--------------
+
+``rev3/spare_map.tcl`` reads the delta netlist and release 1.3's final
+database, and gives each gate the free spare of its kind nearest to the mean
+of its anchors: the drivers of the released nets it reads, the released cells
+whose pins it drives, and the spares already chosen for the gates it shares a
+new net with. Gates with the most known anchors go first. It writes
+``rev3/spare_map.txt``, which is committed and names its generator, and
+``make rev3-map`` fails when the generator no longer writes the committed map.
+The 16 gates take 16 spares in four groups near the north band's west end
+(``spare_22``, ``spare_23``, ``spare_24``, ``spare_32``), two of them flops,
+within 19.1 um of their anchors.
+
+15.5 Layout
+-----------
+
+The ECO is two router stages in ``build/rev3/eco``, each redone when the
+content of its inputs changes. ``rev3/patch.tcl`` reads release 1.3's final
+database, moves each used spare input off its group's tie net, makes the
+delta's connections and the three pin moves, and checks that no cell was
+made, removed, moved, resized or turned and that each touched net has one
+driver. A net that lost a pin loses its wires; a released net that only gained
+pins keeps them. Incremental global routing then routes the touched nets.
+``rev3/route.tcl`` routes them in detail, writes the database, DEF and
+netlist, extracts the layout and reports setup and hold at SS and FF in both
+modes, with the worst path through each changed net. The GDS is merged from
+the DEF as for the releases.
+
+15.6 Targets
+------------
+
+Every limit of release 1.3, the 32.0 mW power goal included, holds for
+revision 3, under the same locked limits. The figures of the change itself
+are listed below.
+
+===============================  ====================  ===================================
+Figure                           Limit                 Measured by
+===============================  ====================  ===================================
+Cells added, removed, moved,     0                     sign-off frozen and goals
+resized
+Base layers and clock tree       as release 1.3's      sign-off frozen
+Spares used                      at most 48, flops at  ``make rev3-check-spares``
+                                 most 4
+Layers that differ from          metal and via only    ``make rev3-masks``
+release 1.3's GDS
+Clock insertion, skew, port      as release 1.3's      own clock, Vt and scan checks
+and memory branches, Vt mix,     limits
+scan flush
+===============================  ====================  ===================================
+
+15.7 Sign-off
+-------------
+
+Revision 3 is signed off by ``signoff/emt_solver_1ghz_rev3.toml`` under
+release 1.3's locked limits. Its frozen table is against release 1.3's final
+DEF and keeps ports, pins, pin order, outline, base layers and clock tree,
+and its goals hold cells added, removed, moved and resized to 0 and record
+the rerouted nets. The equivalence check proves the spare-mapped netlist
+against revision 3's RTL as synthesized with release 1.3's script and
+settings, with the unused spare flops present. The own checks run on the ECO
+database: scan flush through every chain, the four-state check of the patched
+RTL, clock insertion, skew, port registers and memory pins, the Vt mix,
+release 1.3's floorplan check and the spare check. ``make rev3-signoff``
+rebuilds release 1.3 and the ECO from a clean checkout and runs the whole
+sign-off and the own checks.

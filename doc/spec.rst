@@ -1665,7 +1665,7 @@ within 19.1 um of their anchors.
 15.5 Layout
 -----------
 
-The ECO is two router stages in ``build/rev3/eco``, each redone when the
+The ECO is two router stages in ``build/rev3/layout``, each redone when the
 content of its inputs changes. ``rev3/patch.tcl`` reads release 1.3's final
 database, moves each used spare input off its group's tie net, makes the
 delta's connections and the three pin moves, and checks that no cell was

@@ -4,7 +4,7 @@
 
 REV3_OUT     := $(BUILD)/rev3
 REV3_SRC     := $(REV3_OUT)/src
-REV3_FLOW    := $(REV3_OUT)/eco
+REV3_FLOW    := $(REV3_OUT)/layout
 REV3_SIGNOFF := $(BUILD)/signoff/emt_solver_1ghz_rev3
 
 # Revision 2's patches, release 1.3's gates, then revision 3's own
@@ -45,7 +45,8 @@ rev3-xcheck: rev3-src
 
 # Release 1.3's settings in this folder. Only synthesis runs in its flow
 # folder: the netlist is the reference of the equivalence check, and the
-# layout is the ECO on release 1.3's database in a folder of its own below.
+# layout is the ECO on release 1.3's database in the layout folder below,
+# whose name no rule of an inner make in this folder uses.
 REV3_SETTINGS := $(subst $(LP_OUT),$(REV3_OUT),$(subst $(LP_SRC),$(REV3_SRC),$(LP_SETTINGS)))
 REV3_MAKE      = $(MAKE) --no-print-directory $(REV3_SETTINGS)
 

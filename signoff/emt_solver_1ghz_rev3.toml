@@ -7,7 +7,7 @@ design  = "build/rev3/design.json"
 
 # The ECO layout by default; -D layout=... names another stage's DEF.
 [vars]
-layout = "build/rev3/eco/final"
+layout = "build/rev3/layout/final"
 
 [files]
 synth = "build/rev3/flow/synth.v"

@@ -564,8 +564,8 @@ int main(int argc, char **argv)
         argc -= 2;
         argv += 2;
     }
-    if (argc < 2 || revision < 1 || revision > 2) {
-        fprintf(stderr, "usage: cases_extra [--revision 1|2] folder\n");
+    if (argc < 2 || revision < 1 || revision > 3) {
+        fprintf(stderr, "usage: cases_extra [--revision 1|2|3] folder\n");
         return 2;
     }
     for (k = 0; k < (int)(sizeof case_list / sizeof case_list[0]); k++)

@@ -40,13 +40,18 @@ $(MODEL_BUILD)/model_test: model/model_test.c $(MODEL_CORE) $(MODEL_HOST) $(MODE
 # Cases
 # ----------------------------------------------------------------------------
 
-# Revision 2 differs only in ID, so its scripts stand in a folder of their own.
+# Revisions 2 and 3 differ in the scripts only in ID, so each has its own
+# folder of them.
+MODEL_REVISIONS := 2 3
+
 cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra
-	@mkdir -p tests/cases tests/cases/rev2
+	@mkdir -p tests/cases $(addprefix tests/cases/rev,$(MODEL_REVISIONS))
 	$(MODEL_BUILD)/cases tests/cases
 	$(MODEL_BUILD)/cases_extra tests/cases
-	$(MODEL_BUILD)/cases --revision 2 tests/cases/rev2
-	$(MODEL_BUILD)/cases_extra --revision 2 tests/cases/rev2
+	for revision in $(MODEL_REVISIONS); do \
+	    $(MODEL_BUILD)/cases --revision $$revision tests/cases/rev$$revision || exit 1; \
+	    $(MODEL_BUILD)/cases_extra --revision $$revision tests/cases/rev$$revision || exit 1; \
+	done
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -66,10 +71,13 @@ model-test: model
 	mkdir -p $(MODEL_BUILD)/regenerated
 	$(MODEL_BUILD)/cases $(MODEL_BUILD)/regenerated
 	$(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/regenerated
-	mkdir -p $(MODEL_BUILD)/regenerated/rev2
-	$(MODEL_BUILD)/cases --revision 2 $(MODEL_BUILD)/regenerated/rev2
-	$(MODEL_BUILD)/cases_extra --revision 2 $(MODEL_BUILD)/regenerated/rev2
-	for name in $(MODEL_CASES) $(MODEL_EXTRA_CASES) $(addprefix rev2/,$(MODEL_CASES) $(MODEL_EXTRA_CASES)); do \
+	for revision in $(MODEL_REVISIONS); do \
+	    mkdir -p $(MODEL_BUILD)/regenerated/rev$$revision; \
+	    $(MODEL_BUILD)/cases --revision $$revision $(MODEL_BUILD)/regenerated/rev$$revision || exit 1; \
+	    $(MODEL_BUILD)/cases_extra --revision $$revision $(MODEL_BUILD)/regenerated/rev$$revision || exit 1; \
+	done
+	for name in $(MODEL_CASES) $(MODEL_EXTRA_CASES) \
+	        $(foreach revision,$(MODEL_REVISIONS),$(addprefix rev$(revision)/,$(MODEL_CASES) $(MODEL_EXTRA_CASES))); do \
 	    diff -r $(MODEL_BUILD)/regenerated/$$name tests/cases/$$name || exit 1; \
 	done
 	@echo "model self-test passed"

@@ -58,7 +58,8 @@ void solver_fault(struct solver *s, const char *format, ...)
 }
 
 /* A step runs whole in the model, so the waits of revision 2 (bits 7 and 8)
- * are never seen and read 0. */
+ * are never seen and read 0. For the same reason LAST_WAITS of revision 3
+ * (0x000A) reads 0 after every step, and a write to it is ignored. */
 uint32_t solver_status(const struct solver *s)
 {
     return ((uint32_t)s->factors_valid << 2)
@@ -194,7 +195,8 @@ uint32_t solver_read(const struct solver *s, unsigned address)
     address &= 0xFFFF;
 
     switch (address) {
-    case 0x0000: return s->revision >= 2 ? SOLVER_ID_REV2 : SOLVER_ID_REV1;
+    case 0x0000: return s->revision >= 3 ? SOLVER_ID_REV3
+                        : s->revision == 2 ? SOLVER_ID_REV2 : SOLVER_ID_REV1;
     case 0x0001: return solver_status(s);
     case 0x0003: return s->factored_sw;
     case 0x0004: return s->step_count;
@@ -203,6 +205,7 @@ uint32_t solver_read(const struct solver *s, unsigned address)
     case 0x0007: return s->refac_row;
     case 0x0008: return s->lu_end;
     case 0x0009: return s->last_cycles;
+    case 0x000A: return 0;
     default:     break;
     }
 

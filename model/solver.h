@@ -19,6 +19,7 @@
 #define LINE_SLOTS      32
 #define SOLVER_ID_REV1  0x454D5401u
 #define SOLVER_ID_REV2  0x454D5402u
+#define SOLVER_ID_REV3  0x454D5403u
 
 /* ==========================================================================
  * Word formats
@@ -85,7 +86,7 @@ struct solver {
     uint32_t line_cfg[LINE_ENDS];
     uint32_t row_start[MAX_NODES];
 
-    /* revision, 1 or 2, which gives ID */
+    /* revision, 1 to 3, which gives ID */
     unsigned revision;
 
     /* status */

@@ -27,6 +27,16 @@ if {$parasitics ne ""} {
     read_spef  $out/eco_start.spef
 }
 
+# With FLOW_HOLD_PORT_REFERENCE=1 the port budgets count from the register
+# at each corner's mean arrival on this extraction, as sign-off counts them.
+# The setting comes from the environment and is not in the stage's content
+# sum, since that sum is written by flow.mk, whose every change reruns each
+# stage of each release. A build with the setting therefore runs in a build
+# folder of its own, and a folder is never switched between the two.
+if {[info exists ::env(FLOW_HOLD_PORT_REFERENCE)] && $::env(FLOW_HOLD_PORT_REFERENCE) eq "1"} {
+    source $::env(FLOW_DIR)/port_reference.tcl
+}
+
 report_checks -scenes ss -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \
     -format end > $out/eco_setup_before.rpt
 report_checks -scenes ff -path_delay min -group_path_count 20 -endpoint_path_count 1 -sort_by_slack \

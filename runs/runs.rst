@@ -61,6 +61,8 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 33b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r11_lp_1ghz.rst``
 33c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r11_lp_1ghz.rst``
 33d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r11_lp_1ghz.rst``
+34h    final mix   910        +17.0     0        +12.1     2 edges   0      49,409  ``r12_hold_reference.rst``
+34i    final mix   910        +26.5     0        +11.1     2 edges   0      51,259  ``r12_hold_reference.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -104,3 +106,10 @@ release 1.3 (33d) from one fresh clone with an empty build folder, each with
 the final DEF of the run it repeats (20, 23, 27 and 32), and each ended its
 whole sign-off in SIGNOFF PASS.
 
+Runs 34h and 34i are ``make lp-layout`` in build folders of their own, at
+4 router threads (``r12_hold_reference.rst``). Run 34h counts release
+1.3's port budgets from each corner's mean arrival on the ECO stage's
+extraction (``FLOW_HOLD_PORT_REFERENCE=1``) and repairs hold at 12 ps. No
+sign-off ran on it, so its slacks are the router's on its own extraction
+after Vt recovery. Run 34i has the setting off and gave run 33d's final
+DEF, so its figures are run 33d's.

@@ -777,3 +777,125 @@ of section 10.2 on them, on the database of run 33d, the models within
 0.84 ps of the block's own timing, and ``make lp-views-check-negative`` saw
 each check fail on its damaged copy.
 
+
+16. Revision 3
+==============
+
+16.1 What differs at chip level
+-------------------------------
+
+Revision 3, released as 1.4, is release 1.3 with the register ``LAST_WAITS``
+at ``0x000A`` and the ID ``0x454D5403`` (Specification, section 15).
+Nothing changes at the pins. Its sign-off holds the ports, pins, pin order,
+outline, base layers and clock tree to release 1.3's final DEF, so every
+cell, tap and fill cell keeps its master and place, and an instance of
+revision 3 replaces one of release 1.3 without a change to the chip's
+wiring, grid or floorplan. The clocks, constraints and port budgets are the
+grade's, and every cycle count and port behaviour is revision 2's.
+
+16.2 LAST_WAITS in host software
+--------------------------------
+
+``LAST_WAITS`` keeps, for the last step, whether the step waited on a
+neighbour's line word (bit 0) or on the transmit handshake (bit 1), however
+short the wait (Interface, section 4.5). ``STATUS`` bits 7 and 8 show the
+waits only while they last, through synchronizers, and miss a wait shorter
+than about one ``cfg_clk`` cycle. Software that tunes the line exchange
+reads ``LAST_WAITS`` with ``LAST_CYCLES`` after ``step_done``. Both keep
+their values until the next step leaves its hold, so a read raised before the
+next ``step_start`` still returns the step's flags and count. A value of 0
+means that the step never waited, and the step's length is then set by its
+own work alone.
+
+16.3 Masks to remake
+--------------------
+
+The ECO's GDS was compared with release 1.3's layer by layer over the whole
+flattened block (``make rev3-masks``). The layers that differ are the masks to
+remake, listed below. Every base layer, ``M1`` and ``V0`` included, is
+unchanged, because the ECO routes on ``M2`` to ``M7`` and no cell moves.
+
+======  ===========  ====================  ==========
+Mask    GDS layer    Polygons that differ  Area, um2
+======  ===========  ====================  ==========
+M2      20/0         127                   1.843
+V1      21/0         156                   0.051
+V2      25/0         183                   0.059
+M3      30/0         142                   1.760
+V3      35/0         119                   0.051
+M4      40/0         81                    4.597
+V4      45/0         45                    0.026
+M5      50/0         32                    1.428
+V5      55/0         20                    0.015
+M6      60/0         12                    2.187
+V6      65/0         4                     0.004
+M7      70/0         2                     0.020
+======  ===========  ====================  ==========
+
+The other 36 layers of the files, the pin and label layers of every metal
+among them, show no difference, and no text differs.
+
+16.4 Port timing of the models
+------------------------------
+
+Revision 3's models were compared with release 1.3's, each table read at a
+20 ps transition and a 5 fF load (``make rev3-models``). The ports whose
+largest move exceeds 10 ps are listed below. A negative move is a shorter
+delay or a smaller setup need.
+
+=====================  ==================  ======================  ======================
+Ports                  Table               SS                      FF
+=====================  ==================  ======================  ======================
+``reg_addr``           setup               +83.9 to +119.3 ps      +47.4 to +59.0 ps
+``reg_req``            setup               +113.7 ps               +55.1 ps
+``reg_wdata``          setup               +10.1 to +26.4 ps       +4.3 to +12.1 ps
+``reg_we``             setup               +14.1 ps                +6.3 ps
+``src_valid``          setup               +11.4 ps                +5.3 ps
+``scan_in``            setup               up to +13.3 ps          up to +6.2 ps
+``step_error``         clock to output     +51.0 ps                +20.3 ps
+``step_start``         hold                -11.4 ps                -4.8 ps
+=====================  ==================  ======================  ======================
+
+The register port's inputs now also feed the new ID term of the front end's
+answer, which lengthens their setup need by up to 119 ps at SS, inside the
+2.0 ns budget of the 5 ns ``cfg_clk``. ``step_error``'s register drives the
+flags' clear over a longer wire, and its output still meets the 400 ps
+budget with more than 100 ps to spare. Every other port moves by less than
+8 ps.
+
+16.5 Spare cells used and left
+------------------------------
+
+The ECO uses 16 of the 480 spare logic cells, two of them flops, in four
+groups at the north band's west end (``rev3/spare_map.txt``). The cells used
+and left are listed below by kind (``make rev3-check-spares``).
+
+=============  =====  ====  ====
+Kind           Cells  Used  Left
+=============  =====  ====  ====
+``SDFHx1``     48     2     46
+``INVx1``      96     5     91
+``BUFx2``      48     0     48
+``NAND2x1``    48     3     45
+``NOR2x1``     48     1     47
+``AOI21x1``    48     2     46
+``OAI21x1``    48     3     45
+``XOR2x1``     48     0     48
+``AO22x1``     48     0     48
+All            480    16    464
+=============  =====  ====  ====
+
+The groups that hold used cells are listed below, with their places as in
+section 15.5. The other 44 groups are whole, and groups ``spare_22`` to
+``spare_24`` and ``spare_32`` keep the cells not listed.
+
+============  =======  =======  ==============================================
+Group         x (um)   y (um)   Cells used
+============  =======  =======  ==============================================
+``spare_22``  7.6      172.8    NAND2, OAI21 (ID bit 0)
+``spare_23``  27.6     172.8    SDFHx1 (``tx_late``), AOI21, OAI21, NAND2,
+                                two INV
+``spare_24``  47.6     172.8    SDFHx1 (``rx_late``), AOI21, OAI21, NAND2,
+                                two INV
+``spare_32``  47.6     192.8    NOR2, INV (address decode)
+============  =======  =======  ==============================================

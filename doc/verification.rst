@@ -392,22 +392,32 @@ Top miter (``lp_top.sby``)      with the four memory wrappers black-boxed in  th
                                 both versions, every output and every common
                                 wrapper input of release 1.3's top equals
                                 revision 2's, by induction
-Wrapper miters                  each wrapper equals revision 2's at its       not run
-(``lp_memory.sby``)             ports while each port enable implies its
-                                flag
+Word miters                     each wrapper equals revision 2's in a freely  reads, or one register file
+(``lp_wrap_word.sby``)          chosen word and in every read of it, with     port, outside the flag (5 twins),
+                                the gate's latch kept, while each port        all fail
+                                enable implies its flag (section 7.4)
+Wrapper mutants                 the 13 wrapper mutants listed as equivalent   the 7 wrapper mutants that the
+(``lp_wrap_word.sby``)          pass the word miter                           testbench catches, all fail
+Busy flag terms                 from a reset, ``rx_read`` implies             4 twins, all fail
+(``lp_line_busy.sby``)          ``rx_full``, ``copy_read`` implies
+                                ``copy_run``, and the mutants that drop
+                                either from ``memory_busy`` equal the line
+                                unit (section 7.5)
 ==============================  ============================================  ==================================
 
 The gate is taken as a clock enable in these proofs, which holds while its
 enable meets the gate's setup and hold, and sign-off's timing checks that.
+The word miters keep the gate's latch instead.
 The top miter starts both versions with every flop at zero and steps both
 clocks together, and both of its tops use release 1.3's inject and line
 units, whose only change is the added ``memory_busy`` output.
-The wrapper miters did not close. SymbiYosys induction and PDR, Yosys
-``equiv_induct`` (540 s) and ABC ``dsec`` (600 s) reached no depth on the
-256x64 wrapper, and the other sizes were not run, so release 1.3 is not
-proved equal to revision 2 at its ports. The item stands open in
-``signoff/pending`` (``lp-wrappers``). A wrapper of two 2-bit words with the
-same gate was proved equal, and its twin with a free flag failed.
+The whole-memory wrapper miters of ``lp_memory.sby`` did not close.
+SymbiYosys induction and PDR, Yosys ``equiv_induct`` (540 s) and ABC
+``dsec`` (600 s) reached no depth on the 256x64 wrapper. The word miters of
+section 7.4 close on all four wrappers, both with the gate's latch and with
+the gate as a clock enable, as in the top miter. With them, the gate flags
+and the top miter, release 1.3 is equal to revision 2 at its ports. This is
+an argument over three proofs, not a single run.
 
 The other direction holds only at the flags' grain. A gate is open in every
 cycle of the phases that its flag names, whether or not the port is used in
@@ -434,7 +444,7 @@ Gate                  Cycles open  Cycles used
 ``node1`` write       24,879       6,756
 ====================  ===========  ===========
 
-The measure was not seen to fail on a damaged enable.
+Section 7.6 shows the measure rejecting a damaged copy.
 
 7.3 Mutants of the changed lines
 --------------------------------
@@ -461,11 +471,135 @@ Open, survive                      2        ``copy_read`` or ``rx_read`` dropped
                                             ``memory_busy``
 =================================  =======  ==============================================
 
-The 16 proved mutants keep each port enable's implication, so the top stays
-equal to revision 2's once the wrappers are. That, and the 13 on reasoning,
-rest on the wrapper miters of section 7.2. No run makes a host read of node
-memory 1 outside the node phases, so only the proof catches the dropped host
-term. The two open mutants are probably redundant (``copy_run`` seems to stay
-high while ``copy_read`` is, and ``rx_read`` to imply ``rx_full``), but the
-gate-flag proof on them was undecided. They stand in ``signoff/pending``
-under ``lp-mutants``, and ``make lp-mutants`` counts them as open.
+The counts are those of ``make lp-mutants``, which follows the notes of
+``lp/mutants.txt``. The 16 proved mutants keep each port enable's
+implication, so the top stays equal to revision 2's, because the wrappers
+are (section 7.4). The 13 counted on reasoning also pass the word miter of
+section 7.4 on their own wrapper. No run makes a host read of node memory 1
+outside the node phases, so only the proof catches the dropped host term.
+The two open mutants are proved equivalent in section 7.5.
+
+7.4 Wrapper proofs
+------------------
+
+Two further methods were tried on all four wrappers after the whole-memory
+miters stalled. Both keep those miters' assumptions. The two wrappers start
+with equal contents and read data, take the same inputs, and each port
+enable implies its gate's flag.
+
+The word miter (``lp_wrap_word.sby``) tracks one word of both macro models,
+chosen by the solver through a free address that is held from the first
+clock edge on, and the read data of every read of that word. It asserts
+that the word is equal in both, and that the read data are equal while the
+last read was of that word. Two wrappers that differ in some cycle differ
+there in some word or in the data of a read of some word, and the proof
+covers every choice of word, so it covers the whole wrapper. The tasks of
+``make proofs`` keep the gate's latch and the memory array, and step the
+clock as a free input (SymbiYosys ``multiclock``). The tasks of ``make
+lp-wrap-enable`` take the gate as a clock enable and map the memory to
+flops, as the other proofs of section 7.2 do.
+
+The depth tasks (``lp_wrap_depth.sby``, ``make lp-wrap-depth``) run the
+whole-memory miter of ``lp_memory.sby`` on copies of the wrappers and
+models whose address ports and arrays are cut to 1, 2 and 3 bits. Nothing
+else is changed. In that miter a word's next value depends only on its own
+value, the shared inputs and whether the address selects it, and the read
+data depend on the selected word. The induction step therefore splits into
+one check per word, which is the same at every depth, and a copy of two
+words already contains both of its cases (selected or not). The two-word
+proof thus carries to any depth, and the 4- and 8-word proofs repeat it.
+
+The runs are listed below. Each used 2 threads on the shared machine, and
+the times are wall-clock.
+
+=========================================  =============================  ========================  ==================
+Method and wrappers                        Command                        Result                    Time
+=========================================  =============================  ========================  ==================
+Whole-memory miter, 256x64 only            earlier runs, section 7.2      no depth reached          stopped at 540 s
+                                                                                                    and 600 s
+Word miter with latch, all four            ``make proofs``                PASS, all four            1 to 6 s each
+Word miter twins, flag misses reads or     ``make proofs-negative``       FAIL, all five            under 2 s each
+one register file port
+Word miter with clock enable, all four     ``make lp-wrap-enable``        PASS, all four            98 s (256x64),
+                                                                                                    87 s (128x64),
+                                                                                                    467 s (256x128),
+                                                                                                    730 s (2048x39)
+Whole-memory miter, 2, 4 and 8 words,      ``make lp-wrap-depth``         PASS, all 12              1 to 17 s each
+all four
+Same, flag free, 2 words                   ``make lp-wrap-depth``         FAIL, all four            under 2 s each
+=========================================  =============================  ========================  ==================
+
+The word miter also runs on each wrapper mutant of section 7.3 in ``make
+proofs``. The 13 counted equivalent pass, and the 7 that the testbench
+catches fail. The time of the whole-memory miter grows fast with the number
+of words (the 256x128 copy took 1, 4 and 17 s at 2, 4 and 8 words), which
+fits its failure at 256 words.
+
+The register file task of ``lp_memory.sby`` never elaborated, because its
+source also holds the single-port miter, which needs defines that only the
+single-port tasks give. The earlier runs of that script covered the 256x64
+wrapper only. The depth tasks read ``lp_memory.sv`` for the single-port
+wrappers only, and give the register file a miter of its own.
+
+7.5 Busy flag terms of the line unit
+------------------------------------
+
+The line unit's ``memory_busy`` is ``copy_run | copy_read | rx_full |
+rx_read``. ``rx_read`` is set only by a grant of a full receive register,
+and a grant needs the memory free of a read in flight, so no store can
+empty the register in that cycle. ``copy_read`` is set only by a grant while
+``copy_run`` is high, and the copy finishes only with no end pending and no
+copy read in flight. So each read term implies another term, and dropping
+it leaves the flag unchanged. ``lp_line_busy.sby`` proves this on release
+1.3's line unit with every input free and a reset in the first cycle. The
+mutant tasks compare each mutant with the unit from one common state after
+the reset, with both lemmas asserted beside the miter. The runs are listed
+below, all in ``make proofs`` or ``make proofs-negative``.
+
+==================================  ======  ================================================  =======
+Task                                Result  Shows                                             Time
+==================================  ======  ================================================  =======
+``rx_read_full``                    PASS    ``rx_read`` implies ``rx_full`` in every cycle    1 s
+                                            after the first (induction closes at depth 1)
+``copy_read_run``                   PASS    ``copy_read`` implies ``copy_run`` after a        1 s
+                                            reset (induction closes at depth 4)
+``memory_busy_rx_read_dropped``     PASS    every output and register of the mutant equals    10 s
+                                            the unit's
+``memory_busy_copy_read_dropped``   PASS    the same for the other mutant                     11 s
+``rx_read_full_power_up``           FAIL    from a power-up state, ``rx_read`` can be high    1 s
+                                            with ``rx_full`` low before the first edge
+``copy_read_run_no_reset``          FAIL    without the reset the lemma fails at step 1       1 s
+``memory_busy_rx_full_dropped``     FAIL    a mutant whose term is not covered differs        2 s
+``memory_busy_copy_run_dropped``    FAIL    the same for ``copy_run``                         1 s
+==================================  ======  ================================================  =======
+
+The ``rx_read`` lemma needs no reset, since it holds after any one clock
+edge, so its twin checks the first cycle as well. The unit's flops share
+one clock, so the inject unit's clock gate only repeats states that these
+runs reach, and the results hold behind the gate. Both mutants are
+therefore equivalent to release 1.3 from the cycle after the reset, where
+the line flag proof of section 7.2 also starts. The earlier undecided run on
+the ``copy_read`` mutant checked the gate flag on the inject unit to depth
+8, whereas ``copy_read_run`` needs induction of depth 4 on the line unit
+alone.
+
+7.6 Gate measure on a damaged copy
+----------------------------------
+
+``make lp-gate-measure-negative`` runs the measure of section 7.2 on a copy
+of the patched RTL with ``lu_phase_subst_dropped`` of ``lp/mutants.txt``
+applied, whose LU gate stays closed in the substitution phase while the LU
+memory is read. The damaged design stalls, so the target only requires the
+run to end with a verdict, and passes when the measure's check names the LU
+gate. Both targets judge the table with ``lp/gate_measure_check.py``, which
+also fails when a gate row is missing or cannot be read. The runs are
+listed below.
+
+================================  ===================================================================
+Target                            Result
+================================  ===================================================================
+``lp-gate-measure``               passes, no port used with its gate closed, counts as in section 7.2
+``lp-gate-measure-negative``      passes, the check fails on the damaged copy with ``lu`` used in 6
+                                  cycles with its gate closed, and the bench stops on its watchdog
+                                  (BENCH FAIL, 354,635 cycles)
+================================  ===================================================================

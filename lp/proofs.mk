@@ -114,13 +114,121 @@ lp-mutants: lp-src lp/mutants.txt eco/mutants.py
 LP_MEASURE      := $(LP_PROOFS)/measure
 LP_MEASURE_JOBS ?= 2
 
-lp-gate-measure: lp-src lp/gate_measure.sv
+lp-gate-measure: lp-src lp/gate_measure.sv lp/gate_measure_check.py
 	@mkdir -p $(LP_MEASURE)
 	$(call copy_bench,gate_measure,$(LP_MEASURE),$(LP_SRC),lp/gate_measure.sv,$(LP_MEASURE_JOBS))
 	$(LP_MEASURE)/obj/gate_measure $(TB_ARGS_workload) +period_ns=$(TB_PERIOD_NS) \
 	    > $(LP_MEASURE)/workload.log 2>&1 < /dev/null
 	@grep -v '^- ' $(LP_MEASURE)/workload.log | grep -q '^BENCH PASS' \
 	    || { echo "lp-gate-measure: the workload run did not pass (log $(LP_MEASURE)/workload.log)"; exit 1; }
-	@grep '^MEASURE' $(LP_MEASURE)/workload.log
-	@! grep '^MEASURE' $(LP_MEASURE)/workload.log | awk 'NR > 2 && $$NF != 0 { bad = 1 } END { exit !bad }' \
-	    || { echo "lp-gate-measure: a port was used with its gate closed"; exit 1; }
+	@python3 lp/gate_measure_check.py $(LP_MEASURE)/workload.log \
+	    || { echo "lp-gate-measure: a port was used with its gate closed, or the table is not whole"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Wrapper miters by word, and the line unit's busy terms
+# ----------------------------------------------------------------------------
+
+# Each wrapper beside revision 2's, one freely chosen word at a time, with
+# the gate's latch and the memory array kept. The twins leave reads, or one
+# register file port, outside the flag.
+LP_WRAP_TWINS := sram_2048x39_reads_free sram_256x128_reads_free sram_256x64_reads_free \
+                 regfile_128x64_reads_free regfile_128x64_writes_free
+
+# The two read terms of memory_busy, each implied by another term from a
+# reset, and the two mutants that drop them against the unit
+LP_LINE_PROOFS := rx_read_full copy_read_run memory_busy_rx_read_dropped memory_busy_copy_read_dropped
+LP_LINE_TWINS  := rx_read_full_power_up copy_read_run_no_reset memory_busy_rx_full_dropped \
+                  memory_busy_copy_run_dropped
+LP_LINE_MUTANTS := memory_busy_rx_read_dropped memory_busy_copy_read_dropped \
+                   memory_busy_rx_full_dropped memory_busy_copy_run_dropped
+
+# Wrapper mutants of lp/mutants.txt: those listed as equivalent must pass
+# the word miter, the others must fail it.
+LP_WRAP_EQUAL  := $(shell awk -F'\t' '$$1 ~ /^rtl\/(sram|regfile)/ && $$5 ~ /^equivalent: / { print $$4 }' lp/mutants.txt)
+LP_WRAP_CAUGHT := $(shell awk -F'\t' '$$1 ~ /^rtl\/(sram|regfile)/ && NF == 4 { print $$4 }' lp/mutants.txt)
+
+PROOF_RUNS += $(addprefix lp_wrap_word:,$(LP_WRAPPERS) $(LP_WRAP_EQUAL)) \
+              $(addprefix lp_line_busy:,$(LP_LINE_PROOFS))
+PROOF_NEGATIVE += $(addprefix lp_wrap_word:,$(LP_WRAP_TWINS) $(LP_WRAP_CAUGHT)) \
+                  $(addprefix lp_line_busy:,$(LP_LINE_TWINS))
+
+LP_LINE_COPIES := $(LP_LINE_MUTANTS:%=$(PROOF_MUTANTS)/lp_line_unit_%.v)
+LP_WRAP_COPIES := $(patsubst %,$(PROOF_MUTANTS)/lp_wrap_rtl_%.v,$(LP_WRAP_EQUAL) $(LP_WRAP_CAUGHT))
+
+proofs proofs-negative: $(LP_LINE_COPIES) $(LP_WRAP_COPIES)
+
+$(PROOF_MUTANTS)/lp_line_unit_%.v: lp-src lp/mutants.txt tests/proofs/mutate.py
+	@mkdir -p $(@D)
+	python3 tests/proofs/mutate.py --list lp/mutants.txt $* $(LP_SRC)/rtl/line_unit.v $@ \
+	    'module line_unit (' 'module line_unit_mutant ('
+
+# The patched RTL with one wrapper replaced by its mutant
+$(PROOF_MUTANTS)/lp_wrap_rtl_%.v: lp-src lp/mutants.txt tests/proofs/mutate.py
+	@mkdir -p $(@D)
+	wrapper=$$(awk -F'\t' '$$4 == "$*" { print $$1 }' lp/mutants.txt); \
+	python3 tests/proofs/mutate.py --list lp/mutants.txt $* $(LP_SRC)/$$wrapper $@.unit || exit 1; \
+	cat $$(ls $(LP_SRC)/rtl/*.v | grep -v -e '/emt_solver\.v$$' -e "/$$(basename $$wrapper)$$") $@.unit \
+	    $(sort $(wildcard $(LP_SRC)/tb/models/*.v)) > $@ || exit 1; \
+	rm -f $@.unit
+
+# ----------------------------------------------------------------------------
+# Other wrapper attempts
+# ----------------------------------------------------------------------------
+
+# The word miters with the gate taken as a clock enable and the memory as
+# flops, and the whole-memory miters of lp_memory.sby on copies cut to 2, 4
+# and 8 words. Both are slower or narrower than the word miters above and
+# run apart from make proofs.
+LP_DEPTH_BITS  := 1 2 3
+LP_DEPTH_FILES  = $(LP_SRC)/rtl/clock_gate.v $(LP_SRC)/tb/models/ICGx1_ASAP7_75t_R.v \
+                  $(addprefix $(LP_SRC)/rtl/,$(addsuffix .v,$(LP_WRAPPERS))) \
+                  $(filter-out %/ICGx1_ASAP7_75t_R.v,$(sort $(wildcard $(LP_SRC)/tb/models/*.v))) \
+                  $(PROOF_MUTANTS)/wrappers_rev2.v
+LP_DEPTH_TASKS := $(foreach wrapper,$(LP_WRAPPERS),$(wrapper)_words2 $(wrapper)_words4 $(wrapper)_words8)
+
+.PHONY: lp-wrap-enable lp-wrap-depth
+lp-wrap-enable: $(PROOF_MUTANTS)/lp_rtl.v $(PROOF_MUTANTS)/wrappers_rev2.v
+	@$(call proof_loop,$(addprefix lp_wrap_word:,$(addsuffix _enable,$(LP_WRAPPERS))),PASS)
+
+lp-wrap-depth: $(LP_DEPTH_BITS:%=$(PROOF_MUTANTS)/lp_wrap_depth_%.v)
+	@$(call proof_loop,$(addprefix lp_wrap_depth:,$(LP_DEPTH_TASKS)),PASS)
+	@$(call proof_loop,$(addprefix lp_wrap_depth:,$(addsuffix _words2_free,$(LP_WRAPPERS))),FAIL)
+
+$(PROOF_MUTANTS)/lp_wrap_depth_%.v: lp-src $(PROOF_MUTANTS)/wrappers_rev2.v tests/proofs/lp_wrap_depth.py
+	@mkdir -p $(@D)
+	python3 tests/proofs/lp_wrap_depth.py $* $@ $(LP_DEPTH_FILES)
+
+# ----------------------------------------------------------------------------
+# Gate measure on a damaged copy
+# ----------------------------------------------------------------------------
+
+# The measure must reject a copy whose LU gate misses the substitution
+# phase, in which the LU memory is read. The damaged bench fails as well,
+# so the run only has to end. The measure's table must then be whole and
+# must name the damaged gate.
+LP_MEASURE_BAD    ?= $(LP_PROOFS)/measure_negative
+LP_MEASURE_DAMAGE := lu_phase_subst_dropped
+LP_MEASURE_GATE   := lu
+
+# The bench's file lists are read when the recipe starts, so the damaged
+# copy is made by a rule of its own before it.
+.PHONY: lp-gate-measure-negative
+lp-gate-measure-negative: $(LP_MEASURE_BAD)/src/rtl/emt_solver.v lp/gate_measure.sv lp/gate_measure_check.py
+	$(call copy_bench,gate_measure,$(LP_MEASURE_BAD),$(LP_MEASURE_BAD)/src,lp/gate_measure.sv,$(LP_MEASURE_JOBS))
+	-$(LP_MEASURE_BAD)/obj/gate_measure $(TB_ARGS_workload) +period_ns=$(TB_PERIOD_NS) \
+	    > $(LP_MEASURE_BAD)/workload.log 2>&1 < /dev/null
+	@grep -v '^- ' $(LP_MEASURE_BAD)/workload.log | grep '^BENCH \(PASS\|FAIL\)' \
+	    || { echo "lp-gate-measure-negative: the damaged run did not end (log $(LP_MEASURE_BAD)/workload.log)"; exit 1; }
+	@python3 lp/gate_measure_check.py $(LP_MEASURE_BAD)/workload.log > $(LP_MEASURE_BAD)/check.log; \
+	 status=$$?; cat $(LP_MEASURE_BAD)/check.log; \
+	 if [ $$status -eq 1 ] && grep -q '^closed $(LP_MEASURE_GATE):' $(LP_MEASURE_BAD)/check.log; then \
+	     echo "lp-gate-measure-negative: the measure rejects $(LP_MEASURE_DAMAGE), as it must"; \
+	 else \
+	     echo "lp-gate-measure-negative: the measure did not reject $(LP_MEASURE_DAMAGE) (status $$status)"; exit 1; \
+	 fi
+
+$(LP_MEASURE_BAD)/src/rtl/emt_solver.v: lp-src lp/mutants.txt tests/proofs/mutate.py
+	rm -rf $(LP_MEASURE_BAD)/src
+	mkdir -p $(LP_MEASURE_BAD)/src
+	cp -r $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_MEASURE_BAD)/src/
+	python3 tests/proofs/mutate.py --list lp/mutants.txt $(LP_MEASURE_DAMAGE) $(LP_SRC)/rtl/emt_solver.v $@

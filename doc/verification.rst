@@ -603,3 +603,66 @@ Target                            Result
                                   cycles with its gate closed, and the bench stops on its watchdog
                                   (BENCH FAIL, 354,635 cycles)
 ================================  ===================================================================
+
+8. Revision 3
+=============
+
+8.1 Runs
+--------
+
+Revision 3 is simulated from its patched copy (Specification, section 15.2),
+made from release 1.3's copy with ``rev3/rtl.patch``, and its testbench is
+revision 2's with ``rev3/tb.patch``. The patch raises the ID that the bench
+checks, reads revision 3's scripts from ``tests/cases/rev3/`` and adds the
+checks of ``LAST_WAITS`` to the ``waits`` run, so the design description
+keeps its twelve runs. Each expected flag follows from what the bench drives:
+a withheld line word of the last line end to be copied, or ``lx_tx_ready``
+held low over a full transmit queue. The bench never reads an internal
+signal. The cases of the ``waits`` run are listed below.
+
+=====================================  ===========================================================
+Case                                   Checked
+=====================================  ===========================================================
+No wait                                ``LAST_WAITS`` reads 0, also right after a step that waited
+Receive wait, transmit wait, both      reads 1, 2 and 3
+Short receive wait                     the withheld word is swept from 1 to 11 cycles after the
+                                       step is accepted; the first late word (6 cycles) reads 1,
+                                       while the ``STATUS`` read after ``step_done`` shows no wait
+M1                                     ``step_start`` 0 to 11 cycles after a read of ``0x000A``
+                                       is raised, each after a step that waited; a read that the
+                                       core serves before the step's hold ends reads 1, and one
+                                       held over the step reads 0
+Refused step between two reads         the read after the refused step returns 0
+Overrun                                a ``step_start`` while busy leaves the flags
+Writes                                 0, all ones and ones in bits 31:2 are acknowledged and
+                                       change nothing
+Configuration reset                    the flags stay (the first read after it returns 3)
+Core reset                             a reset in mid-wait clears the flags; the first read after
+                                       resets of 20 cycles and of one cycle returns 0
+=====================================  ===========================================================
+
+``make rev3-sim`` runs release 1.0's runs and every other run of the copy's
+design description, 14 in all, and ``make rev3-xcheck`` runs the four-state
+check on the patched RTL. On revision 2's RTL the bench fails all 14 runs,
+on the ID, and with the ID check lifted the ``waits`` run reports 31 errors,
+one for each check that expects a flag set. Sign-off runs the twelve runs on
+the RTL, the synthesized netlist and the ECO's final netlist.
+
+The shortest receive wait that the design produces lasts 6 ``clk`` cycles,
+so the short-wait case shows a word that is late by less than one
+``cfg_clk`` cycle, not a wait bit that is high for less than one. A
+``STATUS`` read polled back to back through that step did catch the wait,
+so the bench checks that ``STATUS`` misses it only for a read after
+``step_done``. The M1 case's 2 and 3 cycles from the start of the core's
+read are derived from the first delay at which the read is served, and are
+not observed directly.
+
+8.2 Mutants of the changed lines
+--------------------------------
+
+``rev3/mutants.txt`` lists 77 mutants of the lines that ``rev3/rtl.patch``
+adds or changes, and ``make rev3-mutants`` runs each against the copy's
+bench and every run of its design description. 76 are caught. The mutant
+that drops ``step_error`` from the flags' clear survives every run, because a
+step is refused only while ``state_valid`` is low, which only a core reset
+brings about, and the reset has already cleared both flags.

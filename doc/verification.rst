@@ -665,4 +665,53 @@ adds or changes, and ``make rev3-mutants`` runs each against the copy's
 bench and every run of its design description. 76 are caught. The mutant
 that drops ``step_error`` from the flags' clear survives every run, because a
 step is refused only while ``state_valid`` is low, which only a core reset
-brings about, and the reset has already cleared both flags.
+brings about, and the reset has already cleared both flags. Section 8.3
+proves it equivalent.
+
+8.3 Mutant of the flag clear
+----------------------------
+
+The mutant ``clear_step_error_dropped`` clears ``rx_late`` and ``tx_late``
+only at a core reset and at ``copy_start``. ``rev3_waits.sby`` proves it
+equivalent to revision 3 in two parts, both in ``make proofs``.
+
+Task ``quiet`` runs on revision 3's top with the register port, both reset
+synchronizers, the solve and refactorization units, the FMAs and the memory
+wrappers cut, so that their outputs are free, and with ``scan_en`` free.
+From a core reset in the first cycle it proves by induction that while
+``state_valid`` is low or ``step_error`` is high, the sequencer is in
+``S_IDLE`` or ``S_DONE`` with no phase start, the line unit and the branch
+unit are at rest, and ``rx_wait`` and ``tx_wait`` are low. Task
+``clear_step_error_dropped`` places ``step_seq`` beside the mutant with
+every input free and shared, from a reset and then one common state. It
+assumes only the waits part of that lemma and proves every output and
+register of the two equal in every cycle, the flags included.
+
+Every output of the sequencer is a register. As long as the two sequencers
+have agreed before a cycle, both tops hold the same state in it, so the
+waits of the mutant's top meet the assumption too. The mutant is therefore
+equal to revision 3 at every port from the first cycle of a core reset on.
+The only demand on the host is that core reset after power-up (Integration,
+section 5). The units' clock gates are taken as clock enables, as in section
+7.2, and the register port is cut, so its clock plays no part.
+
+The runs are listed below, with the times of the last ``make proofs`` and
+``make proofs-negative`` runs on this tree.
+
+=========================================  ======  ==============================================  =====
+Task                                       Result  Shows                                           Time
+=========================================  ======  ==============================================  =====
+``quiet``                                  PASS    the lemma on the top (induction closes at       3 s
+                                                   depth 1)
+``clear_step_error_dropped``               PASS    the mutant equals the sequencer (induction      15 s
+                                                   closes at depth 1)
+``quiet_no_reset``                         FAIL    without the reset the lemma fails at step 1     3 s
+``clear_copy_start_dropped``               FAIL    the mutant without ``copy_start`` in the        44 s
+                                                   clear, which the bench catches, keeps a flag
+                                                   over the next step's copy (step 7)
+``clear_step_error_dropped_free_waits``    FAIL    without the assumption, a wait in the cycle of  8 s
+                                                   ``step_error`` sets the mutant's flag (step 3)
+=========================================  ======  ==============================================  =====
+
+The row of ``rev3/mutants.txt`` names these tasks, and ``make rev3-mutants``
+still counts the mutant as a listed equivalent that survives the bench.

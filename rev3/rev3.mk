@@ -241,3 +241,6 @@ rev3-bench: rev3-src
 rev3-early: rev3-synth
 	$(SIGNOFF) run signoff/emt_solver_1ghz_rev3.toml --early $(REV3_OUT)/flow/synth.v -j $(THREADS) \
 	    --out $(BUILD)/ci/early_rev3
+
+# Proof of the surviving mutant
+include rev3/proofs.mk

@@ -1642,7 +1642,7 @@ and the clear wins. The wait registers' QN serve as the inverted waits.
 The flags join each bit's register value of the read multiplexer, which is
 qualified further on by ``addr_r[15:8]`` and the read state, and not the
 ``core_rdata`` register's input. At the input the multiplexer leaves about
-10 ps at SS, against about 60 ps for the two gates (run 34a), while the
+10 ps at SS, against about 60 ps for the two gates (run 35a), while the
 register branch has about 100 ps. The RTL patch adds the register as a case
 of the same register value, so its next-state functions are those of the
 delta. New loads on the core reset are taken from a buffered copy with

@@ -158,8 +158,9 @@ rev3-layout: $(REV3_FLOW)/final.gds $(REV3_FLOW)/rev3.png
 # flush of the ECO netlist, the clock tree with the sign-off run's slow
 # parasitics, the Vt mix against release 1.3's recovery input, the
 # four-state check of the patched RTL, release 1.3's floorplan check (the
-# ECO moves no cell, so its placed view is release 1.3's) and the spares
-# used and left.
+# ECO moves no cell, so its placed view is release 1.3's), the spares used
+# and left, the spare map against its generator and the masks that differ
+# from release 1.3's.
 REV3_CHECK_VARS = CHECK_DEF=$(REV3_FLOW)/final.def VT_DEF=$(REV3_FLOW)/final.def \
                   VT_BEFORE_DEF=$(LP_FLOW)/finish.def SCAN_NETLIST=$(REV3_FLOW)/final.v \
                   CLOCK_SPEF=$(REV3_SIGNOFF)/parasitics/SS.spef
@@ -177,6 +178,8 @@ rev3-checks: rev3-src
 	$(MAKE) --no-print-directory rev3-xcheck || status=1; \
 	$(LP_MAKE) check_floorplan || status=1; \
 	$(MAKE) --no-print-directory rev3-check-spares || status=1; \
+	$(MAKE) --no-print-directory rev3-map || status=1; \
+	$(MAKE) --no-print-directory rev3-masks || status=1; \
 	exit $$status
 
 # At most 48 spares and 4 spare flops, exactly those of the map, in their

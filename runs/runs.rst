@@ -63,6 +63,8 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 33d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r11_lp_1ghz.rst``
 34h    final mix   910        +17.0     0        +12.1     2 edges   0      49,409  ``r12_hold_reference.rst``
 34i    final mix   910        +26.5     0        +11.1     2 edges   0      51,259  ``r12_hold_reference.rst``
+35a    ECO route   910        -52.6     -52.6    +18.3     n/a       0      51,259  ``r13_rev3_eco.rst``
+35b    ECO route   910        +26.5     0        +11.1     n/a       0      51,259  ``r13_rev3_eco.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -113,3 +115,11 @@ extraction (``FLOW_HOLD_PORT_REFERENCE=1``) and repairs hold at 12 ps. No
 sign-off ran on it, so its slacks are the router's on its own extraction
 after Vt recovery. Run 34i has the setting off and gave run 33d's final
 DEF, so its figures are run 33d's.
+
+Runs 35a and 35b are revision 3's ECO on release 1.3's final database
+(``r13_rev3_eco.rst``). Run 35a's slacks are the router's on its own
+extraction, as its delta was replaced before sign-off read it. Run 35b's are
+sign-off's, from its checks run in parts (run 35c), and its cell column
+counts the same cells as release 1.3's, since the ECO adds none. Global
+routing of an ECO is incremental and reports no overflow of its own.
+

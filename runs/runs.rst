@@ -65,6 +65,10 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 34i    final mix   910        +26.5     0        +11.1     2 edges   0      51,259  ``r12_hold_reference.rst``
 35a    ECO route   910        -52.6     -52.6    +18.3     n/a       0      51,259  ``r13_rev3_eco.rst``
 35b    ECO route   910        +26.5     0        +11.1     n/a       0      51,259  ``r13_rev3_eco.rst``
+36a    clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r13_rev3_eco.rst``
+36b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r13_rev3_eco.rst``
+36c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r13_rev3_eco.rst``
+36d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r13_rev3_eco.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -122,4 +126,10 @@ extraction, as its delta was replaced before sign-off read it. Run 35b's are
 sign-off's, from its checks run in parts (run 35c), and its cell column
 counts the same cells as release 1.3's, since the ECO adds none. Global
 routing of an ECO is incremental and reports no overflow of its own.
+
+Run 36 rebuilt release 1.0 (36a), release 1.1 (36b), the grade (36c) and
+release 1.3 (36d) from one fresh clone with an empty build folder, each with
+the final DEF of the run it repeats (20, 23, 27 and 32), and each ended its
+whole sign-off in SIGNOFF PASS, before revision 3 (36e) was signed off in
+the same clone.
 

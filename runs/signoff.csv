@@ -44,6 +44,22 @@ emt_solver_1ghz_lp,setup_slack_ns,0.026538
 emt_solver_1ghz_lp,synth_cells,43935
 emt_solver_1ghz_lp,timed_endpoints,47963
 emt_solver_1ghz_lp,wire_length_um,403443
+emt_solver_1ghz_rev3,bench_refactor_step_cycles,5236
+emt_solver_1ghz_rev3,bench_step_cycles,3943
+emt_solver_1ghz_rev3,cell_area_um2,7482.73
+emt_solver_1ghz_rev3,core_area_um2,39312.5
+emt_solver_1ghz_rev3,die_area_um2,39312.5
+emt_solver_1ghz_rev3,eco_nets_rerouted,34
+emt_solver_1ghz_rev3,excepted_endpoints,18802
+emt_solver_1ghz_rev3,exceptions,13
+emt_solver_1ghz_rev3,hold_slack_ns,0.011111
+emt_solver_1ghz_rev3,max_delays_ns,11
+emt_solver_1ghz_rev3,period_ns,1
+emt_solver_1ghz_rev3,power_mw,27.8932
+emt_solver_1ghz_rev3,setup_slack_ns,0.026538
+emt_solver_1ghz_rev3,synth_cells,44004
+emt_solver_1ghz_rev3,timed_endpoints,47967
+emt_solver_1ghz_rev3,wire_length_um,403771
 emt_solver_rev2,bench_refactor_step_cycles,5236
 emt_solver_rev2,bench_step_cycles,3943
 emt_solver_rev2,cell_area_um2,7253.96

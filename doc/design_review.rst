@@ -387,5 +387,34 @@ is met.
 
 The reading left four risks to the design: the setup slack of the
 ``core_rdata`` bits, new loads on existing nets such as the core reset, hold
-at the flags' inputs, and which runs CI makes for revision 3. The runs and
-checks of the last column have no results yet.
+at the flags' inputs, and which runs CI makes for revision 3.
+
+7.3 Results
+-----------
+
+The results of the covering runs and checks are listed below.
+
+=====  ==========================================================================
+ID     Result
+=====  ==========================================================================
+M1     The ``waits`` run of revision 3's bench passes on the RTL (``make
+       rev3-sim``, 14 of 14 runs) and, in sign-off, on the synthesized and
+       final netlists. Reads served before the step's hold ends return the
+       waited step's flags for ``step_start`` 0 to 11 cycles after the read
+       is raised. The mutant that moves the clear to acceptance is caught.
+M2     The delta has 16 gates on 16 spares, two of them flops. Sign-off's
+       frozen check found no cell added, removed, moved or resized, the base
+       layers and clock tree equal to release 1.3's and 34 nets rerouted, and
+       its equivalence check proved the ECO netlist equal to the revision 3
+       RTL's synthesized netlist (run 35c). The term at the ``core_rdata``
+       input missed setup by 52.6 ps in the router's timing (run 35a), as the
+       first risk foresaw, so each flag joins its bit's register value
+       instead (Specification, section 15.3).
+=====  ==========================================================================
+
+The other risks came out as follows. The core reset is taken from a buffer
+of its tree with 330 ps of setup slack, and ``step_error``'s register drives
+the clear, which moves its output by 51 ps at SS inside the 400 ps budget.
+The flags' inputs hold +44 ps at FF in the router's timing, so no spare
+buffer was needed. CI runs revision 3's bench, runs, mutants, four-state and
+early checks (README, section 4).

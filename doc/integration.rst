@@ -899,3 +899,24 @@ Group         x (um)   y (um)   Cells used
                                 two INV
 ``spare_32``  47.6     192.8    NOR2, INV (address decode)
 ============  =======  =======  ==============================================
+
+16.6 Power, drop and clock
+--------------------------
+
+The 16 used spares were already placed and powered in release 1.3, and the
+two flags change at most twice a step, so revision 3 draws release 1.3's
+27.89 mW on the workload, and its drop, clock tree and Vt mix are release
+1.3's (Specification, section 15.8). The stepping-window figures of section
+15.2 were not run on revision 3 and are taken as release 1.3's.
+
+16.7 Views
+----------
+
+Revision 3's views are built by ``make rev3-views`` into
+``build/rev3/views/``, beside those of releases 1.0 to 1.3, with the contents
+of section 10.1, from the ECO database. The Vt report compares release 1.3's
+recovery input with the ECO database, since the ECO itself does no
+recovery. ``make rev3-views-check`` passed all four checks of section 10.2 on
+run 35b's database, whose final DEF run 36e repeated, the models within
+0.84 ps of the block's own timing, and ``make rev3-views-check-negative`` saw
+each check fail on its damaged copy (``runs/signoff/run35_rev3_views.txt``).

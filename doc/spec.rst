@@ -1714,3 +1714,40 @@ RTL, clock insertion, skew, port registers and memory pins, the Vt mix,
 release 1.3's floorplan check and the spare check. ``make rev3-signoff``
 rebuilds release 1.3 and the ECO from a clean checkout and runs the whole
 sign-off and the own checks.
+
+15.8 Results
+------------
+
+Revision 3's figures against its targets are listed below, from its clean
+build and whole sign-off (run 36e) and the project's own checks on its ECO
+database. Run 36e ended in SIGNOFF PASS.
+
+==================================  ==================  ================  ================  ==========================
+Target                              Limit               Release 1.3       Revision 3        Measured by
+==================================  ==================  ================  ================  ==========================
+Power, whole workload               32.0 mW             27.89 mW          27.89 mW          sign-off power
+Setup at SS, 5% OCV                 0 ps                +26.5 ps          +26.5 ps          sign-off slack
+Hold at SS and FF, both modes       0 ps, 10 ps margin  +11.1 ps          +11.1 ps          sign-off slack
+Static drop, whole workload,        2.5%                0.62%, 0.60%      0.62%, 0.60%      sign-off ir
+VDD / VSS
+Clock insertion at SS, FF           350 ps              284.9, 193.3 ps   284.9, 193.3 ps   own clock check
+Clock skew at SS, FF                80 ps               56.2, 43.5 ps     56.2, 43.5 ps     own clock check
+Port registers from mean arrival    50 ps               20.2, 6.7 ps      20.2, 6.7 ps      own clock check
+Memory pins from mean arrival       50 ps               32.9, 28.2 ps     32.9, 28.2 ps     own clock check
+SLVT, RVT                           at most 35%,        1.2%, 97.2%       1.2%, 97.2%       own Vt check
+                                    at least 30%
+Cells added, removed, moved,        0                   n/a               0, 0, 0, 0        sign-off frozen
+resized
+Nets rerouted                       recorded            n/a               34                sign-off frozen
+Spares used, flops                  48, 4               n/a               16, 2             spare check
+Layers that differ                  metal and via       n/a               M2 to M7,         layer comparison
+                                                                          V1 to V6
+Detailed-route and DRC violations   0                   0                 0                 sign-off routing, drc
+Scan chains flushed, longest        8                   8, 1,301          8, 1,301          own scan check
+==================================  ==================  ================  ================  ==========================
+
+The change moved no figure of the block: the clock tree, the Vt mix and the
+scan chains are release 1.3's, and the power and the worst setup and hold
+paths lie elsewhere. The two flags and their gates add 16 cells that were
+already in the base and powered, so the workload's power is release 1.3's to
+the tenth of a milliwatt.

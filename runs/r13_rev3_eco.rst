@@ -88,6 +88,30 @@ pins), the same Vt mix, eight chains flushed with the longest at 1,301
 flops, and 16 spares used with 2 flops. The layer comparison with release
 1.3's GDS found differences on M2 to M7 and V1 to V6 alone.
 
+Run 36e: clean sign-off
+=======================
+
+Run 36 rebuilt releases 1.0 to 1.3 in one fresh clone with an empty build
+folder, and each ended its whole sign-off in SIGNOFF PASS with its released
+final DEF (runs 36a to 36d). The clone was then pulled to commit
+``d359558``, and ``make rev3-signoff SIGNOFF_FLAGS=--record`` reran release
+1.3's ECO stage, whose script had gained a setting that stays off, gave
+release 1.3's final DEF again (``c0bf1413``), ran the ECO stages and ended in
+SIGNOFF PASS in 31 minutes::
+
+   PASS  frozen       6 of 6 items passed, 376 s
+   PASS  equiv        6 of 6 items passed, 835 s
+   PASS  gatesim      24 of 24 items passed, 1088 s
+   PASS  drc          3 of 3 items passed, 1498 s
+   PASS  goals        9 of 9 items passed, 0 s
+   SIGNOFF PASS emt_solver_1ghz_rev3: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The ECO's final DEF (``6d2b913d``) equals run 35b's in the working build.
+Every own check passed, and the figures are those of run 35c. The twelve
+runs of revision 3's bench, with the checks of ``LAST_WAITS``, passed on the
+RTL, on the synthesized netlist of the patched RTL and on the ECO's final
+netlist, from three random starts and from all ones.
+
 What was not checked
 ====================
 

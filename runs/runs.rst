@@ -69,6 +69,7 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 36b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r13_rev3_eco.rst``
 36c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r13_rev3_eco.rst``
 36d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r13_rev3_eco.rst``
+36e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r13_rev3_eco.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -131,5 +132,5 @@ Run 36 rebuilt release 1.0 (36a), release 1.1 (36b), the grade (36c) and
 release 1.3 (36d) from one fresh clone with an empty build folder, each with
 the final DEF of the run it repeats (20, 23, 27 and 32), and each ended its
 whole sign-off in SIGNOFF PASS, before revision 3 (36e) was signed off in
-the same clone.
+the same clone with run 35b's ECO final DEF.
 

@@ -123,7 +123,7 @@ def main():
         total[kind] += 1
         if inst in used:
             taken[kind] += 1
-            groups[group].append(f"{KINDS.get(SPARE.match(inst).group(2), SPARE.match(inst).group(2))}")
+            groups[group].append(kind)
 
     print(f"{'kind':<8} {'cells':>6} {'used':>6} {'left':>6}")
     for kind in sorted(total):

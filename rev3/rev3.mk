@@ -192,6 +192,7 @@ rev3-check-spares: $(REV3_FLOW)/final.def
 # Release 1.3's own DEF in place of the ECO's uses none of the mapped spares,
 # so the check must fail on it.
 rev3-check-spares-negative:
+	@mkdir -p $(REV3_OUT)
 	@if python3 rev3/check_spares.py --base $(LP_FLOW)/final.def --eco $(LP_FLOW)/final.def \
 	    --map $(REV3_MAP) > $(REV3_OUT)/spares_negative.txt; then \
 	    echo "rev3-check-spares-negative: FAIL, release 1.3's DEF passed"; exit 1; fi; \

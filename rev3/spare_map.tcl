@@ -88,15 +88,14 @@ while {[dict size $chosen] < [llength $gates]} {
     set best ""
     foreach gate $gates {
         if {[dict exists $chosen [dict get $gate name]]} continue
-        set count [llength [anchors $gate $chosen]]
-        if {$best eq "" || $count > [lindex $best 1]} { set best [list $gate $count] }
+        set points [anchors $gate $chosen]
+        if {$best eq "" || [llength $points] > [llength [lindex $best 1]]} { set best [list $gate $points] }
     }
-    lassign $best gate count
+    lassign $best gate points
     set name [dict get $gate name]
     set kind [dict get $gate kind]
-    if {$count == 0} { error "spare_map: gate $name has no anchor" }
+    if {![llength $points]} { error "spare_map: gate $name has no anchor" }
 
-    set points [anchors $gate $chosen]
     set x 0
     set y 0
     foreach point $points {

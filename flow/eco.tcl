@@ -22,17 +22,11 @@ if {$parasitics ne ""} {
         read_spef -corner $scene $parasitics/$file.spef
     }
 } else {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/eco_start.spef
-    read_spef  $out/eco_start.spef
+    extract_layout $out/eco_start.spef
 }
 
 # With FLOW_HOLD_PORT_REFERENCE=1 the port budgets count from the register
 # at each corner's mean arrival on this extraction, as sign-off counts them.
-# The setting comes from the environment and is not in the stage's content
-# sum, since that sum is written by flow.mk, whose every change reruns each
-# stage of each release. A build with the setting therefore runs in a build
-# folder of its own, and a folder is never switched between the two.
 if {[info exists ::env(FLOW_HOLD_PORT_REFERENCE)] && $::env(FLOW_HOLD_PORT_REFERENCE) eq "1"} {
     source $::env(FLOW_DIR)/port_reference.tcl
 }
@@ -126,8 +120,6 @@ write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_L $fillers] $out/eco.v
 
 detailed_route -check_only -output_drc $out/eco_drc_final.rpt
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
-read_spef  $out/eco.spef
+extract_layout $out/eco.spef
 
 write_summary $out/eco_timing.rpt

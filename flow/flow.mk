@@ -20,6 +20,16 @@ FLOW_SPARES       ?=
 # gap to sign-off's extraction (about 0.5 ps on release 1.0)
 FLOW_ECO_HOLD_MARGIN ?= 10
 
+# Timing as sign-off does it, for a base that uses it (1 on, else off): the
+# ECO and Vt stages count port budgets from each corner's mean arrival on
+# the extracted tree and extract with the kit's via resistance. A file of
+# wire and via values measured against that extraction replaces the kit's
+# estimates in every stage (FLOW_WIRE_RC). Each is an input of the stages
+# that it changes.
+FLOW_HOLD_PORT_REFERENCE ?=
+FLOW_SIGNOFF_VIAS        ?=
+FLOW_WIRE_RC             ?=
+
 FLOW_OUT     := $(BUILD)/flow
 FLOW_TOP     := emt_solver
 FLOW_SDC     := constraints/func.sdc
@@ -37,7 +47,13 @@ content_sum = { sha256sum $(1) && echo '$(2)'; } > $@.$$$$ \
               && { cmp -s $@.$$$$ $@ && rm -f $@.$$$$ || mv -f $@.$$$$ $@; }
 
 FLOW_NETLIST ?= $(FLOW_OUT)/synth.v
-FLOW_COMMON  := flow/setup.tcl flow/kit_views.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk
+FLOW_COMMON  := flow/setup.tcl flow/kit_views.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk $(FLOW_WIRE_RC)
+
+# The settings and scripts of sign-off's timing in the stages after routing
+FLOW_SIGNOFF_INPUTS   = $(if $(filter 1,$(FLOW_HOLD_PORT_REFERENCE)),flow/port_reference.tcl)
+FLOW_SIGNOFF_SETTINGS = $(if $(FLOW_HOLD_PORT_REFERENCE), reference=$(FLOW_HOLD_PORT_REFERENCE))$(if $(FLOW_SIGNOFF_VIAS), vias=$(FLOW_SIGNOFF_VIAS))
+FLOW_SIGNOFF_ENV      = FLOW_HOLD_PORT_REFERENCE=$(FLOW_HOLD_PORT_REFERENCE) FLOW_SIGNOFF_VIAS=$(FLOW_SIGNOFF_VIAS) \
+                        FLOW_WIRE_RC=$(if $(FLOW_WIRE_RC),$(abspath $(FLOW_WIRE_RC)))
 
 # ============================================================================
 # Stages
@@ -60,7 +76,7 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
 	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_TREE_BUILT=$(if $(filter $(FLOW_BUILT_STAGES),$(1)),1,0) \
 	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_ECO_HOLD_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
 	FLOW_ECO_PARASITICS=$(if $(FLOW_ECO_PARASITICS),$(abspath $(FLOW_ECO_PARASITICS))) \
-	FLOW_MEMORY_GATES=$(FLOW_MEMORY_GATES) FLOW_SPARES=$(FLOW_SPARES) \
+	FLOW_MEMORY_GATES=$(FLOW_MEMORY_GATES) FLOW_SPARES=$(FLOW_SPARES) $(FLOW_SIGNOFF_ENV) \
 	$(if $(filter %.odb,$(3)),FLOW_DB=$(abspath $(3))) \
 	$(PNR) $(FLOW_DIR)/$(1).tcl > $(1).log 2>&1 \
 	|| { rm -f $(1).odb; tail -20 $(1).log; exit 1; }
@@ -79,7 +95,7 @@ $(eval $(call flow_stage,finish,flow/finish.tcl,$(FLOW_OUT)/route.odb,))
 # extraction where none is named.
 FLOW_ECO_PARASITICS ?=
 FLOW_ECO_SPEF        = $(if $(FLOW_ECO_PARASITICS),$(FLOW_ECO_PARASITICS)/SS.spef $(FLOW_ECO_PARASITICS)/FF.spef)
-$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF),$(FLOW_OUT)/finish.odb,hold=$(FLOW_ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_OPTIONS)))
+$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF) $(FLOW_SIGNOFF_INPUTS),$(FLOW_OUT)/finish.odb,hold=$(FLOW_ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_OPTIONS)$(FLOW_SIGNOFF_SETTINGS)))
 
 # ============================================================================
 # Final views and GDS

@@ -109,8 +109,14 @@ source $platform/setRC.tcl
 set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.47e-1
 set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.47e-1
 
-# Clock nets are estimated on the mesh layers they will be routed on.
-set_wire_rc -clock -layers {M5 M6}
+# Clock nets are estimated on the mesh layers they will be routed on. A base
+# that times as sign-off does names a file of values measured against its
+# extraction instead (FLOW_WIRE_RC).
+if {[info exists ::env(FLOW_WIRE_RC)] && $::env(FLOW_WIRE_RC) ne ""} {
+    source $::env(FLOW_WIRE_RC)
+} else {
+    set_wire_rc -clock -layers {M5 M6}
+}
 
 # Layers need the tracks, which the floorplan makes.
 if {[llength [[ord::get_db_block] getTrackGrids]]} {
@@ -118,3 +124,34 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 }
 
 set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# The technology LEF gives the cut layers no resistance, so the extraction
+# leaves every via out, while sign-off's extraction gives them the kit's
+# values. With FLOW_SIGNOFF_VIAS=1 the cut layers take the kit's values first.
+# They are stored with the database, so later stages keep them.
+proc kit_via_resistance {} {
+    set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
+    set text [read $handle]
+    close $handle
+    set vias [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)$} $text]
+    if {![llength $vias]} {
+        error "no via resistance in the platform's setRC.tcl"
+    }
+    foreach {- layer kilohms} $vias {
+        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+        puts [format "via resistance: %-3s %5.1f ohm" $layer [expr {$kilohms * 1000.0}]]
+    }
+}
+
+proc extract_layout {spef} {
+    if {[info exists ::env(FLOW_SIGNOFF_VIAS)] && $::env(FLOW_SIGNOFF_VIAS) eq "1"} {
+        kit_via_resistance
+    }
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    write_spef $spef
+    read_spef  $spef
+}

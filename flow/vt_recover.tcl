@@ -20,13 +20,19 @@ if {[info exists ::env(VT_SPEF)]} {
     read_spef $::env(VT_SPEF)
     set parasitics "read from [file tail $::env(VT_SPEF)]"
 } elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/vt_input.spef
-    read_spef  $out/vt_input.spef
+    extract_layout $out/vt_input.spef
     set parasitics "extracted with the platform's rcx rules"
+    if {[info exists ::env(FLOW_SIGNOFF_VIAS)] && $::env(FLOW_SIGNOFF_VIAS) eq "1"} {
+        append parasitics " and the kit's via resistance"
+    }
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from the placement"
+}
+
+# The port budgets count as in the ECO stage (FLOW_HOLD_PORT_REFERENCE).
+if {[info exists ::env(FLOW_HOLD_PORT_REFERENCE)] && $::env(FLOW_HOLD_PORT_REFERENCE) eq "1"} {
+    source $::env(FLOW_DIR)/port_reference.tcl
 }
 
 # ============================================================================

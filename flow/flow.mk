@@ -22,12 +22,12 @@ FLOW_ECO_HOLD_MARGIN ?= 10
 
 # Timing as sign-off does it, for a base that uses it (1 on, else off): the
 # ECO and Vt stages count port budgets from each corner's mean arrival on
-# the extracted tree and extract with the kit's via resistance. A file of
-# wire and via values measured against that extraction replaces the kit's
-# estimates in every stage (FLOW_WIRE_RC). Each is an input of the stages
-# that it changes.
+# the extracted tree, and take sign-off's extraction in place of the
+# router's. A file of wire and via values measured against that extraction
+# replaces the kit's estimates in every stage (FLOW_WIRE_RC). Each is an
+# input of the stages that it changes.
 FLOW_HOLD_PORT_REFERENCE ?=
-FLOW_SIGNOFF_VIAS        ?=
+FLOW_SIGNOFF_EXTRACTION  ?=
 FLOW_WIRE_RC             ?=
 
 FLOW_OUT     := $(BUILD)/flow
@@ -50,9 +50,10 @@ FLOW_NETLIST ?= $(FLOW_OUT)/synth.v
 FLOW_COMMON  := flow/setup.tcl flow/kit_views.tcl flow/supply.tcl $(FLOW_SDC) $(FLOW_SHIFT) flow/flow.mk $(FLOW_WIRE_RC)
 
 # The settings and scripts of sign-off's timing in the stages after routing
-FLOW_SIGNOFF_INPUTS   = $(if $(filter 1,$(FLOW_HOLD_PORT_REFERENCE)),flow/port_reference.tcl)
-FLOW_SIGNOFF_SETTINGS = $(if $(FLOW_HOLD_PORT_REFERENCE), reference=$(FLOW_HOLD_PORT_REFERENCE))$(if $(FLOW_SIGNOFF_VIAS), vias=$(FLOW_SIGNOFF_VIAS))
-FLOW_SIGNOFF_ENV      = FLOW_HOLD_PORT_REFERENCE=$(FLOW_HOLD_PORT_REFERENCE) FLOW_SIGNOFF_VIAS=$(FLOW_SIGNOFF_VIAS) \
+FLOW_SIGNOFF_INPUTS   = $(if $(filter 1,$(FLOW_HOLD_PORT_REFERENCE)),flow/port_reference.tcl) \
+                        $(if $(filter 1,$(FLOW_SIGNOFF_EXTRACTION)),flow/extract.tcl)
+FLOW_SIGNOFF_SETTINGS = $(if $(FLOW_HOLD_PORT_REFERENCE), reference=$(FLOW_HOLD_PORT_REFERENCE))$(if $(FLOW_SIGNOFF_EXTRACTION), extraction=$(FLOW_SIGNOFF_EXTRACTION))
+FLOW_SIGNOFF_ENV      = FLOW_HOLD_PORT_REFERENCE=$(FLOW_HOLD_PORT_REFERENCE) FLOW_SIGNOFF_EXTRACTION=$(FLOW_SIGNOFF_EXTRACTION) \
                         FLOW_WIRE_RC=$(if $(FLOW_WIRE_RC),$(abspath $(FLOW_WIRE_RC)))
 
 # ============================================================================

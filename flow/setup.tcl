@@ -129,29 +129,23 @@ set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 # Extraction
 # ============================================================================
 
-# The technology LEF gives the cut layers no resistance, so the extraction
-# leaves every via out, while sign-off's extraction gives them the kit's
-# values. With FLOW_SIGNOFF_VIAS=1 the cut layers take the kit's values first.
-# They are stored with the database, so later stages keep them.
-proc kit_via_resistance {} {
-    set handle [open $::env(PLATFORM_DIR)/setRC.tcl]
-    set text [read $handle]
-    close $handle
-    set vias [regexp -all -inline -line {^set_layer_rc -via (V\d+) -resistance (\S+)$} $text]
-    if {![llength $vias]} {
-        error "no via resistance in the platform's setRC.tcl"
-    }
-    foreach {- layer kilohms} $vias {
-        [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
-        puts [format "via resistance: %-3s %5.1f ohm" $layer [expr {$kilohms * 1000.0}]]
-    }
-}
-
+# The router's own extraction gives the clock trunk about a third of the
+# resistance that sign-off's gives, because it leaves the vias out, and
+# other capacitance. With FLOW_SIGNOFF_EXTRACTION=1 the layout is written as
+# DEF and extracted by the open extractor with the kit's via resistance, as
+# sign-off extracts it.
 proc extract_layout {spef} {
-    if {[info exists ::env(FLOW_SIGNOFF_VIAS)] && $::env(FLOW_SIGNOFF_VIAS) eq "1"} {
-        kit_via_resistance
+    if {[info exists ::env(FLOW_SIGNOFF_EXTRACTION)] && $::env(FLOW_SIGNOFF_EXTRACTION) eq "1"} {
+        set def [file rootname $spef]_extract.def
+        write_def $def
+        set ::env(EXTRACT_DEF)  $def
+        set ::env(EXTRACT_SPEF) $spef
+        exec openroad -no_splash -no_init -threads 1 -exit $::env(FLOW_DIR)/extract.tcl \
+            > [file rootname $spef]_extract.log 2>@1
+        file delete $def
+    } else {
+        extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+        write_spef $spef
     }
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-    write_spef $spef
-    read_spef  $spef
+    read_spef $spef
 }

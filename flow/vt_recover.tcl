@@ -22,8 +22,8 @@ if {[info exists ::env(VT_SPEF)]} {
 } elseif {$routed} {
     extract_layout $out/vt_input.spef
     set parasitics "extracted with the platform's rcx rules"
-    if {[info exists ::env(FLOW_SIGNOFF_VIAS)] && $::env(FLOW_SIGNOFF_VIAS) eq "1"} {
-        append parasitics " and the kit's via resistance"
+    if {[info exists ::env(FLOW_SIGNOFF_EXTRACTION)] && $::env(FLOW_SIGNOFF_EXTRACTION) eq "1"} {
+        set parasitics "extracted as sign-off extracts"
     }
 } else {
     estimate_parasitics -placement

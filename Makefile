@@ -23,6 +23,7 @@ include eco/eco.mk
 include grade/grade.mk
 include lp/lp.mk
 include rev3/rev3.mk
+include respin/respin.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

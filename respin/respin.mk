@@ -1,0 +1,204 @@
+# ============================================================================
+# respin.mk : release 1.5, revision 3 on a new base
+# ============================================================================
+
+RESPIN_OUT     := $(BUILD)/respin
+RESPIN_SRC     := $(RESPIN_OUT)/src
+RESPIN_FLOW    := $(RESPIN_OUT)/flow
+RESPIN_SIGNOFF := $(BUILD)/signoff/emt_solver_1ghz_respin
+
+# Revision 3's sources, with the testbench cases of this folder on top
+RESPIN_PATCHES := eco/rtl.patch eco/tb.patch lp/rtl.patch rev3/rtl.patch rev3/tb.patch respin/tb.patch
+
+# ============================================================================
+# Patched copy and design description
+# ============================================================================
+
+# The copy is made by the revision 2 rules in a folder of its own.
+RESPIN_ECO_VARS = ECO_OUT=$(RESPIN_OUT) ECO_PATCHES="$(RESPIN_PATCHES)"
+
+ifneq ($(ECO_OUT),$(RESPIN_OUT))
+$(RESPIN_SRC)/design.json: $(ECO_COPIED) $(RESPIN_PATCHES) eco/eco.mk eco/design_paths.py respin/respin.mk
+	$(MAKE) --no-print-directory $(RESPIN_ECO_VARS) eco-src
+endif
+
+# The grade's period and constraints
+$(RESPIN_OUT)/design.json: $(RESPIN_SRC)/design.json grade/design_grade.py
+	python3 grade/design_grade.py $(RESPIN_SRC)/design.json $@.new \
+	    --clock clk --period-ns $(GRADE_PERIOD_NS) --sdc $(GRADE_SDC)
+	mv $@.new $@
+
+.PHONY: respin-src respin-sim respin-xcheck
+respin-src: $(RESPIN_OUT)/design.json
+
+# Every run of releases 1.0 to 1.4 on the patched copy
+respin-sim: respin-src
+	$(MAKE) --no-print-directory $(RESPIN_ECO_VARS) eco-sim
+
+# The four-state check, on the patched RTL
+respin-xcheck: respin-src
+	$(MAKE) --no-print-directory TB_RTL="$(sort $(wildcard $(RESPIN_SRC)/rtl/*.v))" SIM4_DIR=$(RESPIN_OUT)/sim4 xcheck
+
+# ============================================================================
+# Layout
+# ============================================================================
+
+# Release 1.3's settings and scripts in this folder, with the repairs after
+# the tree timed as sign-off times them: port budgets from each corner's
+# mean arrival, sign-off's extraction after routing, and wire values
+# measured against that extraction before it. The hold margin of the ECO
+# stage and the Vt recovery is the 5 ps that the chip's flat timing takes
+# from a block's hold, plus the worst residual by which the router read a
+# hold end above sign-off on release 1.3's final layout (0.72 ps), rounded
+# up to a whole ps (Specification, section 16.4).
+RESPIN_HOLD_MARGIN := 6
+RESPIN_WIRE_RC     := respin/wire_rc.tcl
+RESPIN_SETTINGS    := $(filter-out FLOW_ECO_HOLD_MARGIN=% VT_HOLD_MARGIN=%, \
+                        $(subst $(LP_OUT),$(RESPIN_OUT),$(subst $(LP_SRC),$(RESPIN_SRC),$(LP_SETTINGS)))) \
+                      FLOW_ECO_HOLD_MARGIN=$(RESPIN_HOLD_MARGIN) VT_HOLD_MARGIN=$(RESPIN_HOLD_MARGIN) \
+                      FLOW_HOLD_PORT_REFERENCE=1 FLOW_SIGNOFF_EXTRACTION=1 FLOW_WIRE_RC=$(RESPIN_WIRE_RC)
+
+RESPIN_MAKE = $(MAKE) --no-print-directory $(RESPIN_SETTINGS)
+
+.PHONY: respin-synth respin-place respin-cts respin-route respin-layout respin-check-floorplan
+respin-synth: respin-src
+	$(RESPIN_MAKE) synth
+
+respin-place: respin-src $(FLOW_OUT)/floorplan.odb
+	$(RESPIN_MAKE) place
+
+respin-cts: respin-src $(FLOW_OUT)/floorplan.odb
+	$(RESPIN_MAKE) cts
+
+respin-route: respin-src $(FLOW_OUT)/floorplan.odb
+	$(RESPIN_MAKE) route
+
+respin-layout: respin-src $(FLOW_OUT)/floorplan.odb
+	$(RESPIN_MAKE) layout
+
+respin-check-floorplan: respin-src $(FLOW_OUT)/floorplan.odb
+	$(RESPIN_MAKE) check_floorplan
+
+# The early check of the placed database, which also compares the lock
+.PHONY: respin-early
+respin-early: respin-src respin-place
+	$(SIGNOFF) run signoff/emt_solver_1ghz_respin.toml --early $(RESPIN_FLOW)/place.def -j $(THREADS) \
+	    --out $(BUILD)/ci/early_respin
+
+# ============================================================================
+# Wire values and the router's residual
+# ============================================================================
+
+# The router's hold slack of every end at FF on release 1.3's final layout,
+# as the ECO stage of release 1.3 read it (before) and as release 1.5's
+# reads it (after), against release 1.3's sign-off run.
+RESIDUAL_OUT    := $(RESPIN_OUT)/residual
+RESIDUAL_BEFORE := FLOW_HOLD_PORT_REFERENCE= FLOW_SIGNOFF_EXTRACTION=
+RESIDUAL_AFTER  := FLOW_HOLD_PORT_REFERENCE=1 FLOW_SIGNOFF_EXTRACTION=1
+
+# case, its settings, the database and the folder
+define residual_case
+$(4)/hold_func.rpt: $(3) respin/residual.tcl flow/setup.tcl flow/extract.tcl flow/port_reference.tcl
+	@mkdir -p $(4)
+	cd $(4) && FLOW_DIR=$(FLOW_DIR) FLOW_OUT=$(abspath $(4)) FLOW_DB=$(abspath $(3)) FLOW_TREE_BUILT=1 \
+	FLOW_SDC=$(CURDIR)/$(GRADE_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) $(2) \
+	$(RELEASE_PNR) $(CURDIR)/respin/residual.tcl > residual.log 2>&1 \
+	|| { rm -f hold_func.rpt; tail -20 residual.log; exit 1; }
+endef
+
+$(eval $(call residual_case,before,$(RESIDUAL_BEFORE),$(LP_FLOW)/final.odb,$(RESIDUAL_OUT)/before))
+$(eval $(call residual_case,after,$(RESIDUAL_AFTER),$(LP_FLOW)/final.odb,$(RESIDUAL_OUT)/after))
+$(eval $(call residual_case,final,$(RESIDUAL_AFTER),$(RESPIN_FLOW)/final.odb,$(RESIDUAL_OUT)/final))
+
+RESIDUAL_COMPARE = python3 respin/residual.py --signoff $(1)/timing --worst 2
+
+.PHONY: respin-residual respin-residual-negative respin-residual-final
+respin-residual: $(RESIDUAL_OUT)/before/hold_func.rpt $(RESIDUAL_OUT)/after/hold_func.rpt
+	$(call RESIDUAL_COMPARE,$(LP_SIGNOFF)) --case before $(RESIDUAL_OUT)/before --case after $(RESIDUAL_OUT)/after \
+	    > $(RESIDUAL_OUT)/residual.txt || { cat $(RESIDUAL_OUT)/residual.txt; exit 1; }
+	cat $(RESIDUAL_OUT)/residual.txt
+
+# The released timing of release 1.3's ECO stage must fail the bound.
+respin-residual-negative: $(RESIDUAL_OUT)/before/hold_func.rpt
+	@if $(call RESIDUAL_COMPARE,$(LP_SIGNOFF)) --case before $(RESIDUAL_OUT)/before > $(RESIDUAL_OUT)/negative.txt; then \
+	    echo "respin-residual-negative: FAIL, release 1.3's router timing passed"; exit 1; fi; \
+	tail -n 1 $(RESIDUAL_OUT)/negative.txt; \
+	echo "respin-residual-negative: PASS, the comparison fails on release 1.3's router timing"
+
+# The same comparison on release 1.5's own final layout and sign-off run
+respin-residual-final: $(RESIDUAL_OUT)/final/hold_func.rpt
+	$(call RESIDUAL_COMPARE,$(RESPIN_SIGNOFF)) --case final $(RESIDUAL_OUT)/final \
+	    > $(RESIDUAL_OUT)/residual_final.txt || { cat $(RESIDUAL_OUT)/residual_final.txt; exit 1; }
+	cat $(RESIDUAL_OUT)/residual_final.txt
+
+# The committed wire values must be what the generator writes from release
+# 1.3's final layout and its extraction as sign-off makes it.
+$(RESIDUAL_OUT)/wire_rc.tcl: $(RESIDUAL_OUT)/after/hold_func.rpt $(LP_FLOW)/final.def respin/wire_rc.py
+	python3 respin/wire_rc.py --def $(LP_FLOW)/final.def --spef $(RESIDUAL_OUT)/after/final.spef \
+	    --setrc $(PLATFORM_DIR)/setRC.tcl --tcl $@.new --report $(RESIDUAL_OUT)/wire_rc.txt \
+	    --source "release 1.3's final layout"
+	mv $@.new $@
+
+.PHONY: respin-wire-rc
+respin-wire-rc: $(RESIDUAL_OUT)/wire_rc.tcl
+	diff $(RESPIN_WIRE_RC) $< && echo "respin-wire-rc: the committed values are the generator's"
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The whole sign-off, then the own checks on the final layout: scan flush,
+# clock tree with the sign-off run's slow parasitics, the Vt mix against the
+# recovery's input, the four-state check of the patched RTL and the
+# floorplan check with the spare cells. The frozen check reads release
+# 1.3's final DEF.
+RESPIN_CHECK_VARS = CHECK_DEF=$(RESPIN_FLOW)/final.def VT_DEF=$(RESPIN_FLOW)/final.def \
+                    VT_BEFORE_DEF=$(RESPIN_FLOW)/finish.def SCAN_NETLIST=$(RESPIN_FLOW)/final.v \
+                    CLOCK_SPEF=$(RESPIN_SIGNOFF)/parasitics/SS.spef
+
+.PHONY: respin-signoff respin-checks respin-hold-classes
+respin-signoff: respin-src respin-layout lp-layout
+	@status=0; \
+	$(SIGNOFF) run signoff/emt_solver_1ghz_respin.toml -j 8 --out $(RESPIN_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory respin-checks || status=1; \
+	exit $$status
+
+respin-checks: respin-src
+	@status=0; \
+	$(RESPIN_MAKE) -k $(RESPIN_CHECK_VARS) check-scan check-clock check-vt || status=1; \
+	$(MAKE) --no-print-directory respin-xcheck || status=1; \
+	$(RESPIN_MAKE) check_floorplan || status=1; \
+	exit $$status
+
+# Hold buffers of the ECO stage by class, release 1.3's and release 1.5's
+respin-hold-classes: $(RESPIN_FLOW)/eco.odb $(LP_FLOW)/eco.odb
+	{ python3 lp/hold_classes.py $(LP_FLOW)/finish.v "release 1.3=$(LP_FLOW)/eco.v" && echo && \
+	  python3 lp/hold_classes.py $(RESPIN_FLOW)/finish.v "release 1.5=$(RESPIN_FLOW)/eco.v"; } \
+	    > $(RESPIN_OUT)/hold_classes.txt || { cat $(RESPIN_OUT)/hold_classes.txt; exit 1; }
+	cat $(RESPIN_OUT)/hold_classes.txt
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The release's view rules in build/respin, beside those of releases 1.0 to
+# 1.4, checked against the netlist that release 1.5's sign-off read
+RESPIN_VIEW_VARS = VIEWS_SIGNED_NETLIST=$(RESPIN_SIGNOFF)/layout/final.v
+
+.PHONY: respin-views respin-views-check respin-views-check-negative respin-models
+respin-views: respin-layout
+	$(RESPIN_MAKE) views
+
+respin-views-check: respin-src
+	$(RESPIN_MAKE) $(RESPIN_VIEW_VARS) views-check
+
+respin-views-check-negative: respin-src
+	$(RESPIN_MAKE) $(RESPIN_VIEW_VARS) views-check-negative
+
+# Port timing of release 1.5's models against release 1.4's
+respin-models: respin-views rev3-views
+	@for corner in $(VIEWS_CORNERS); do \
+	    python3 eco/compare_models.py $(REV3_OUT)/views/$(FLOW_TOP)_$$corner.lib \
+	        $(RESPIN_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(RESPIN_OUT)/views/models_$$corner.txt || exit 1; \
+	    echo "== $$corner"; head -12 $(RESPIN_OUT)/views/models_$$corner.txt; \
+	done

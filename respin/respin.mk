@@ -168,13 +168,42 @@ respin-checks: respin-src
 	$(RESPIN_MAKE) -k $(RESPIN_CHECK_VARS) check-scan check-clock check-vt || status=1; \
 	$(MAKE) --no-print-directory respin-xcheck || status=1; \
 	$(RESPIN_MAKE) check_floorplan || status=1; \
+	$(MAKE) --no-print-directory respin-spares || status=1; \
 	exit $$status
 
-# Hold buffers of the ECO stage by class, release 1.3's and release 1.5's
+# Every one of the 528 spare cells in place and unused, against release
+# 1.3's places. Release 1.4's DEF, which uses 16, must fail.
+.PHONY: respin-spares respin-spares-negative
+respin-spares: $(RESPIN_FLOW)/final.def $(LP_FLOW)/final.def
+	python3 respin/spare_table.py --def $(RESPIN_FLOW)/final.def --compare $(LP_FLOW)/final.def \
+	    > $(RESPIN_OUT)/spares.txt || { cat $(RESPIN_OUT)/spares.txt; exit 1; }
+	cat $(RESPIN_OUT)/spares.txt
+
+respin-spares-negative: $(REV3_FLOW)/final.def $(LP_FLOW)/final.def
+	@mkdir -p $(RESPIN_OUT)
+	@if python3 respin/spare_table.py --def $(REV3_FLOW)/final.def --compare $(LP_FLOW)/final.def \
+	    > $(RESPIN_OUT)/spares_negative.txt; then \
+	    echo "respin-spares-negative: FAIL, release 1.4's DEF passed"; exit 1; fi; \
+	grep FIGURE $(RESPIN_OUT)/spares_negative.txt; \
+	echo "respin-spares-negative: PASS, the table fails on release 1.4's used spares"
+
+# Hold buffers of the ECO stage by class, release 1.3's and release 1.5's.
+# The class script stops on a netlist without new hold buffers, so that
+# case is counted by name and reported as none.
+hold_names = grep -oE '^ *[A-Za-z0-9_]+ hold[0-9]+ \(' $(1) | awk '{ print $$2 }' | sort -u
+
 respin-hold-classes: $(RESPIN_FLOW)/eco.odb $(LP_FLOW)/eco.odb
-	{ python3 lp/hold_classes.py $(LP_FLOW)/finish.v "release 1.3=$(LP_FLOW)/eco.v" && echo && \
-	  python3 lp/hold_classes.py $(RESPIN_FLOW)/finish.v "release 1.5=$(RESPIN_FLOW)/eco.v"; } \
+	@{ python3 lp/hold_classes.py $(LP_FLOW)/finish.v "release 1.3=$(LP_FLOW)/eco.v" && echo; } \
 	    > $(RESPIN_OUT)/hold_classes.txt || { cat $(RESPIN_OUT)/hold_classes.txt; exit 1; }
+	@$(call hold_names,$(RESPIN_FLOW)/finish.v) > $(RESPIN_OUT)/hold_finish.txt
+	@$(call hold_names,$(RESPIN_FLOW)/eco.v) > $(RESPIN_OUT)/hold_eco.txt
+	@added=$$(comm -13 $(RESPIN_OUT)/hold_finish.txt $(RESPIN_OUT)/hold_eco.txt | wc -l); \
+	 if [ "$$added" -eq 0 ]; then \
+	     echo "release 1.5: the ECO stage added no hold buffer" >> $(RESPIN_OUT)/hold_classes.txt; \
+	 else \
+	     python3 lp/hold_classes.py $(RESPIN_FLOW)/finish.v "release 1.5=$(RESPIN_FLOW)/eco.v" \
+	         >> $(RESPIN_OUT)/hold_classes.txt || { cat $(RESPIN_OUT)/hold_classes.txt; exit 1; }; \
+	 fi
 	cat $(RESPIN_OUT)/hold_classes.txt
 
 # ============================================================================
@@ -195,6 +224,25 @@ respin-views-check: respin-src
 respin-views-check-negative: respin-src
 	$(RESPIN_MAKE) $(RESPIN_VIEW_VARS) views-check-negative
 
+# Release 1.5 is a drop-in for release 1.4: the outline and every pin's
+# shapes in its abstract must be release 1.4's. A copy whose cfg_clk pin
+# shape starts 1 um further east must fail the comparison.
+RESPIN_ABSTRACT = python3 respin/compare_abstracts.py $(REV3_OUT)/views/$(FLOW_TOP).lef
+
+.PHONY: respin-abstract respin-abstract-negative
+respin-abstract: respin-views rev3-views
+	$(RESPIN_ABSTRACT) $(RESPIN_OUT)/views/$(FLOW_TOP).lef > $(RESPIN_OUT)/abstract.txt \
+	    || { cat $(RESPIN_OUT)/abstract.txt; exit 1; }
+	cat $(RESPIN_OUT)/abstract.txt
+
+respin-abstract-negative: respin-views rev3-views
+	@sed '/^  PIN cfg_clk$$/,/^  END cfg_clk$$/s/RECT  0 \([0-9.]*\)/RECT  1 \1/' $(RESPIN_OUT)/views/$(FLOW_TOP).lef \
+	    > $(RESPIN_OUT)/abstract_moved.lef
+	@if $(RESPIN_ABSTRACT) $(RESPIN_OUT)/abstract_moved.lef > $(RESPIN_OUT)/abstract_negative.txt; then \
+	    echo "respin-abstract-negative: FAIL, the changed pin passed"; exit 1; fi; \
+	 grep DIFFERS $(RESPIN_OUT)/abstract_negative.txt; \
+	 echo "respin-abstract-negative: PASS, the comparison fails on the changed pin"
+
 # Port timing of release 1.5's models against release 1.4's
 respin-models: respin-views rev3-views
 	@for corner in $(VIEWS_CORNERS); do \
@@ -202,3 +250,28 @@ respin-models: respin-views rev3-views
 	        $(RESPIN_OUT)/views/$(FLOW_TOP)_$$corner.lib > $(RESPIN_OUT)/views/models_$$corner.txt || exit 1; \
 	    echo "== $$corner"; head -12 $(RESPIN_OUT)/views/models_$$corner.txt; \
 	done
+
+# ============================================================================
+# Power windows
+# ============================================================================
+
+# Release 1.3's windows must hold for the copy's workload run too, which
+# the checks of revision 3 and of this folder leave as it was.
+RESPIN_WINDOWS     := $(RESPIN_OUT)/windows
+RESPIN_WINDOWS_BIN := $(RESPIN_WINDOWS)/obj/windows_tb
+RESPIN_WINDOW_RUNS := $(BUILD)/signoff/emt_solver_1ghz_respin_steps $(BUILD)/signoff/emt_solver_1ghz_respin_plain_step
+
+$(RESPIN_WINDOWS_BIN): $(RESPIN_SRC)/design.json lp/windows_tb.sv respin/respin.mk
+	@mkdir -p $(RESPIN_WINDOWS)
+	$(call copy_bench,windows_tb,$(RESPIN_WINDOWS),$(RESPIN_SRC),lp/windows_tb.sv,2)
+
+.PHONY: respin-windows respin-window-power
+respin-windows: $(RESPIN_WINDOWS_BIN) $(RESPIN_OUT)/design.json lp/windows.py
+	python3 lp/windows.py --design $(RESPIN_OUT)/design.json --bench $(RESPIN_WINDOWS_BIN) --out $(RESPIN_WINDOWS) \
+	    steps=signoff/emt_solver_1ghz_respin_steps.toml plain_step=signoff/emt_solver_1ghz_respin_plain_step.toml
+
+# Power and drop of the stepping window and of one plain step on the final
+# layout, one run after another
+respin-window-power: respin-src
+	$(SIGNOFF) run signoff/emt_solver_1ghz_respin_steps.toml --only power,ir -j 2 --out $(word 1,$(RESPIN_WINDOW_RUNS))
+	$(SIGNOFF) run signoff/emt_solver_1ghz_respin_plain_step.toml --only power,ir -j 2 --out $(word 2,$(RESPIN_WINDOW_RUNS))

@@ -49,9 +49,9 @@ SIGNOFF  ?= signoff
 comma    := ,
 CI_WAVE1 := 4:model-test,cases-current,ci-sources,flow
 CI_WAVE2 := 4:signoff-bench 4:eco-bench 4:rev3-bench \
-            2:units,xcheck,eco-sim,eco-mutants,eco-xcheck,lp-sim,rev3-sim,rev3-mutants,rev3-xcheck
+            2:units,xcheck,eco-sim,eco-mutants,eco-xcheck,lp-sim,rev3-sim,rev3-mutants,rev3-xcheck,respin-sim
 CI_WAVE3 := 4:equiv,signoff-early,eco-check-floorplan 4:grade-early,grade-check-floorplan \
-            4:lp-early,lp-check-floorplan 2:rev3-early,proofs
+            4:lp-early,lp-check-floorplan,respin-early,respin-check-floorplan 2:rev3-early,proofs
 CI_LANES := $(CI_WAVE1) $(CI_WAVE2) $(CI_WAVE3)
 CI_STEPS := $(subst $(comma), ,$(foreach lane,$(CI_LANES),$(word 2,$(subst :, ,$(lane)))))
 
@@ -86,7 +86,7 @@ ci-lane:
 	done
 
 # The patched copies, which several lanes read
-ci-sources: eco-src grade-src lp-src rev3-src
+ci-sources: eco-src grade-src lp-src rev3-src respin-src
 
 # The committed cases must be what the generator writes now.
 cases-current: cases

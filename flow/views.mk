@@ -17,6 +17,7 @@ $(FLOW_OUT)/vt_input.odb: $(FLOW_OUT)/vt.odb ;
 # step, corner, log name, results removed on a failure, further settings
 views_session = cd $(VIEWS_OUT_DIR) && \
 	VIEWS_OUT=$(VIEWS_OUT_DIR) FLOW_TOP=$(FLOW_TOP) VIEWS_STEP=$(1) VIEWS_CORNER=$(2) \
+	FLOW_DIR=$(FLOW_DIR) FLOW_SIGNOFF_EXTRACTION=$(FLOW_SIGNOFF_EXTRACTION) \
 	VIEWS_SDC=$(VIEWS_OUT_DIR)/func_model.sdc $(5) \
 	$(RELEASE_PNR) $(FLOW_DIR)/views.tcl > $(3).log 2>&1 \
 	|| { rm -f $(4); tail -20 $(3).log; exit 1; }
@@ -70,7 +71,8 @@ $(VIEWS_TOP).def $(VIEWS_TOP).v: $(VIEWS_TOP).lef ;
 # ----------------------------------------------------------------------------
 
 $(VIEWS_OUT)/corner_%.sum: flow_always $(VIEWS_TOP).odb $(VIEWS_OUT)/func_model.sdc
-	@$(call content_sum,flow/views.tcl flow/kit_views.tcl $(VIEWS_TOP).odb $(VIEWS_OUT)/func_model.sdc,$* $(RELEASE_PNR))
+	@$(call content_sum,flow/views.tcl flow/kit_views.tcl $(VIEWS_TOP).odb $(VIEWS_OUT)/func_model.sdc \
+	    $(if $(filter 1,$(FLOW_SIGNOFF_EXTRACTION)),flow/extract.tcl),$* $(RELEASE_PNR)$(FLOW_SIGNOFF_SETTINGS))
 
 $(VIEWS_TOP)_%.lib: $(VIEWS_OUT)/corner_%.sum
 	$(call views_session,corner,$*,corner_$*,$(FLOW_TOP)_$*.lib $(FLOW_TOP)_$*.spef,VIEWS_DB=$(VIEWS_OUT_DIR)/$(FLOW_TOP).odb)

@@ -57,9 +57,20 @@ read_sdc $::env(VIEWS_SDC)
 # Timing views
 # ============================================================================
 
+# A base that times as sign-off does hands off sign-off's extraction
+# (FLOW_SIGNOFF_EXTRACTION), which the open extractor makes from the DEF.
 if {$step eq "corner"} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $out/${top}_$corner.spef
+    if {[info exists ::env(FLOW_SIGNOFF_EXTRACTION)] && $::env(FLOW_SIGNOFF_EXTRACTION) eq "1"} {
+        write_def $out/${top}_${corner}_extract.def
+        set ::env(EXTRACT_DEF)  $out/${top}_${corner}_extract.def
+        set ::env(EXTRACT_SPEF) $out/${top}_$corner.spef
+        exec openroad -no_splash -no_init -threads 1 -exit $::env(FLOW_DIR)/extract.tcl \
+            > $out/${top}_${corner}_extract.log 2>@1
+        file delete $out/${top}_${corner}_extract.def
+    } else {
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $out/${top}_$corner.spef
+    }
     read_spef  $out/${top}_$corner.spef
 
     write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top \

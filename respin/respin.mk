@@ -275,3 +275,23 @@ respin-windows: $(RESPIN_WINDOWS_BIN) $(RESPIN_OUT)/design.json lp/windows.py
 respin-window-power: respin-src
 	$(SIGNOFF) run signoff/emt_solver_1ghz_respin_steps.toml --only power,ir -j 2 --out $(word 1,$(RESPIN_WINDOW_RUNS))
 	$(SIGNOFF) run signoff/emt_solver_1ghz_respin_plain_step.toml --only power,ir -j 2 --out $(word 2,$(RESPIN_WINDOW_RUNS))
+
+# ============================================================================
+# Masks
+# ============================================================================
+
+# Release 1.5 places and routes anew, so its GDS is compared with release
+# 1.3's layer by layer to list the masks to remake. The comparison ends
+# with status 1 where base layers differ, as here; only an error (status 2)
+# fails this target.
+$(RESPIN_OUT)/masks.txt: $(RESPIN_FLOW)/final.gds $(LP_FLOW)/final.gds $(REV3_MASKS_DEPS)
+	@mkdir -p $(@D)
+	@$(REV3_MASKS_RUN) $(LP_FLOW)/final.gds $(RESPIN_FLOW)/final.gds > $@.new; status=$$?; \
+	 if [ $$status -gt 1 ]; then cat $@.new; rm -f $@.new; exit 1; fi
+	@awk '$$4 ~ /^(base|metal|via)$$/ && $$3 == "drawing" { drawn++; if ($$5 > 0) changed++ } \
+	     END { printf "drawn layers that differ: %d of %d\n", changed, drawn }' $@.new >> $@.new
+	mv $@.new $@
+	cat $@
+
+.PHONY: respin-masks
+respin-masks: $(RESPIN_OUT)/masks.txt

@@ -125,6 +125,30 @@ respin-residual-negative: $(RESIDUAL_OUT)/before/hold_func.rpt
 	tail -n 1 $(RESIDUAL_OUT)/negative.txt; \
 	echo "respin-residual-negative: PASS, the comparison fails on release 1.3's router timing"
 
+# The port reference's read-back must stop a stage whose port delays still
+# name another register: a copy of the flow that sets every new delay with
+# -add_delay keeps the old delays beside the new ones, and must fail.
+RESIDUAL_NEGATIVE := $(RESIDUAL_OUT)/reference_negative
+
+.PHONY: respin-reference-negative
+respin-reference-negative: $(LP_FLOW)/final.odb respin/residual.tcl flow/port_reference.tcl
+	@rm -rf $(RESIDUAL_NEGATIVE) && mkdir -p $(RESIDUAL_NEGATIVE)
+	@cp -r flow $(RESIDUAL_NEGATIVE)/flow
+	@sed -i 's/set add \[expr {\[dict exists $$replaced $$port$$side\] ? "-add_delay" : ""}\]/set add -add_delay/' \
+	    $(RESIDUAL_NEGATIVE)/flow/port_reference.tcl
+	@! cmp -s flow/port_reference.tcl $(RESIDUAL_NEGATIVE)/flow/port_reference.tcl \
+	    || { echo "respin-reference-negative: the damaged copy equals the script"; exit 1; }
+	@cd $(RESIDUAL_NEGATIVE) && FLOW_DIR=$(abspath $(RESIDUAL_NEGATIVE))/flow FLOW_OUT=$(abspath $(RESIDUAL_NEGATIVE)) \
+	FLOW_DB=$(abspath $(LP_FLOW))/final.odb FLOW_TREE_BUILT=1 FLOW_SDC=$(CURDIR)/$(GRADE_SDC) \
+	FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) FLOW_HOLD_PORT_REFERENCE=1 FLOW_SIGNOFF_EXTRACTION= \
+	$(RELEASE_PNR) $(CURDIR)/respin/residual.tcl > residual.log 2>&1; status=$$?; \
+	 if [ $$status -ne 0 ] && grep -q "port reference: func keeps" residual.log; then \
+	     grep -m1 "port reference: func keeps" residual.log; \
+	     echo "respin-reference-negative: PASS, the read-back stops the damaged copy"; \
+	 else \
+	     echo "respin-reference-negative: FAIL, the damaged copy ended with status $$status"; exit 1; \
+	 fi
+
 # The same comparison on release 1.5's own final layout and sign-off run
 respin-residual-final: $(RESIDUAL_OUT)/final/hold_func.rpt
 	$(call RESIDUAL_COMPARE,$(RESPIN_SIGNOFF)) --case final $(RESIDUAL_OUT)/final \

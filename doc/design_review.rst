@@ -418,3 +418,56 @@ the clear, which moves its output by 51 ps at SS inside the 400 ps budget.
 The flags' inputs hold +44 ps at FF in the router's timing, so no spare
 buffer was needed. CI runs revision 3's bench, runs, mutants, four-state and
 early checks (README, section 4).
+
+8. Base respin of revision 3
+============================
+
+8.1 Findings
+------------
+
+The plan of release 1.5 (Specification, section 16) and its draft limits
+were read against the requirements, the released design and its run
+records by one reviewer who had no part in them. The findings are listed
+below.
+
+=====  ========  ======================================================  ======================================================  ===========================================
+ID     Severity  Failing case                                            Fix in the plan                                         Test or run
+=====  ========  ======================================================  ======================================================  ===========================================
+S1     high      The draft set the ECO stage's hold margin from the      The block keeps at least +5 ps of sign-off hold at FF   router-to-sign-off residual on release
+                 router-to-sign-off residual alone. Once the stages      in both modes. The margin is 5 ps plus the worst        1.3's database (``make respin-residual``);
+                 after routing time on sign-off's extraction the         residual on the hold-critical ends, which must be 2 ps  sign-off hold of release 1.5
+                 residual is a few tenths of a ps, so the margin and     or less, so the margin is at most 7 ps. The Vt
+                 the sign-off hold slack fall to about that, below the   recovery keeps the same references and floor.
+                 4 to 6 ps by which the chip's flat timing reads a
+                 block's hold worse. The specification's "0 ps, 10 ps
+                 margin" read as a +10 ps slack floor, while the
+                 10 ps is the hold uncertainty already in the
+                 constraints and the limit stays 0 ps.
+S2     high      The draft added the cell-area goal (7,400 um2) to the   The goal stands in release 1.5's own limits file,       sign-off of releases 1.3, 1.4 and 1.5 from
+                 locked limits that releases 1.3 and 1.4 include. Both   which includes release 1.3's; releases 1.3 and 1.4      one clean clone
+                 read 7,482.7 um2, so their goals check fails and no     keep theirs.
+                 whole ``make signoff`` passes at every level.
+S3     medium    The draft made each new setting a stage input while     The shared flow files are edited behind settings that   clean rebuild of releases 1.0 to 1.4 with
+                 keeping the released files unedited. The stage sums     are off by default; each setting and the scripts it     their final DEF sums
+                 are written by ``flow/flow.mk`` and                     reads join the inputs of the stages that it changes;
+                 ``flow/release.mk`` and the wire values sit in          a clean rebuild shows the final DEFs of releases 1.0
+                 ``flow/setup.tcl``, all read by every release;          to 1.4 unchanged.
+                 unedited, the settings come
+                 from the environment and leave a stale stage in a
+                 reused build, as ``FLOW_HOLD_PORT_REFERENCE`` did.
+S4     medium    The draft asked for 0 global-route overflow edges.      Overflow is recorded and must be no worse than release  router log of release 1.5's route stage
+                 Global routing runs before the ECO stage, and every     1.3's 2 edges; the 1-edge target stays listed. A local
+                 build of this floorplan (runs 30 to 34 and 36d)         placement fix at the spot, taken from the congestion
+                 reported 2 edges at (50.7, 64.4) um; none of the flow   map, is allowed, since placement is new.
+                 changes acts before it.
+=====  ========  ======================================================  ======================================================  ===========================================
+
+The same reading found the following sound. About 1,850 hold buffers of
+0.0729 um2 and their resizes give about 136 um2, so release 1.5 should come
+near 7,354 um2 with revision 3's cells. 36 hold buffers at 12 ps in run 34h
+make 150 reachable. Insertion and skew were measured on sign-off's
+parasitics, so the new estimate risks little against 350 and 80 ps. Power
+falls with the buffers. A new CI lane the size of release 1.3's early check
+fits within the third wave. Utilization at placement is unchanged, since
+hold buffers come after placement. Function, resets, chains and the frozen
+table are revision 3's and release 1.4's.

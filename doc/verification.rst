@@ -639,7 +639,31 @@ Writes                                 0, all ones and ones in bits 31:2 are ack
 Configuration reset                    the flags stay (the first read after it returns 3)
 Core reset                             a reset in mid-wait clears the flags; the first read after
                                        resets of 20 cycles and of one cycle returns 0
+One-cycle transmit wait                ``lx_tx_ready`` high in one chosen cycle of each step, one
+(``respin/tb.patch``)                  cycle later a step, lets the last line word into a full
+                                       queue; the first step one cycle longer than the free 304
+                                       reads 2, the step before it reads 0
+M1 at 2 and 3 cycles                   ``step_start`` 2 and 3 ``clk`` cycles after the core begins
+(``respin/tb.patch``)                  a read of ``0x000A``, each after a line-copy wait, both
+                                       read 1
 =====================================  ===========================================================
+
+The last two cases come with release 1.5 in ``respin/tb.patch``, applied
+after ``rev3/tb.patch``. The bench finds the cycle B in which the core begins
+a read from the ports alone: a step accepted in B + 1, B + 2 or B + 3 begins
+line copy in B + 5, so it asks for its first source word 2, 1 or 0 cycles
+later than a free step (Interface, section 4.5). Free steps raced against a
+``LAST_WAITS`` read find the delay that gives B + 1, and the named cases add
+one and two cycles to it with ``cfg_clk`` at the same phase. The one-cycle
+case counts at the ports that the step took exactly one cycle more than with
+``lx_tx_ready`` high a cycle earlier, since the last line word's entry into
+the queue ends the step in the ``lines`` case (Specification, section 12.2).
+The cases add 10.5 us of simulated time to the ``waits`` run (308.9 us in
+all). A flag that needs two cycles of the wait bit fails the one-cycle case,
+which the bench without the patch passes, and a clear at acceptance fails
+the 2-cycle case. The 3-cycle case fails only where the register also reads
+0 in the accepting cycle, since with the clear at acceptance the clear and
+the capture fall on the same edge there.
 
 ``make rev3-sim`` runs release 1.0's runs and every other run of the copy's
 design description, 14 in all, and ``make rev3-xcheck`` runs the four-state
@@ -650,12 +674,16 @@ the RTL, the synthesized netlist and the ECO's final netlist.
 
 The shortest receive wait that the design produces lasts 6 ``clk`` cycles,
 so the short-wait case shows a word that is late by less than one
-``cfg_clk`` cycle, not a wait bit that is high for less than one. A
-``STATUS`` read polled back to back through that step did catch the wait,
-so the bench checks that ``STATUS`` misses it only for a read after
-``step_done``. The M1 case's 2 and 3 cycles from the start of the core's
-read are derived from the first delay at which the read is served, and are
-not observed directly.
+``cfg_clk`` cycle, and the one-cycle transmit wait shows a wait bit that is
+high for exactly one ``clk`` cycle. A ``STATUS`` read polled back to back
+through the short receive wait did catch it, so the bench checks that
+``STATUS`` misses it only for a read after ``step_done``. The one-cycle
+case observes that the word waited at least one cycle. That it waited no
+more rests on the step one cycle earlier, which reads 0, and on the step's
+end following the word's entry into the queue, which holds for the
+``lines`` case and is checked there. The 3-cycle point is the next delay
+with the same ``cfg_clk`` phase after the observed 2-cycle point, since at
+the ports a step at B + 3 looks like one at B + 4.
 
 8.2 Mutants of the changed lines
 --------------------------------
@@ -715,3 +743,47 @@ Task                                       Result  Shows                        
 
 The row of ``rev3/mutants.txt`` names these tasks, and ``make rev3-mutants``
 still counts the mutant as a listed equivalent that survives the bench.
+
+9. Release 1.5
+==============
+
+9.1 Runs
+--------
+
+Release 1.5 has revision 3's RTL unchanged (Specification, section 16.2),
+so its function is verified as revision 3's, with the cases of
+``respin/tb.patch`` in the ``waits`` run (section 8.1). ``make respin-sim``
+runs the 14 runs of the copy's bench, and ``make respin-xcheck`` the
+four-state check of its RTL. Sign-off runs the twelve runs of the design
+description on the RTL, the synthesized netlist and the final netlist, with
+coverage and mutants, and proves the final netlist equal to the synthesized
+one.
+
+9.2 Flow checks
+---------------
+
+The flow changes of release 1.5 have checks of their own, each seen to fail
+on a bad input. They are listed below.
+
+===============================  ===========================================  ===========================================
+Target                           Passes when                                  Seen to fail on
+===============================  ===========================================  ===========================================
+``respin-residual``              no hold end under 30 ps at FF is read more   release 1.3's own timing of the same
+                                 than 2 ps above sign-off by the ECO stage's  database, 12.0 ps above
+                                 timing on release 1.3's final database       (``respin-residual-negative``)
+``respin-residual-final``        the same on release 1.5's final database     (as above)
+                                 and its sign-off run
+``respin-wire-rc``               the generator writes the committed wire      (a comparison with the committed file)
+                                 values anew
+``respin-abstract``              outline and every pin shape of the           a copy with one pin shape changed
+                                 abstract equal release 1.4's                 (``respin-abstract-negative``)
+``respin-spares``                the 528 spare cells are placed and none is   release 1.4's DEF, with 16 used
+                                 used                                         (``respin-spares-negative``)
+===============================  ===========================================  ===========================================
+
+The residual comparison stops when an end that sign-off reads under the
+bound is missing from the router's listing, when a line of either listing
+cannot be read, or when a listing is empty. The port-reference script
+stops the stage where a port delay read back still names another register,
+which a copy that set the delays with ``-add_delay`` showed
+(``runs/r12_hold_reference.rst``).

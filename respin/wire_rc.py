@@ -227,7 +227,7 @@ def main():
     # Values for the flow
     signal, clock = results["signal"], results["clock"]
     tcl = ["# " + "=" * 76,
-           f"# {Path(options.tcl).name} : wire values measured against sign-off's extraction",
+           "# wire_rc.tcl : wire values measured against sign-off's extraction",
            "# " + "=" * 76,
            "",
            f"# Written by respin/wire_rc.py from {options.source or options.def_file}.",

@@ -52,7 +52,7 @@ respin-xcheck: respin-src
 # hold end above sign-off on release 1.3's final layout (0.72 ps), rounded
 # up to a whole ps (Specification, section 16.4).
 RESPIN_HOLD_MARGIN := 6
-RESPIN_WIRE_RC     := respin/wire_rc.tcl
+RESPIN_WIRE_RC     := $(CURDIR)/respin/wire_rc.tcl
 RESPIN_SETTINGS    := $(filter-out FLOW_ECO_HOLD_MARGIN=% VT_HOLD_MARGIN=%, \
                         $(subst $(LP_OUT),$(RESPIN_OUT),$(subst $(LP_SRC),$(RESPIN_SRC),$(LP_SETTINGS)))) \
                       FLOW_ECO_HOLD_MARGIN=$(RESPIN_HOLD_MARGIN) VT_HOLD_MARGIN=$(RESPIN_HOLD_MARGIN) \

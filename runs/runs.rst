@@ -70,6 +70,14 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 36c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r13_rev3_eco.rst``
 36d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r13_rev3_eco.rst``
 36e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r13_rev3_eco.rst``
+37a    final mix   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
+37b    global rt.  910        +54.5     0        +10.0     3 edges   n/a    49,745  ``r14_respin.rst``
+38a    clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r14_respin.rst``
+38b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r14_respin.rst``
+38c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r14_respin.rst``
+38d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r14_respin.rst``
+38e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r14_respin.rst``
+38f    clean GDS   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -133,4 +141,23 @@ release 1.3 (36d) from one fresh clone with an empty build folder, each with
 the final DEF of the run it repeats (20, 23, 27 and 32), and each ended its
 whole sign-off in SIGNOFF PASS, before revision 3 (36e) was signed off in
 the same clone with run 35b's ECO final DEF.
+
+Runs 37a and 37b are release 1.5's (``r14_respin.rst``). Run 37a is ``make
+respin-layout`` in the working build; its slacks are sign-off's, from a run
+of its timing, clock and placement checks, and its cell column counts the
+routed standard cells without taps and fill, spares included. Run 37b is
+the same build with a placement density of 0.58 in a scratch folder, taken
+as far as the route stage's repair on global routes, whose estimated slacks
+it gives.
+
+Run 38 rebuilt release 1.0 (38a), release 1.1 (38b), the grade (38c),
+release 1.3 (38d) and release 1.4 (38e) from one fresh clone with an empty
+build folder, each with its released final DEF, and each ended its whole
+sign-off in SIGNOFF PASS, before release 1.5 (38f) was signed off in the
+same clone with run 37a's final DEF. A first try of 38a at the clone's
+first commit failed sign-off's lock check alone, because release 1.5's
+locked limits were committed after it; the clone was pulled and 38a run
+again. The first try's script went on to release 1.1's sign-off beside the
+second try of 38a, and that sign-off was stopped after 15 minutes, so that
+one whole sign-off ran at a time; 38b is its next, whole run.
 

@@ -1,0 +1,143 @@
+..
+   ===========================================================================
+   r14_respin.rst : release 1.5, runs 37 and 38
+   ===========================================================================
+
+==================================================
+Runs 37 and 38: release 1.5, base respin of rev. 3
+==================================================
+
+Release 1.5 lays revision 3's RTL out anew in release 1.3's footprint with
+release 1.3's scripts and settings, except that the ECO stage and the Vt
+recovery time the design as sign-off does (specification, section 16). Run
+37a is ``make respin-layout`` in the working build, run 37b a trial of the
+placement density up to global routing, and run 38 the clean clone in which
+releases 1.0 to 1.4 were signed off again before release 1.5 (38f).
+
+1. Correlation
+==============
+
+Release 1.3's ECO stage read the ``scan_in[2]`` hold path 12.0 ps above
+sign-off. Two causes lay in the flow. The port reference register was chosen
+on a tree timed without wires, one register for both corners (9.4 ps of the
+12.0, ``r12_hold_reference.rst``). The router's own extraction gives the
+clock trunk about a third of sign-off's resistance. The second cause turned
+out to be the extractor itself: with the kit's via resistance set on the cut
+layers, the router still wrote 609.5 ohm and 33.7 fF for ``clk_trunk4657``,
+where sign-off's SPEF has 2,330.1 ohm and 18.5 fF
+(``tools/logs/extraction_laypnr.txt``). ``flow/extract.tcl`` runs the open
+extractor on the stage's DEF instead, and on release 1.3's final DEF its
+SPEF equals sign-off's byte for byte but for the date line.
+
+The residual of every hold end that release 1.3's sign-off read under
+30 ps at FF is listed below for both modes together, in ps, from ``make
+respin-residual`` on release 1.3's final database and ``make
+respin-residual-final`` on release 1.5's. A positive residual is a router
+that reads more slack than sign-off.
+
+=================================  ======  ======  ========  ========  ======  ========
+Timing                             Ends    Mean    Mean abs  Highest   Lowest  Over 2
+=================================  ======  ======  ========  ========  ======  ========
+Release 1.3, as its ECO stage      14,453  +0.82   0.97      +12.00    -4.60   827
+Release 1.3, as release 1.5's      14,453  -0.00   0.02      +0.72     -8.32   0
+Release 1.5's final layout         16,890  +0.00   0.02      +0.69     -7.13   0
+=================================  ======  ======  ========  ========  ======  ========
+
+The six ends read low on release 1.3 are ``rx_end[3]``, ``sw_sampled[17]``
+and ``u_lu_mem/u_macro/addr_in[3]`` in each mode. Timed in OpenROAD on the
+same SPEF, their clock paths and clock reconvergence credit equal the
+router's within 0.1 ps, and the gap lies in one complex gate each::
+
+   router     12.50  215.19 ^ _48011_/Y (OA331x1_ASAP7_75t_SL)
+   sign-off   18.17  220.81 ^ _48011_/Y (OA331x1_ASAP7_75t_SL)
+   router     13.05  189.82 v _56973_/Y (AO32x1_ASAP7_75t_R)
+   sign-off   26.31  197.73 v _56973_/Y (AO32x1_ASAP7_75t_R)
+
+The router takes the early delay of these cells from another of their
+input-state arcs, which only lowers its hold reading. The wire values that
+the stages before routing use were fitted to the same extraction of release
+1.3's routed database (``respin/wire_rc.py``, specification, section 16.4).
+The fit leaves 0.1% of the resistance unexplained. Clock nets carry
+53.1 ohm/um with their vias, against the 15.6 ohm/um that the M5 and M6
+estimate gave, and signal nets 43.8 ohm/um against the kit's 32.3.
+
+2. Margin
+=========
+
+The chip's flat timing reads a block's hold 4 to 6 ps worse than the block
+alone, so the block keeps +5 ps of sign-off hold at FF. The highest residual
+is 0.72 ps, and the ECO stage's margin is 5 ps plus that, rounded up: 6 ps.
+The Vt recovery keeps 6 ps as its floor. The specification's 10 ps hold
+uncertainty is already in the constraints and stays there.
+
+3. Run 37a
+==========
+
+Run 37a built release 1.5 from synthesis to the GDS in 13 minutes at 8
+router threads. Placement reached 54.4% utilization with the spares, as
+release 1.3's 54.3%. The measured clock estimate made the tree builder use
+395 clock cells where release 1.3's had 347, and the insertion at SS rose
+from 242 ps to 249 ps on the registers' mean. The repairs before routing, at
+their unchanged 10 ps margin on the estimates, added 2,235 hold buffers
+against release 1.3's 1,748. The ECO stage then read hold at FF at +8.2 ps
+on sign-off's extraction, above its 6 ps margin, and added none::
+
+   port reference: clk      ff        mean  172.26 ps, u_refactor_seq/chain[1].u_chain/pivot_reg[10]$_DFFE_PP_/CLK at  172.25 ps
+   [INFO RSZ-0033] No hold violations found.
+   eco: 0 cells added, 0 nets routed anew
+
+The hold buffers of the ECO stage by class are listed below
+(``make respin-hold-classes``).
+
+====================  ===========  ===========
+Class                 Release 1.3  Release 1.5
+====================  ===========  ===========
+Scan, internal        1,799        0
+Functional, port      43           0
+Functional, internal  43           0
+Scan, port            1            0
+Total                 1,886        0
+====================  ===========  ===========
+
+The Vt recovery swapped 4,539 of 5,675 candidates and ended with SLVT at
+1.8% and RVT at 96.6% of 49,927 cells, and the router's setup at SS at
++25.0 ps, its margin. Sign-off's timing, placement and clock checks on run
+37a's final layout read setup at SS +25.1 ps
+(``u_inject_unit/u_line/tx_entry1[30]`` from ``lx_tx_ready``, with FMA
+stages of both lanes within 0.3 ps of it), hold at FF +8.2 ps in both modes
+(the scan link into ``u_subst_engine/ring_ending[4]``), port registers
+25.0 ps from the mean and 7,374.7 um2 of cell area.
+
+4. Overflow
+===========
+
+Global routing of release 1.3 ended its main pass with 51 edges over
+capacity, and its extra iterations reported 8 and then 2 before none, which
+the runs table records as 2 edges. Release 1.5's main pass ended with 13
+single-track overflows spread over the logic between the west memories and
+the LU strip (x from 37 to 69 um, y from 22 to 209 um), five of them on
+vertical edges near x = 54.4 um, and its first extra iteration cleared them
+all. The tightest spot is now (51.3, 141.4) um at 104% of what detailed
+routing can fill, against release 1.3's 103% at (51.3, 63.8) um, and
+release 1.3's spot at (50.7, 64.4) um holds none of the 13 edges
+(``respin/congestion.tcl``, run on each tree database with the route
+stage's reserves and no extra iteration).
+
+The edges are scattered rather than at one spot, so a local placement fix
+had no single place to act. Run 37b lowered the placer's target density
+from 0.60 to 0.58 over the whole die. Its main pass ended with 28 edges,
+and its extra iterations reported 3 before none. Neither run reaches
+release 1.3's 2 edges by the count that the runs table records, although
+both leave fewer edges after the main pass. Run 37b was not taken further,
+and release 1.5 keeps release 1.3's density. The item stays open in
+``signoff/pending`` (``respin-overflow``) after these two attempts.
+
+5. Not checked
+==============
+
+The router's reading of the six low ends was compared with OpenROAD's on
+two of them (``rx_end[3]`` and ``addr_in[3]``). The per-layer capacitance
+fit leaves 14% of the signal nets' capacitance unexplained, since it
+follows the neighbours, and the estimates use routed length, not the
+Steiner length that placement sees. Run 37b was judged at global routing
+alone.

@@ -920,3 +920,173 @@ recovery. ``make rev3-views-check`` passed all four checks of section 10.2 on
 run 35b's database, whose final DEF run 36e repeated, the models within
 0.84 ps of the block's own timing, and ``make rev3-views-check-negative`` saw
 each check fail on its damaged copy (``runs/signoff/run35_rev3_views.txt``).
+
+17. Release 1.5
+===============
+
+17.1 What differs at chip level
+-------------------------------
+
+Release 1.5 is revision 3 laid out anew in release 1.3's footprint
+(Specification, section 16), and it replaces release 1.4 in the chip. Its
+function, registers, cycle counts, clocks, constraints and port budgets are
+release 1.4's. Its abstract was compared with release 1.4's (``make
+respin-abstract``): the outline (160.002 x 245.7 um), the origin and all
+390 pins with their 1,590 port shapes, supply pins included, are the same,
+so an instance of release 1.5 takes release 1.4's place, wiring, grid and
+keep-outs without a change. Its sign-off also holds ports, pins, pin order
+and outline to release 1.3's final DEF. Placement, the clock tree and
+routing are new, so the timing models differ (section 17.3) and every mask
+is remade (section 17.2).
+
+The block keeps at least +5 ps of sign-off hold at FF in both modes
+(+8.2 ps), because the chip's flat timing reads a block's hold 4 to 6 ps
+worse than the block alone. Release 1.5's SPEF and timing models are made
+from the same extraction that sign-off reads, where those of releases 1.0 to
+1.4 came from the router's own.
+
+17.2 Masks to remake
+--------------------
+
+Release 1.5's GDS was compared with release 1.3's layer by layer (``make
+respin-masks``). Of the 31 drawn layers, 22 differ: Gate, GCut,
+Active, LIG, LISD, V0, M1 to M7, V1 to V6, SDT, SLVT and LVT, which are
+the masks to remake. The power grid's M8, M9, V7 and V8 do not differ,
+since release 1.5 keeps release 1.3's grid, and neither do the well, fin
+and select layers, which the cells draw over whole rows. The pin texts of
+M1 and M2 and the well and substrate pin texts move with the cells.
+
+17.3 Port timing of the models
+------------------------------
+
+Release 1.5's models were compared with release 1.4's, each table read at a
+20 ps transition and a 5 fF load (``make respin-models``). All 388 signal
+pins move, since every path is placed and routed anew. The largest moves are
+listed below. A negative move is a shorter delay or a smaller setup need.
+
+=====================  ===================  ============  ============
+Port                   Table                SS            FF
+=====================  ===================  ============  ============
+``src_data[24]``       setup                -155.6 ps     -72.8 ps
+``src_data[4]``        setup                -137.0 ps     -70.7 ps
+``src_data[21]``       setup                +99.0 ps      under 40 ps
+``src_data[29]``       setup                +90.2 ps      under 40 ps
+``scan_out[7]``        clock to output      +153.3 ps     +64.8 ps
+``vout_data[15]``      clock to output      -79.1 ps      under 40 ps
+``reg_rdata[15]``      clock to output      +71.8 ps      under 40 ps
+``src_ready``          clock to output      +68.5 ps      +46.8 ps
+``step_done``          clock to output      under 66 ps   +50.0 ps
+=====================  ===================  ============  ============
+
+Each port stays inside its budget, since sign-off times every port against
+the specification's port delays at SS and FF. ``scan_out`` moves with the
+new chain order of the placement, and ``src_data`` with the places of its
+input buffers and first registers.
+
+17.4 Spare cells
+----------------
+
+Release 1.5 carries release 1.3's spare plan, 48 groups on a 20 um grid,
+each of ten spare cells and a tie cell, 528 cells in all, and none is used
+(``make respin-spares``). The cells are listed below by kind.
+
+=============  =====
+Kind           Cells
+=============  =====
+``SDFHx1``     48
+``INVx1``      96
+``BUFx2``      48
+``NAND2x1``    48
+``NOR2x1``     48
+``AOI21x1``    48
+``OAI21x1``    48
+``XOR2x1``     48
+``AO22x1``     48
+``TIELOx1``    48
+All            528
+=============  =====
+
+The groups stand at release 1.3's places (Specification, section 14.5).
+396 of the 528 cells keep release 1.3's place exactly, and the other 132
+were moved by the legalization of later stages, by at most 2.43 um. The 48
+spare flops are on the scan chains as in release 1.3, and a later
+metal-only change finds every spare of section 16.5 free again.
+
+17.5 Power, drop and clock
+--------------------------
+
+The power of release 1.5 is listed below by class, with release 1.3's, over
+the whole workload, the stepping window and one plain step (Specification,
+section 14.7). Release 1.5's figures come from run 38f and the window runs
+on its final DEF.
+
+=============  ===========  ===========  ===========  ===========  ===========  ===========
+Class          Whole, 1.3   Whole, 1.5   Steps, 1.3   Steps, 1.5   Plain, 1.3   Plain, 1.5
+=============  ===========  ===========  ===========  ===========  ===========  ===========
+Clock          1.057        1.037        2.724        2.668        2.818        2.703
+Sequential     1.267        1.270        5.036        5.032        5.305        5.297
+Combinational  0.207        0.202        2.259        2.175        2.416        2.315
+Macro          25.362       25.361       40.719       40.697       40.164       40.142
+Total, mW      27.893       27.869       50.738       50.572       50.703       50.457
+=============  ===========  ===========  ===========  ===========  ===========  ===========
+
+Release 1.5 draws 27.87 mW on the workload, 50.57 mW in the stepping
+window and 198.9 nJ for one plain step, each slightly less than release
+1.3. No figure rose. The combinational power falls most, by 0.08 to
+0.10 mW while stepping, because the 1,886 hold buffers that release 1.3's
+ECO stage put on scan links switched with every flop that feeds a scan
+input, in function as in shift. The clock class falls by 0.02 to 0.12 mW
+although the tree has 48 more cells; the runs do not split it further.
+The leakage of the whole run rises from 1.324 mW to 1.329 mW with the
+tree's extra SLVT and LVT cells, which the Vt recovery leaves as they are.
+The figures come from run 37a's final DEF, which run 38f repeated, and the
+memories' power rests on their typical views, so they are estimates
+(section 11).
+
+The drops are listed below, each at the power of its window.
+
+==================  ===============  ===============
+Window              VDD              VSS
+==================  ===============  ===============
+Whole workload      0.62%, 4.3 mV    0.60%, 4.2 mV
+Stepping            1.99%, 13.9 mV   1.93%, 13.5 mV
+Plain step          2.00%, 14.0 mV   1.94%, 13.6 mV
+==================  ===============  ===============
+
+The clock tree's figures at SS and FF are listed below (own clock check on
+run 38f's final layout with its sign-off parasitics).
+
+==============================  ===========  ===========  ===========
+Figure                          Release 1.3  Release 1.5  Limit
+==============================  ===========  ===========  ===========
+Insertion, SS                   284.9 ps     297.9 ps     350 ps
+Skew, SS and FF                 56.2, 43.5   77.6, 46.5   80 ps
+Port registers from the mean,   20.2, 6.7    23.7, 11.3   50 ps
+SS and FF
+Memory pins from the mean,      32.9, 28.2   48.5, 34.2   50 ps
+SS and FF
+Clock cells                     347          395
+==============================  ===========  ===========  ===========
+
+The tree was built on the measured clock estimate, which gives clock nets
+their stacked vias, and it used 48 more buffers than release 1.3's. Its
+memory branches spread further from the registers' mean: the leaf rule of
+the tree script delays late branches but never early ones, and
+``u_ybase_mem`` now lies 48.5 ps before the mean at SS, which also sets the
+skew at SS (77.6 ps, from ``u_bstate_mem1``'s write clock at 297.9 ps to
+``u_ybase_mem`` at 220.4 ps). The estimate that the tree script saw for
+that branch lay within 5 ps of sign-off's arrival, so the spread is the
+script's, not the estimate's. Both figures meet their limits, with 2.4 ps
+and 1.5 ps to spare.
+
+17.6 Views
+----------
+
+Release 1.5's views are built by ``make respin-views`` into
+``build/respin/views/``, beside those of releases 1.0 to 1.4, with the
+contents of section 10.1. Their SPEF is sign-off's extraction, made by the
+open extractor from the final DEF (``flow/extract.tcl``). ``make
+respin-views-check`` passed all four checks of section 10.2 on run 37a's
+database, whose final DEF run 38f repeated, the models within 0.47 ps of
+the block's own timing, and ``make respin-views-check-negative`` saw each
+check fail on its damaged copy (``runs/signoff/run37_respin_views.txt``).

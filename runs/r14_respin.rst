@@ -54,12 +54,32 @@ router's within 0.1 ps, and the gap lies in one complex gate each::
    sign-off   26.31  197.73 v _56973_/Y (AO32x1_ASAP7_75t_R)
 
 The router takes the early delay of these cells from another of their
-input-state arcs, which only lowers its hold reading. The wire values that
-the stages before routing use were fitted to the same extraction of release
-1.3's routed database (``respin/wire_rc.py``, specification, section 16.4).
-The fit leaves 0.1% of the resistance unexplained. Clock nets carry
-53.1 ohm/um with their vias, against the 15.6 ohm/um that the M5 and M6
-estimate gave, and signal nets 43.8 ohm/um against the kit's 32.3.
+input-state arcs, which only lowers its hold reading.
+
+The wire values that the stages before routing use were fitted to the same
+extraction of release 1.3's routed database (``respin/wire_rc.py``,
+specification, section 16.4). The fit leaves 0.1% of the resistance
+unexplained. The per-layer figures are listed below, in ohm/um and fF/um
+for the metals and in ohm a cut for the vias
+(``runs/signoff/run37_residual.txt``).
+
+=====  =============  ===============  ===============
+Layer  Kit's R, C     Signal nets      Clock nets
+=====  =============  ===============  ===============
+M2     46.23, 0.185   29.73, 0.167     29.72, 0.159
+M3     36.33, 0.154   31.29, 0.166     31.31, 0.118
+M4     20.31, 0.189   18.02, 0.148     18.02, 0.145
+M5     19.30, 0.172   18.99, 0.148     18.95, 0.131
+M6     11.86, 0.176   11.88, 0.124     11.86, 0.135
+M7     12.53, 0.147   12.51, 0.172     12.51, 0.136
+V1-V3  17.20          17.61 to 17.74   17.65 to 17.76
+V4-V5  11.80          12.21, 12.25     12.23, 12.25
+V6     8.20           8.57             8.45
+=====  =============  ===============  ===============
+
+Clock nets carry 53.1 ohm/um with their vias, against the 15.6 ohm/um that
+the M5 and M6 estimate gave, and signal nets 43.8 ohm/um against the kit's
+32.3.
 
 2. Margin
 =========
@@ -132,7 +152,45 @@ both leave fewer edges after the main pass. Run 37b was not taken further,
 and release 1.5 keeps release 1.3's density. The item stays open in
 ``signoff/pending`` (``respin-overflow``) after these two attempts.
 
-5. Not checked
+5. Run 38
+=========
+
+Run 38 cloned the repository afresh beside the lock folder, with an empty
+``build/`` and ``HOME``. ``make signoff``, ``eco-signoff``,
+``grade-signoff``, ``lp-signoff`` and ``rev3-signoff`` ran one after
+another (38a to 38e), with the grade's, release 1.3's and release 1.5's
+layouts built beside the first sign-offs, and each release's final DEF
+came out as released. ``make respin-signoff SIGNOFF_FLAGS=--record``
+(38f) then signed off release 1.5 with run 37a's final DEF, sha256
+``5cccfae8...41ae59507``. @RUN38@
+
+Release 1.5 against release 1.3 is listed below, from runs 38d and 38f.
+
+===============================  ===============  ===============
+Figure                           Release 1.3      Release 1.5
+===============================  ===============  ===============
+Cell area                        7,482.7 um2      7,374.7 um2
+Placed cells                     47,478           47,437
+Routed cells                     51,259           49,927
+Hold buffers before routing      1,748            2,235
+Hold buffers of the ECO stage    1,886            0
+Setup at SS, sign-off            +26.5 ps         +25.1 ps
+Hold at FF, sign-off             +11.1 ps         +8.2 ps
+Power, whole workload            27.89 mW         27.87 mW
+===============================  ===============  ===============
+
+The worst setup path of release 1.5 runs from ``lx_tx_ready`` into
+``u_inject_unit/u_line/tx_entry1[30]`` at +25.1 ps, with the FMA stages of
+both lanes and of the substitution engine within 0.3 ps of it
+(``mul_sum[26]`` from ``op_booth_neg[9]`` in lane 0 and
+``add_magnitude[36]`` of ``u_subst_fma``). The Vt recovery swaps a cell
+only while its paths keep 25 ps, so many paths end near that figure.
+The worst hold path is the scan link from ``u_subst_fma/rnd_tag[9]`` into
+``u_subst_engine/ring_ending[4]/SI`` at +8.2 ps at FF in both modes, and
+the worst at SS is the scan link into ``u_step_seq/data_r[23]/SI`` at
++23.2 ps.
+
+6. Not checked
 ==============
 
 The router's reading of the six low ends was compared with OpenROAD's on

@@ -162,7 +162,7 @@ another (38a to 38e), with the grade's, release 1.3's and release 1.5's
 layouts built beside the first sign-offs, and each release's final DEF
 came out as released. ``make respin-signoff SIGNOFF_FLAGS=--record``
 (38f) then signed off release 1.5 with run 37a's final DEF, sha256
-``5cccfae8...41ae59507``. @RUN38@
+``5cccfae8...41ae59507``.
 
 Release 1.5 against release 1.3 is listed below, from runs 38d and 38f.
 

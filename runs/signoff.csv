@@ -44,6 +44,21 @@ emt_solver_1ghz_lp,setup_slack_ns,0.026538
 emt_solver_1ghz_lp,synth_cells,43935
 emt_solver_1ghz_lp,timed_endpoints,47963
 emt_solver_1ghz_lp,wire_length_um,403443
+emt_solver_1ghz_respin,bench_refactor_step_cycles,5236
+emt_solver_1ghz_respin,bench_step_cycles,3943
+emt_solver_1ghz_respin,cell_area_um2,7374.7
+emt_solver_1ghz_respin,core_area_um2,39312.5
+emt_solver_1ghz_respin,die_area_um2,39312.5
+emt_solver_1ghz_respin,excepted_endpoints,18806
+emt_solver_1ghz_respin,exceptions,13
+emt_solver_1ghz_respin,hold_slack_ns,0.008185
+emt_solver_1ghz_respin,max_delays_ns,11
+emt_solver_1ghz_respin,period_ns,1
+emt_solver_1ghz_respin,power_mw,27.8691
+emt_solver_1ghz_respin,setup_slack_ns,0.025074
+emt_solver_1ghz_respin,synth_cells,44004
+emt_solver_1ghz_respin,timed_endpoints,47973
+emt_solver_1ghz_respin,wire_length_um,405757
 emt_solver_1ghz_rev3,bench_refactor_step_cycles,5236
 emt_solver_1ghz_rev3,bench_step_cycles,3943
 emt_solver_1ghz_rev3,cell_area_um2,7482.73

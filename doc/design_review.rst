@@ -471,3 +471,37 @@ falls with the buffers. A new CI lane the size of release 1.3's early check
 fits within the third wave. Utilization at placement is unchanged, since
 hold buffers come after placement. Function, resets, chains and the frozen
 table are revision 3's and release 1.4's.
+
+8.2 Results
+-----------
+
+The results of the covering runs and checks are listed below.
+
+=====  ==========================================================================
+ID     Result
+=====  ==========================================================================
+S1     On release 1.3's final database the router, timing as release 1.5's ECO
+       stage does, reads no hold end under 30 ps at FF more than 0.72 ps above
+       sign-off (mean 0.00 ps over 14,453 ends in both modes), against
+       12.0 ps with release 1.3's timing. The margin is 5 ps plus 0.72 ps,
+       rounded up to 6 ps. Release 1.5's sign-off reads hold at FF at +8.2 ps
+       in both modes, and its ECO stage added no buffer.
+S2     Release 1.5's goal stands in ``signoff/emt_solver_1ghz_respin.limits.toml``,
+       and releases 1.3 and 1.4 ended their sign-offs in SIGNOFF PASS under
+       their own limits in the same clone (runs 38d and 38e).
+S3     The settings are make settings of ``flow/flow.mk``, passed to every
+       stage and counted with the scripts that they read in the sums of the
+       stages that they change. Runs 38a to 38e rebuilt releases 1.0 to 1.4
+       from a clean clone with their released final DEFs.
+S4     Release 1.5's global routing ended its main pass with 13 single-track
+       edges spread over the logic column, against 51 for release 1.3, and
+       its first extra iteration cleared them, so its last count before none
+       is 13 against 2. No single spot holds them, and a lower placement
+       density gave 3. The item stays open (``respin-overflow``).
+=====  ==========================================================================
+
+The review foresaw about 7,354 um2 of cell area. Release 1.5 reads
+7,374.7 um2, since the repairs before routing, whose estimates now carry the
+vias, added 487 more hold buffers than release 1.3's. Insertion at SS rose
+from 284.9 ps to 297.9 ps and skew at SS from 56.2 ps to 77.6 ps, both
+within their limits, and power fell in every window.

@@ -1912,3 +1912,102 @@ references, extraction and floor. The limit itself stays sign-off hold
 slack of 0 ps, and the block keeps at least +5 ps of it at FF in both
 modes. A miss beyond the margin is mended on its own path, never by
 raising the margin.
+
+16.6 Layout
+-----------
+
+Placement reached 54.2% utilization with the spares, against release 1.3's
+54.3%. The repairs before routing keep their 10 ps hold margin on the
+estimates and added 2,235 hold buffers, against release 1.3's 1,748, since
+the estimates now carry the vias. The ECO stage read hold at FF at +8.2 ps
+on sign-off's extraction and added no buffer. The Vt recovery kept its 25 ps
+setup margin and the 6 ps hold floor. The tree used 395 clock cells against
+release 1.3's 347. Global routing left 13 single-track overflows after its
+main pass, spread over the logic column, and its first extra iteration
+cleared them, where release 1.3's needed three from 51. By the count that the
+runs table keeps, the last before none, that is 13 edges against release
+1.3's 2, which stays open with two attempts (``runs/r14_respin.rst``).
+
+16.7 Targets
+------------
+
+The figures of release 1.5 are listed below, with how each is measured.
+Every other figure is held as in release 1.3 (section 14.6).
+
+=================================  ===========================  ======================================
+Figure                             Limit                        Measured by
+=================================  ===========================  ======================================
+Every limit of release 1.3         as locked                    sign-off
+Cell area                          at most 7,400 um2            sign-off goal of release 1.5's locked
+                                                                limits
+Sign-off hold at FF, both modes    at least +5 ps               sign-off slack
+Hold buffers of the ECO stage      at most 150, by class        ``make respin-hold-classes``
+Router above sign-off, hold at FF  worst at most 2 ps, mean     ``make respin-residual``
+of the ends under 30 ps            stated
+Global-route overflow              no worse than release        router log of the route stage
+                                   1.3's 2 edges
+Power on the workload, in the      reported, with the cause of  sign-off power, window configurations
+stepping window, plain step        any rise
+=================================  ===========================  ======================================
+
+16.8 Sign-off
+-------------
+
+Release 1.5 is signed off by ``signoff/emt_solver_1ghz_respin.toml`` under
+its own locked limits, ``signoff/emt_solver_1ghz_respin.limits.toml``, which
+include release 1.3's and add the cell-area goal, so that releases 1.3 and
+1.4 keep theirs. Its frozen table is against release 1.3's final DEF and
+keeps ports, pins, pin order and outline. The own checks run on its
+final-mix database as for release 1.3: scan flush through every chain, the
+four-state check, clock insertion, skew, port registers and memory pins, the
+Vt mix, the floorplan check with the spares, and the spare table. ``make
+respin-signoff`` rebuilds release 1.3's database and release 1.5 from a
+clean checkout and runs the whole sign-off and the own checks.
+
+16.9 Results
+------------
+
+Release 1.5's figures against its targets are listed below, from its clean
+build and whole sign-off (run 38f), the window runs on its final DEF and the
+project's own checks. Run 38f ended in SIGNOFF PASS, and every own check
+passed.
+
+==================================  ==================  ================  ================  ==========================
+Target                              Limit               Release 1.3, 1.4  Release 1.5       Measured by
+==================================  ==================  ================  ================  ==========================
+Power, whole workload               32.0 mW             27.89 mW          27.87 mW          sign-off power
+Power, stepping window              reported            50.74 mW          50.57 mW          window configuration
+Energy of one plain step            reported            199.9 nJ          198.9 nJ          window configuration
+Setup at SS, 5% OCV                 0 ps                +26.5 ps          +25.1 ps          sign-off slack
+Hold at SS and FF, both modes       0 ps, block keeps   +11.1 ps          +8.2 ps           sign-off slack
+                                    +5 ps at FF
+Cell area                           7,400 um2           7,482.7 um2       7,374.7 um2       sign-off goals
+Hold buffers of the ECO stage       150                 1,886             0                 ``make respin-hold-classes``
+Router above sign-off at FF,        2 ps                12.0 ps           0.72 ps, 0.69 ps  ``make respin-residual``,
+highest                                                                   on 1.5's own      ``respin-residual-final``
+Static drop, stepping, VDD / VSS    2.5%                1.99%, 1.94%      1.99%, 1.93%      window configuration
+Clock insertion at SS, FF           350 ps              284.9, 193.3 ps   297.9, 197.7 ps   own clock check
+Clock skew at SS, FF                80 ps               56.2, 43.5 ps     77.6, 46.5 ps     own clock check
+Port registers from mean arrival    50 ps               20.2, 6.7 ps      23.7, 11.3 ps     own clock check
+Memory pins from mean arrival       50 ps               32.9, 28.2 ps     48.5, 34.2 ps     own clock check
+SLVT, RVT                           at most 35%,        1.2%, 97.2%       1.8%, 96.6%       own Vt check
+                                    at least 30%
+Routed standard cells               recorded            51,259            49,927            sign-off placement
+Global-route overflow               2 edges             2 edges           13 edges, open    router log
+Spares, used of 528                 recorded            0 (1.4: 16)       0                 ``make respin-spares``
+Scan chains flushed, longest        8                   8, 1,301          8, 1,301          own scan check
+==================================  ==================  ================  ================  ==========================
+
+Every limit holds, and the two goals of release 1.5's own limits with them:
+7,374.7 um2 of cell area against 7,400 um2 and 27.87 mW against 32.0 mW.
+The ECO stage added no hold buffer, and sign-off's hold at FF of +8.2 ps
+keeps the +5 ps that the chip's flat timing needs. The cell area fell by
+108 um2 from release 1.3's, less than the 136 um2 that the review foresaw,
+because the repairs before routing added 487 more hold buffers on the
+estimates that now carry the vias. The power fell in each window, by the
+switching of release 1.3's scan-link hold buffers (Integration notes,
+section 17.5). The clock tree built on the measured estimate spreads its
+memory branches further than release 1.3's: skew at SS rose to 77.6 ps and
+the memory pins to 48.5 ps, both within their limits. Global routing's last
+overflow count before none, 13 edges, is worse than release 1.3's 2 and
+stays open.

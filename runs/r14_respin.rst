@@ -160,9 +160,15 @@ Run 38 cloned the repository afresh beside the lock folder, with an empty
 ``grade-signoff``, ``lp-signoff`` and ``rev3-signoff`` ran one after
 another (38a to 38e), with the grade's, release 1.3's and release 1.5's
 layouts built beside the first sign-offs, and each release's final DEF
-came out as released. ``make respin-signoff SIGNOFF_FLAGS=--record``
-(38f) then signed off release 1.5 with run 37a's final DEF, sha256
-``5cccfae8...41ae59507``.
+came out as released, and each ended its whole sign-off in SIGNOFF PASS
+with every own check passing. ``make respin-signoff
+SIGNOFF_FLAGS=--record`` (38f) then rebuilt none of them and ended in
+SIGNOFF PASS (29 passed; not applicable: antenna, rebuilt, levels, faults,
+record) with run 37a's final DEF, sha256 ``5cccfae8...41ae59507``, and its
+own checks passed. The targets took 38.5, 34.6, 32.2, 34.2, 37.0 and
+31.6 minutes (``runs/signoff/run38_*.txt``). In the same clone, ``make
+respin-residual`` against run 38d's timing repeated the working build's
+residual to the hundredth of a ps (``runs/signoff/run38_respin_checks.txt``).
 
 Release 1.5 against release 1.3 is listed below, from runs 38d and 38f.
 

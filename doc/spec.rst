@@ -1926,7 +1926,10 @@ release 1.3's 347. Global routing left 13 single-track overflows after its
 main pass, spread over the logic column, and its first extra iteration
 cleared them, where release 1.3's needed three from 51. By the count that the
 runs table keeps, the last before none, that is 13 edges against release
-1.3's 2, which stays open with two attempts (``runs/r14_respin.rst``).
+1.3's 2. A lower placement density left 3 and a padding of one site on each
+side of every cell in global placement left 5, with 7,423.0 um2 of cells
+after the route stage's repair, above the 7,400 um2 goal, so the count
+stays open after three attempts (``runs/r14_respin.rst``, section 4).
 
 16.7 Targets
 ------------

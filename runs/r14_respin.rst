@@ -1,10 +1,10 @@
 ..
    ===========================================================================
-   r14_respin.rst : release 1.5, runs 37 and 38
+   r14_respin.rst : release 1.5, runs 37 to 40
    ===========================================================================
 
 ==================================================
-Runs 37 and 38: release 1.5, base respin of rev. 3
+Runs 37 to 40: release 1.5, base respin of rev. 3
 ==================================================
 
 Release 1.5 lays revision 3's RTL out anew in release 1.3's footprint with
@@ -12,7 +12,9 @@ release 1.3's scripts and settings, except that the ECO stage and the Vt
 recovery time the design as sign-off does (specification, section 16). Run
 37a is ``make respin-layout`` in the working build, run 37b a trial of the
 placement density up to global routing, and run 38 the clean clone in which
-releases 1.0 to 1.4 were signed off again before release 1.5 (38f).
+releases 1.0 to 1.4 were signed off again before release 1.5 (38f). Run 39
+repeated run 38 in a new clean clone and ended with the release run, and
+run 40a is a trial of cell padding up to global routing.
 
 1. Correlation
 ==============
@@ -149,8 +151,24 @@ from 0.60 to 0.58 over the whole die. Its main pass ended with 28 edges,
 and its extra iterations reported 3 before none. Neither run reaches
 release 1.3's 2 edges by the count that the runs table records, although
 both leave fewer edges after the main pass. Run 37b was not taken further,
-and release 1.5 keeps release 1.3's density. The item stays open in
-``signoff/pending`` (``respin-overflow``) after these two attempts.
+and release 1.5 keeps release 1.3's density.
+
+Run 40a, in a scratch clone of commit ``4f11ebe``, gave every cell a padding
+of one site on each side during the two global placements of
+``flow/place.tcl`` and none afterwards, so that detailed placement, the
+spare groups and later stages see the cells as before. The padding spreads
+the pins of the dense logic without lowering the placer's target density.
+Its main pass ended with 5 single-track overflows on M3, all in one spot at
+x from 54.2 to 55.9 um and y from 45.0 to 48.5 um, beside the vertical edges
+near x = 54.4 um that held five of run 37a's 13, and the first extra
+iteration cleared them. The tightest spot fell to 92% at (54.7, 38.8) um,
+but the global wire length rose from 508,401 um to 549,705 um and the route
+stage's repair on global routes left 7,423.0 um2 of cells against run 37a's
+7,374.7 um2, above the 7,400 um2 goal; its estimated setup at SS was
++15.3 ps against run 37a's +16.4 ps, and it counted 49,872 cells. The
+padding was judged at global routing alone and not kept. After these three
+attempts the item stays open in ``signoff/pending`` (``respin-overflow``);
+the single spot of run 40a is where a local fix would act next.
 
 5. Run 38
 =========
@@ -203,5 +221,5 @@ The router's reading of the six low ends was compared with OpenROAD's on
 two of them (``rx_end[3]`` and ``addr_in[3]``). The per-layer capacitance
 fit leaves 14% of the signal nets' capacitance unexplained, since it
 follows the neighbours, and the estimates use routed length, not the
-Steiner length that placement sees. Run 37b was judged at global routing
-alone.
+Steiner length that placement sees. Runs 37b and 40a were judged at global
+routing alone.

@@ -78,6 +78,7 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 38d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r14_respin.rst``
 38e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r14_respin.rst``
 38f    clean GDS   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
+40a    global rt.  910        +15.3     0        +10.0     5 edges   n/a    49,872  ``r14_respin.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -160,4 +161,9 @@ locked limits were committed after it; the clone was pulled and 38a run
 again. The first try's script went on to release 1.1's sign-off beside the
 second try of 38a, and that sign-off was stopped after 15 minutes, so that
 one whole sign-off ran at a time; 38b is its next, whole run.
+
+Run 40a is run 37a's build in a scratch clone with a padding of one site on
+each side of every cell during global placement, taken as far as the route
+stage's repair on global routes, whose estimated slacks it gives; its cell
+column counts the standard cells without taps and fill after that repair.
 

@@ -1973,7 +1973,8 @@ clean checkout and runs the whole sign-off and the own checks.
 Release 1.5's figures against its targets are listed below, from its clean
 build and whole sign-off (run 38f), the window runs on its final DEF and the
 project's own checks. Run 38f ended in SIGNOFF PASS, and every own check
-passed.
+passed. Run 41f repeated it in a new clean clone with the same final DEF,
+and the release run on its build (run 41g) ended in SIGNOFF PASS.
 
 ==================================  ==================  ================  ================  ==========================
 Target                              Limit               Release 1.3, 1.4  Release 1.5       Measured by

@@ -4,7 +4,7 @@
    ===========================================================================
 
 ==================================================
-Runs 37 to 40: release 1.5, base respin of rev. 3
+Runs 37 to 41: release 1.5, base respin of rev. 3
 ==================================================
 
 Release 1.5 lays revision 3's RTL out anew in release 1.3's footprint with
@@ -12,9 +12,10 @@ release 1.3's scripts and settings, except that the ECO stage and the Vt
 recovery time the design as sign-off does (specification, section 16). Run
 37a is ``make respin-layout`` in the working build, run 37b a trial of the
 placement density up to global routing, and run 38 the clean clone in which
-releases 1.0 to 1.4 were signed off again before release 1.5 (38f). Run 39
-repeated run 38 in a new clean clone and ended with the release run, and
-run 40a is a trial of cell padding up to global routing.
+releases 1.0 to 1.4 were signed off again before release 1.5 (38f). Run 39,
+a repeat of run 38 in a new clean clone, was cut off and lost, run 40a is a
+trial of cell padding up to global routing, and run 41 repeated run 38 in a
+new clean clone and ended with the release run.
 
 1. Correlation
 ==============
@@ -214,7 +215,37 @@ The worst hold path is the scan link from ``u_subst_fma/rnd_tag[9]`` into
 the worst at SS is the scan link into ``u_step_seq/data_r[23]/SI`` at
 +23.2 ps.
 
-6. Not checked
+6. Run 41 and the release run
+=============================
+
+Run 38's release run was started on run 38f's build, and the machine was
+replaced before it ended, with the clone and its build, so its result was
+not seen. Run 39 repeated the chain in a new clone and was cut off the same
+way during release 1.4's sign-off (39e); its logs were lost, and it is not
+counted. Run 41 cloned commit ``3473d28`` afresh beside the lock folder,
+with an empty ``build/`` and ``HOME`` and a cleared environment, and ran
+``make signoff``, ``eco-signoff``, ``grade-signoff``, ``lp-signoff``,
+``rev3-signoff`` and ``respin-signoff`` one after another (41a to 41f), with
+release 1.3's and release 1.5's layouts built beside 41a and release 1.4's
+ECO layout beside 41c. Every final DEF came out as before: release 1.0
+``ae59f282...ba5230c``, 1.1 ``022d0182...8eef21``, 1.2
+``4118aa23...5580910d``, 1.3 ``c0bf1413...16fc672b``, 1.4
+``6d2b913d...14a6f02`` and 1.5 ``5cccfae8...41ae59507``. Each sign-off ended
+in SIGNOFF PASS with every own check passing; 41f, run without
+``--record``, passed 30 checks with the record check comparing run 38f's
+figures. The targets took 26.8, 24.4, 28.1, 20.8, 23.5 and 21.8 minutes
+(``runs/signoff/run41_*.txt``). Beside 41e, ``make respin-residual`` and
+its negative, ``respin-wire-rc`` and ``respin-reference-negative`` repeated
+run 38's lines, and beside 41g ``make respin-residual-final`` read release
+1.5's final layout at most 0.69 ps above sign-off
+(``runs/signoff/run41_respin_checks.txt``).
+
+Run 41g, ``signoff run signoff/emt_solver_1ghz_respin.toml --release`` on
+run 41f's build, ended in SIGNOFF PASS after 20.8 minutes: 30 passed, with
+lock, frozen, goals and record among them
+(``runs/signoff/release_respin.txt``).
+
+7. Not checked
 ==============
 
 The router's reading of the six low ends was compared with OpenROAD's on

@@ -79,6 +79,12 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 38e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r14_respin.rst``
 38f    clean GDS   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
 40a    global rt.  910        +15.3     0        +10.0     5 edges   n/a    49,872  ``r14_respin.rst``
+41a    clean GDS   910        +26.4     0        +9.8      1 edge    0      49,003  ``r14_respin.rst``
+41b    clean ECO   910        +26.3     0        +9.0      n/a       0      49,045  ``r14_respin.rst``
+41c    clean GDS   910        +21.0     0        +11.0     1 edge    0      48,812  ``r14_respin.rst``
+41d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r14_respin.rst``
+41e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r14_respin.rst``
+41f    clean GDS   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -162,8 +168,24 @@ again. The first try's script went on to release 1.1's sign-off beside the
 second try of 38a, and that sign-off was stopped after 15 minutes, so that
 one whole sign-off ran at a time; 38b is its next, whole run.
 
+Run 39 was to repeat run 38 in a new fresh clone, with the release run of
+release 1.5 at its end, since run 38's release run was not seen to end: the
+machine was replaced while it ran. Run 39 was itself cut off during release
+1.4's sign-off (39e) when the machine was replaced again, and its clone,
+build and logs were lost with it. Its first three sign-offs had ended in
+SIGNOFF PASS and the fourth, release 1.3's, with exit status 0, each with
+its released final DEF, but no line of them is kept, and the runs table does
+not list them.
+
 Run 40a is run 37a's build in a scratch clone with a padding of one site on
 each side of every cell during global placement, taken as far as the route
 stage's repair on global routes, whose estimated slacks it gives; its cell
 column counts the standard cells without taps and fill after that repair.
+
+Run 41 repeated run 38 in a new fresh clone of commit ``3473d28`` with an
+empty build folder and ``HOME`` and a cleared environment: releases 1.0
+(41a), 1.1 (41b), 1.2 (41c), 1.3 (41d) and 1.4 (41e) each with its released
+final DEF, release 1.5 (41f) with run 37a's, and then the release run of
+release 1.5 (41g) on that build. Its rows equal run 38's, since every final
+DEF is the same.
 

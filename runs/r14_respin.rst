@@ -27,8 +27,8 @@ on a tree timed without wires, one register for both corners (9.4 ps of the
 clock trunk about a third of sign-off's resistance. The second cause turned
 out to be the extractor itself: with the kit's via resistance set on the cut
 layers, the router still wrote 609.5 ohm and 33.7 fF for ``clk_trunk4657``,
-where sign-off's SPEF has 2,330.1 ohm and 18.5 fF
-(``tools/logs/extraction_laypnr.txt``). ``flow/extract.tcl`` runs the open
+where sign-off's SPEF has 2,330.1 ohm and 18.5 fF (the router's extraction
+log excerpt in ``tools/logs/``). ``flow/extract.tcl`` runs the open
 extractor on the stage's DEF instead, and on release 1.3's final DEF its
 SPEF equals sign-off's byte for byte but for the date line.
 

@@ -186,6 +186,7 @@ Run 41 repeated run 38 in a new fresh clone of commit ``3473d28`` with an
 empty build folder and ``HOME`` and a cleared environment: releases 1.0
 (41a), 1.1 (41b), 1.2 (41c), 1.3 (41d) and 1.4 (41e) each with its released
 final DEF, release 1.5 (41f) with run 37a's, and then the release run of
-release 1.5 (41g) on that build. Its rows equal run 38's, since every final
-DEF is the same.
+release 1.5 (41g) on that build. Every final DEF had run 38's sha256 and
+every sign-off's figures line equalled run 38's
+(``runs/signoff/run41_*.txt``), so its rows repeat run 38's.
 

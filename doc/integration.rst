@@ -801,11 +801,12 @@ neighbour's line word (bit 0) or on the transmit handshake (bit 1), however
 short the wait (Interface, section 4.5). ``STATUS`` bits 7 and 8 show the
 waits only while they last, through synchronizers, and miss a wait shorter
 than about one ``cfg_clk`` cycle. Software that tunes the line exchange
-reads ``LAST_WAITS`` with ``LAST_CYCLES`` after ``step_done``. Both keep
-their values until the next step leaves its hold, so a read raised before the
-next ``step_start`` still returns the step's flags and count. A value of 0
-means that the step never waited, and the step's length is then set by its
-own work alone.
+reads ``LAST_WAITS`` with ``LAST_CYCLES`` after ``step_done``. A read
+acknowledged before the next ``step_start`` returns the step's flags and
+count. One that the core has not begun when ``step_start`` comes waits for
+that step and returns its values (Interface, section 7). A value of 0 means
+that the step never waited, and the step's length is then set by its own
+work alone.
 
 16.3 Masks to remake
 --------------------

@@ -100,7 +100,8 @@ Address         Name                   Access  Contents
 0x0001          ``STATUS``             RO, F   see section 4.2
 0x0002          ``CONTROL``            WO      see section 4.3
 0x0003          ``FACTORED_SW``        RW      switch state of the stored factors
-0x0004          ``STEP_COUNT``         RW      steps completed; bits 4:0 give the slot
+0x0004          ``STEP_COUNT``         RW      steps completed, 32 bits, wrapping to 0
+                                               (bits 4:0 give the slot)
 0x0005          ``NODE_COUNT``         RW      nodes in use, 1 to 128 (bits 7:0)
 0x0006          ``BRANCH_COUNT``       RW      branches in use, even, 2 to 256 (bits 8:0)
 0x0007          ``REFAC_ROW``          RW      first row of the trailing block (bits 6:0)
@@ -123,7 +124,8 @@ Part ``p`` of a memory word holds bits ``32p + 31`` to ``32p``. For the line
 memories part 1 holds the full flag in bit 0. For the node memories reads
 come from ``u_node_mem0`` and writes go to both. After a step, part 0 of node
 ``n`` holds ``x[n]``, and part 1 is not specified. An address outside the map
-reads 0 and ignores a write.
+reads 0 and ignores a write. Bits outside a register's fields read 0, and
+writes to them are ignored.
 
 A write to any part but the last of a memory word goes to a staging register
 and not to the memory. A write to the last part writes the whole word, taking
@@ -283,16 +285,16 @@ them until ``reg_ack`` rises. For a read, ``reg_rdata`` is valid while
 ``reg_ack`` is high. The host then lowers ``reg_req``, and the block lowers
 ``reg_ack``. The host raises the next request only after it has seen
 ``reg_ack`` low. The front end raises ``reg_ack`` only while ``reg_req`` is
-high. It acknowledges an ``ID`` or ``STATUS`` read in the ``cfg_clk`` cycle
-after the first one that samples ``reg_req`` high, and lowers ``reg_ack`` in
-the cycle after the first one that samples ``reg_req`` low.
+high. It raises ``reg_ack`` for an ``ID`` or ``STATUS`` read or write at the
+first ``cfg_clk`` edge that samples ``reg_req`` high. For every request it
+lowers ``reg_ack`` at the first edge that samples ``reg_req`` low.
 
-The front end passes every request but an ``ID`` or ``STATUS`` read to the
-core through a four-phase handshake with two-stage synchronizers on the request
-and the acknowledge. Address, data and read data cross in registers that have
-no reset and are held until the other side has seen the request or the
-acknowledge fall. The core serves a request only when no step runs. A request
-that arrives during a step waits for the step's end.
+The front end passes every other request to the core through a four-phase
+handshake with two-stage synchronizers on the request and the acknowledge.
+Address, data and read data cross in registers that have no reset and are
+held until the other side has seen the request or the acknowledge fall. The
+core serves a request only when no step runs. A request that arrives during a
+step waits for the step's end.
 
 6. Resets
 =========
@@ -301,8 +303,11 @@ that arrives during a step waits for the step's end.
 two-stage synchronizer in its own domain, and the domain's logic is reset by
 that synchronizer's output, which is asserted and released on a clock edge. A
 port's handshake flops and the logic behind them therefore enter and leave
-reset in the same cycle. Each domain's reset state also crosses to the other
-domain through a synchronizer.
+reset in the same cycle. Each domain is in reset from the second edge of its
+clock that samples its reset pin low up to the second edge that samples it
+high, and the cycle that begins at that edge is the first out of reset. Each
+domain's reset state also crosses to the other domain through a
+synchronizer.
 
 The effects of a reset of one domain alone are listed below.
 

@@ -138,6 +138,8 @@ Bits     Field       Meaning
 38:37    op          0 UPDATE, 1 PATCH, 2 ROW_END, 3 reserved (as ROW_END)
 =======  ==========  ========================================================
 
+A field that its op does not use is ignored.
+
 3.3 Coefficient word (``u_coef_mem``)
 -------------------------------------
 
@@ -231,7 +233,7 @@ Phase   Name              Work
                           until the word of end ``e`` and slot
                           ``STEP_COUNT mod 32`` is full, write its value into
                           the history field of branch ``LINE_CFG[e].branch``,
-                          and clear the full flag.
+                          and clear the full flag, leaving the value.
 2       refactorization   Only when ``factors_valid`` is 0 or the sampled
                           ``sw_state`` differs from ``FACTORED_SW`` (section 5).
 3       injection         For each of ``NODE_COUNT`` source words in arrival
@@ -287,8 +289,9 @@ result.
 Phase 1 waits for a missing line word (section 4.3). Phase 3 waits for
 ``src_valid``. Phase 5 waits while ``vout_ready`` is low and its output queue
 is full. Phase 6 waits while ``lx_tx_ready`` is low and its output queue is
-full. No phase has a time-out, so a neighbor that never sends or never takes a
-word holds the step until a core reset.
+full. Up to four voltage words can still wait in the output queue after
+``step_done``. No phase has a time-out, so a neighbor that never sends or
+never takes a word holds the step until a core reset.
 
 In release 1.0 such a step shows to the host only as ``busy``. Revision 2
 shows the two waits on a neighbor in ``STATUS``, bit 7 (``rx_wait``) for

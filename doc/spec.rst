@@ -1771,7 +1771,7 @@ the flow's own timing asked for and a later metal-only change starts from
 all 528 spares. Release 1.3's ECO stage repaired hold at a 20 ps margin and
 added 1,886 hold buffers, 1,799 of them on scan links between registers,
 because the router read the ``scan_in[2]`` path 12.0 ps above sign-off. Two
-causes in the flow made that gap: the router counted port delays from a
+causes in the flow made that gap: the router counted input delays from a
 register picked on a tree timed without wires, one register for both
 corners, and its own extraction gives the clock trunk about a third of
 sign-off's resistance. Release 1.5 removes both and sets the margin from
@@ -1805,10 +1805,12 @@ The settings of release 1.5 that differ from release 1.3's are listed below.
 ==============================  ===========  ===========  =================================================
 Setting                         Release 1.3  Release 1.5  Effect
 ==============================  ===========  ===========  =================================================
-``FLOW_HOLD_PORT_REFERENCE``    off          1            ECO and Vt stages count port delays from the
+``FLOW_HOLD_PORT_REFERENCE``    off          1            ECO and Vt stages count input delays from the
                                                           register at each corner's mean arrival on the
                                                           extracted tree, setup from SS's and hold from
-                                                          FF's (``flow/port_reference.tcl``)
+                                                          FF's (``flow/port_reference.tcl``). Output
+                                                          delays keep the register picked when the
+                                                          constraints are read
 ``FLOW_SIGNOFF_EXTRACTION``     off          1            ECO and Vt stages time on the open extractor's
                                                           SPEF with the kit's via resistance
                                                           (``flow/extract.tcl``), as sign-off does

@@ -784,6 +784,6 @@ Target                           Passes when                                  Se
 The residual comparison stops when an end that sign-off reads under the
 bound is missing from the router's listing, when a line of either listing
 cannot be read, or when a listing is empty. The port-reference script
-stops the stage where a port delay read back still names another register,
+stops the stage where an input delay read back still names another register,
 which a copy that set the delays with ``-add_delay`` showed
 (``runs/r12_hold_reference.rst``).

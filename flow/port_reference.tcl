@@ -1,5 +1,5 @@
 # ============================================================================
-# port_reference.tcl : port budgets from the extracted tree, per corner
+# port_reference.tcl : input delays from the extracted tree, per corner
 # ============================================================================
 
 # The constraints count each port's budget from the register nearest the
@@ -7,8 +7,9 @@
 # constraints are read, from the tree without wires and for both corners at
 # once, while sign-off picks it on its own extraction, one corner at a time.
 # Sourced once the parasitics are read, this moves the reference of every
-# port delay to the register nearest the mean at the corner that checks it:
+# input delay to the register nearest the mean at the corner that checks it:
 # the slow corner's for -max (setup) and the fast corner's for -min (hold).
+# Output delays keep the register picked when the constraints were read.
 
 set port_reference_modes {func {ss ff} shift {ss_shift ff_shift}}
 

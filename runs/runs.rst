@@ -130,7 +130,7 @@ whole sign-off in SIGNOFF PASS.
 
 Runs 34h and 34i are ``make lp-layout`` in build folders of their own, at
 4 router threads (``r12_hold_reference.rst``). Run 34h counts release
-1.3's port budgets from each corner's mean arrival on the ECO stage's
+1.3's input delays from each corner's mean arrival on the ECO stage's
 extraction (``FLOW_HOLD_PORT_REFERENCE=1``) and repairs hold at 12 ps. No
 sign-off ran on it, so its slacks are the router's on its own extraction
 after Vt recovery. Run 34i has the setting off and gave run 33d's final

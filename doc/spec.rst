@@ -503,6 +503,10 @@ block of 32 switches on separate node pairs, chained so that every row
 depends on the one before, takes 2,762 cycles and its step 5,168. The limit is
 9,000 cycles.
 
+Both limits hold for factors whose U pattern is the transpose of the L
+pattern, as those of every network of the documented branch types are.
+Other factors are solved exactly, but their step time is not bounded.
+
 8. Floorplan
 ============
 

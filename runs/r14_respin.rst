@@ -245,7 +245,75 @@ run 41f's build, ended in SIGNOFF PASS after 20.8 minutes: 30 passed, with
 lock, frozen, goals and record among them
 (``runs/signoff/release_respin.txt``).
 
-7. Not checked
+7. Run 42: the port reference's comment
+=======================================
+
+``flow/port_reference.tcl`` reads back the ``set_input_delay`` lines of
+each mode, moves them to the register at each corner's mean arrival and
+checks them. Every ``set_output_delay`` keeps the register that the
+constraints' helper picked when the constraints were read, on the tree
+without wires and for both corners. The script's header comment and the
+documents said that the ECO stage and Vt recovery move every port delay.
+The comment was corrected at ``e547d12``, and since the script is a content
+input of those two stages, they had to run again.
+
+Run 42a is ``make respin-layout`` at ``89e69e7`` in an empty build folder on
+a new machine, with the router at 8 threads and Vt recovery at 4 (5.4
+minutes). Run 42b is the same command in the same build after the edit. It
+ran the ECO stage and Vt recovery and no other stage (3.2 minutes), and
+every output came out as before, as listed below (sha256, first and last
+digits).
+
+=============  =======================  =======================
+File           Run 42a                  Run 42b
+=============  =======================  =======================
+``eco.odb``    ``ec05f57b...c6ed698c``  ``ec05f57b...c6ed698c``
+``vt.odb``     ``898a2074...951a949b``  ``898a2074...951a949b``
+``final.def``  ``5cccfae8...1ae59507``  ``5cccfae8...1ae59507``
+``final.v``    ``8aeba935...388a009f``  ``8aeba935...388a009f``
+``final.gds``  ``1290c853...584e955a``  ``1290c853...584e955a``
+=============  =======================  =======================
+
+The final DEF is run 37a's, so release 1.5's database stands. Run 42c,
+``make respin-signoff`` on run 42b's build at ``e547d12``, ended in SIGNOFF
+PASS with 30 passed and a figures line equal to run 41f's, after 19.1
+minutes that include release 1.3's layout for the frozen check
+(``runs/signoff/run42_respin_signoff.txt``). Its exit status was not kept,
+and ``make respin-checks`` run after it on the same build exited 0. The
+ECO stage's log in run 42b reads:
+
+.. code-block:: text
+
+   port reference: clk      ss        mean  248.87 ps, u_refactor_seq/stored_rows[0]$_DFFE_PP_/CLK at  248.87 ps
+   port reference: clk      ff        mean  172.26 ps, u_refactor_seq/chain[1].u_chain/pivot_reg[10]$_DFFE_PP_/CLK at  172.25 ps
+   port reference: cfg_clk  ss        mean   67.33 ps, u_reg_port/reg_rdata[25]$_DFFE_PP_/CLK at   67.34 ps
+   port reference: cfg_clk  ff        mean   41.20 ps, u_reg_port/cross_addr[2]$_DFFE_PP_/CLK at   41.20 ps
+   port reference: func, 418 port delays moved
+   port reference: shift, 422 port delays moved
+
+The script's message counts the input delays that it moved. The moved
+constraints that it writes hold those 418 and 422 input delays on the four
+registers above, and 352 output delays in each mode on
+``u_subst_fma/aln_product[17]`` for ``clk`` and ``u_reg_port/ack_r`` for
+``cfg_clk``. A probe of run 42b's Vt-recovered database on the extraction
+that Vt recovery read puts those two registers' arrivals, midway between
+early and late, below each corner's mean as listed below, in ps. The probe
+is a scratch script and is not kept.
+
+=====================================  =======  =======
+Register                               SS       FF
+=====================================  =======  =======
+``u_subst_fma/aln_product[17]``        -7.8     -5.9
+``u_reg_port/ack_r``                   -0.3     -0.3
+=====================================  =======  =======
+
+An earlier reference moves an output's required time earlier by the same
+amount, so in the ECO stage and Vt recovery the router reads the ``clk``
+outputs' setup up to 7.8 ps below sign-off's and their hold up to 5.9 ps
+above it. Sign-off counts every port delay from its own mean register and
+passes.
+
+8. Not checked
 ==============
 
 The router's reading of the six low ends was compared with OpenROAD's on
@@ -254,3 +322,13 @@ fit leaves 14% of the signal nets' capacitance unexplained, since it
 follows the neighbours, and the estimates use routed length, not the
 Steiner length that placement sees. Runs 37b and 40a were judged at global
 routing alone.
+
+The comments in ``flow/flow.mk``, ``flow/eco.tcl`` and
+``respin/respin.mk`` still say that the stages count "port budgets" from
+each corner's mean, and the script's messages say "port delays moved".
+They were left as they are, since ``flow/flow.mk`` and ``flow/eco.tcl`` are
+inputs of the stages of every release. The output delays' offset was not
+removed. In run 42c's sign-off the outputs' worst hold at FF is +53.4 ps
+(``lx_tx_data[27]``) and their worst setup at SS +60.8 ps
+(``vout_data[27]``), so the 5.9 and 7.8 ps change no repair on this
+database.

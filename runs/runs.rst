@@ -85,6 +85,8 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 41d    clean GDS   910        +26.5     0        +11.1     2 edges   0      51,259  ``r14_respin.rst``
 41e    clean ECO   910        +26.5     0        +11.1     n/a       0      51,259  ``r14_respin.rst``
 41f    clean GDS   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
+42a    final mix   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
+42b    final mix   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -189,4 +191,11 @@ final DEF, release 1.5 (41f) with run 37a's, and then the release run of
 release 1.5 (41g) on that build. Every final DEF had run 38's sha256 and
 every sign-off's figures line equalled run 38's
 (``runs/signoff/run41_*.txt``), so its rows repeat run 38's.
+
+Run 42a is ``make respin-layout`` at commit ``89e69e7`` in an empty build
+folder on a new machine, and run 42b the same build after the comment of
+``flow/port_reference.tcl`` was corrected at ``e547d12``, which ran the ECO
+stage and Vt recovery again. Both gave run 37a's final DEF byte for byte,
+so their rows repeat run 37a's, and run 42c, ``make respin-signoff`` on run
+42b's build, ended in SIGNOFF PASS (``r14_respin.rst``, section 7).
 

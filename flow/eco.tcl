@@ -25,7 +25,7 @@ if {$parasitics ne ""} {
     extract_layout $out/eco_start.spef
 }
 
-# With FLOW_HOLD_PORT_REFERENCE=1 the port budgets count from the register
+# With FLOW_HOLD_PORT_REFERENCE=1 the input delays count from the register
 # at each corner's mean arrival on this extraction, as sign-off counts them.
 if {[info exists ::env(FLOW_HOLD_PORT_REFERENCE)] && $::env(FLOW_HOLD_PORT_REFERENCE) eq "1"} {
     source $::env(FLOW_DIR)/port_reference.tcl

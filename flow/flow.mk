@@ -21,11 +21,11 @@ FLOW_SPARES       ?=
 FLOW_ECO_HOLD_MARGIN ?= 10
 
 # Timing as sign-off does it, for a base that uses it (1 on, else off): the
-# ECO and Vt stages count port budgets from each corner's mean arrival on
-# the extracted tree, and take sign-off's extraction in place of the
-# router's. A file of wire and via values measured against that extraction
-# replaces the kit's estimates in every stage (FLOW_WIRE_RC). Each is an
-# input of the stages that it changes.
+# ECO and Vt stages count input delays from the register at each corner's
+# mean arrival on the extracted tree, and take sign-off's extraction in
+# place of the router's. A file of wire and via values measured against
+# that extraction replaces the kit's estimates in every stage
+# (FLOW_WIRE_RC). Each is an input of the stages that it changes.
 FLOW_HOLD_PORT_REFERENCE ?=
 FLOW_SIGNOFF_EXTRACTION  ?=
 FLOW_WIRE_RC             ?=

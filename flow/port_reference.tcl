@@ -55,7 +55,7 @@ proc port_reference_pin {clock sinks scene} {
 }
 
 # ============================================================================
-# Port delays
+# Input delays
 # ============================================================================
 
 # The input delays of a mode as the timer holds them, one port and clock
@@ -118,8 +118,8 @@ foreach {mode scenes} $port_reference_modes {
         }
     }
     if {[llength $moved] < [llength $delays]} {
-        error "port reference: $mode held [llength $delays] port delays and holds [llength $moved]"
+        error "port reference: $mode held [llength $delays] input delays and holds [llength $moved]"
     }
-    puts "port reference: $mode, [llength $moved] port delays moved"
+    puts "port reference: $mode, [llength $moved] input delays moved"
 }
 set_mode func

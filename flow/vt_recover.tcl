@@ -30,7 +30,7 @@ if {[info exists ::env(VT_SPEF)]} {
     set parasitics "estimated from the placement"
 }
 
-# The port budgets count as in the ECO stage (FLOW_HOLD_PORT_REFERENCE).
+# The input delays count as in the ECO stage (FLOW_HOLD_PORT_REFERENCE).
 if {[info exists ::env(FLOW_HOLD_PORT_REFERENCE)] && $::env(FLOW_HOLD_PORT_REFERENCE) eq "1"} {
     source $::env(FLOW_DIR)/port_reference.tcl
 }

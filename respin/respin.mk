@@ -44,7 +44,7 @@ respin-xcheck: respin-src
 # ============================================================================
 
 # Release 1.3's settings and scripts in this folder, with the repairs after
-# the tree timed as sign-off times them: port budgets from each corner's
+# the tree timed as sign-off times them: input delays from each corner's
 # mean arrival, sign-off's extraction after routing, and wire values
 # measured against that extraction before it. The hold margin of the ECO
 # stage and the Vt recovery is the 5 ps that the chip's flat timing takes
@@ -125,7 +125,7 @@ respin-residual-negative: $(RESIDUAL_OUT)/before/hold_func.rpt
 	tail -n 1 $(RESIDUAL_OUT)/negative.txt; \
 	echo "respin-residual-negative: PASS, the comparison fails on release 1.3's router timing"
 
-# The port reference's read-back must stop a stage whose port delays still
+# The port reference's read-back must stop a stage whose input delays still
 # name another register: a copy of the flow that sets every new delay with
 # -add_delay keeps the old delays beside the new ones, and must fail.
 RESIDUAL_NEGATIVE := $(RESIDUAL_OUT)/reference_negative

@@ -505,7 +505,10 @@ depends on the one before, takes 2,762 cycles and its step 5,168. The limit is
 
 Both limits hold for factors whose U pattern is the transpose of the L
 pattern, as those of every network of the documented branch types are.
-Other factors are solved exactly, but their step time is not bounded.
+Other factors are solved exactly, but their step time is not bounded. The
+9,000-cycle limit holds for a trailing block of at most 64 rows, which the
+nodes of 32 switches need. A larger block is refactorized exactly, but its
+step time is not bounded.
 
 8. Floorplan
 ============

@@ -2,15 +2,14 @@
  * cases_extra.c : writes the host-node and infinity verification cases
  * ========================================================================== */
 
-#include <errno.h>
 #include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
-#include <sys/stat.h>
 
 #include "cycles.h"
 #include "fp32.h"
 #include "network.h"
+#include "script.h"
 #include "solver.h"
 
 #define GENERATOR_COMMAND   "make cases"
@@ -20,63 +19,13 @@
 #define INFINITY_STEPS      3
 #define INFINITY_FIRST      8
 
-enum command_op {
-    CMD_END   = 0x00,
-    CMD_WRITE = 0x01,
-    CMD_READ  = 0x02,
-    CMD_SRC   = 0x03,
-    CMD_STEP  = 0x05,
-    CMD_VOUT  = 0x06,
-    CMD_DONE  = 0x08
-};
-
 /* ==========================================================================
  * Script
  * ========================================================================== */
 
-static FILE          *script_file;
-static struct solver  model;
-static unsigned       revision = 1;
-static long           script_commands;
-
-static void command(unsigned op, uint32_t arg, uint64_t data)
-{
-    fprintf(script_file, "%02X%06X%016llX\n", op & 0xFF, arg & 0xFFFFFF,
-            (unsigned long long)data);
-    script_commands++;
-}
-
-static void reg_write(unsigned address, uint32_t data)
-{
-    command(CMD_WRITE, address, data);
-    solver_write(&model, address, data);
-}
-
-static void reg_read(unsigned address)
-{
-    command(CMD_READ, address, solver_read(&model, address));
-}
-
-static void write_pair(unsigned base, uint64_t word)
-{
-    reg_write(base, (uint32_t)word);
-    reg_write(base + 1, (uint32_t)(word >> 32));
-}
-
-static void read_pair(unsigned base)
-{
-    reg_read(base);
-    reg_read(base + 1);
-}
-
-/* words first to end - 1 of a memory, one pair each */
-static void write_pairs(unsigned base, const uint64_t *words, unsigned first, unsigned end)
-{
-    unsigned address;
-
-    for (address = first; address < end; address++)
-        write_pair(base + 2 * address, words[address]);
-}
+static struct solver model;
+static struct script script = { NULL, &model, 0, 0 };
+static unsigned      revision = 1;
 
 static uint32_t float_bits(float value)
 {
@@ -174,76 +123,34 @@ static void attach_outer_nodes(struct image *image)
  * Load
  * ========================================================================== */
 
+/* Neither case has line ends, so every LINE_CFG word loads as zero. */
 static void load(const struct image *image)
 {
-    int k, e;
-
-    reg_read(0x0000);
-    reg_write(0x0005, (uint32_t)image->nodes);
-    reg_write(0x0006, (uint32_t)image->branches);
-    reg_write(0x0007, (uint32_t)image->refac_row);
-    reg_write(0x0008, (uint32_t)image->lu_end);
-    reg_write(0x0004, 0);
-    reg_write(0x0003, 0);
-    for (e = 0; e < LINE_ENDS; e++)
-        reg_write(0x0010 + (unsigned)e, 0);
-    for (k = 0; k < image->nodes; k++)
-        reg_write(0x0100 + (unsigned)k, image->row_start[k]);
-    write_pairs(0x1000, image->lu, 0, (unsigned)image->lu_end);
-    write_pairs(0x2000, image->ybase, image->row_start[image->refac_row], (unsigned)image->lu_end);
-    write_pairs(0x3000, image->elim, 0, (unsigned)image->elim_count);
-    for (k = 0; k < image->branches; k++) {
-        unsigned p;
-        for (p = 0; p < 4; p++)
-            reg_write(0x4000 + 4 * (unsigned)k + p, image->coef[k][p]);
-    }
-    write_pairs(0x4400, image->bstate, 0, (unsigned)image->branches);
+    load_registers(&script, image, 0);
+    reg_write(&script, 0x0003, 0);
+    load_memories(&script, image);
 }
 
 /* node word {rhs, voltage} through both parts, then read back */
 static void node_word(unsigned node, float voltage, float rhs)
 {
-    write_pair(0x4C00 + 2 * node, (uint64_t)float_bits(voltage) | ((uint64_t)float_bits(rhs) << 32));
-    read_pair(0x4C00 + 2 * node);
+    write_pair(&script, 0x4C00 + 2 * node,
+               (uint64_t)float_bits(voltage) | ((uint64_t)float_bits(rhs) << 32));
+    read_pair(&script, 0x4C00 + 2 * node);
 }
 
 /* ==========================================================================
- * Shared steps and read-back
+ * Steps
  * ========================================================================== */
 
-/* The model steps first, so that the script can carry its outputs. */
 static int record_step(uint32_t sw_state, const uint64_t *source, int count, int *refactorized)
 {
     struct step_result result;
-    int k;
 
-    if (solver_step(&model, sw_state, source, count, &result) != 0)
+    if (script_step(&script, sw_state, source, count, &result) != 0)
         return -1;
     *refactorized = result.refactorized;
-
-    for (k = 0; k < count; k++)
-        command(CMD_SRC, 0, source[k]);
-    command(CMD_STEP, (uint32_t)result.refactorized, sw_state);
-    for (k = 0; k < result.vout_count; k++)
-        command(CMD_VOUT, 0, result.vout[k]);
-    command(CMD_DONE, 0, 0);
     return 0;
-}
-
-static void read_branch_states(const struct image *image)
-{
-    int k;
-
-    for (k = 0; k < image->branches; k++)
-        read_pair(0x4400 + 2 * (unsigned)k);
-}
-
-static void read_status(void)
-{
-    reg_read(0x0004);
-    reg_read(0x0003);
-    reg_read(0x0001);
-    command(CMD_END, 0, 0);
 }
 
 /* ==========================================================================
@@ -255,13 +162,7 @@ static void read_status(void)
 static void describe_head(FILE *file, const struct network *net, const struct image *image,
                           const struct cycles *cycles, const char *own_line)
 {
-    fprintf(file, "Generated by the reference model (%s), do not edit.\n\n", GENERATOR_COMMAND);
-    fprintf(file, "case             %s\n", net->name);
-    fprintf(file, "purpose          %s\n\n", net->purpose);
-
-    fprintf(file, "Network\n");
-    fprintf(file, "  nodes          %d\n", image->nodes);
-    fprintf(file, "  branches       %d\n", image->branches);
+    describe_title(file, net, image, GENERATOR_COMMAND);
     fprintf(file, "%s\n", own_line);
     fprintf(file, "  LU words       %d\n", image->lu_end);
     fprintf(file, "  REFAC_ROW      %d\n", image->refac_row);
@@ -277,7 +178,7 @@ static void describe_head(FILE *file, const struct network *net, const struct im
 static void describe_tail(FILE *file)
 {
     fprintf(file, "\nScript\n");
-    fprintf(file, "  commands       %ld\n", script_commands);
+    fprintf(file, "  commands       %ld\n", script.commands);
 }
 
 /* ==========================================================================
@@ -310,17 +211,17 @@ static int run_hostnode_steps(const struct image *image, int *refactorized)
 
     node_word(OUTER_FIRST, 1.0e20f, -4.0f);
     node_word(OUTER_FIRST + 1, 2.5e20f, 8.0f);
-    reg_write(0x0002, 0x1);
-    reg_write(0x0003, plan[0].sw_state);
-    reg_write(0x0002, 0x2);
+    reg_write(&script, 0x0002, 0x1);
+    reg_write(&script, 0x0003, plan[0].sw_state);
+    reg_write(&script, 0x0002, 0x2);
     for (n = 0; n < HOST_STEPS; n++) {
         int repeated = plan[n].repeated, skipped = plan[n].skipped;
 
         /* CONTROL: clear factors_valid, then set it again, so that the
          * step keeps the stored factors */
         if (n == 2) {
-            reg_write(0x0002, 0x4);
-            reg_write(0x0002, 0x2);
+            reg_write(&script, 0x0002, 0x4);
+            reg_write(&script, 0x0002, 0x2);
         }
         if (n == 3)
             node_word(OUTER_FIRST + 1, -3.5e19f, 2.0f);
@@ -351,11 +252,11 @@ static int run_hostnode_steps(const struct image *image, int *refactorized)
 
 static void read_back_hostnode(const struct image *image)
 {
-    read_branch_states(image);
-    reg_read(0x4C00 + 2 * OUTER_FIRST);
-    reg_read(0x4C00 + 2 * (OUTER_FIRST + 1));
-    reg_read(0x4C00);
-    read_status();
+    read_branch_states(&script, image);
+    reg_read(&script, 0x4C00 + 2 * OUTER_FIRST);
+    reg_read(&script, 0x4C00 + 2 * (OUTER_FIRST + 1));
+    reg_read(&script, 0x4C00);
+    read_status(&script);
 }
 
 /* ==========================================================================
@@ -443,7 +344,7 @@ static int run_infinity_steps(const struct image *image, int *refactorized)
     uint64_t source[MAX_NODES];
     int n, k;
 
-    reg_write(0x0002, 0x1);
+    reg_write(&script, 0x0002, 0x1);
     for (n = 0; n < INFINITY_STEPS; n++) {
         for (k = 0; k < image->nodes; k++) {
             float value = 25.0f * (float)(k + 1) * (float)(n % 2 ? -1 : 1) + (float)n;
@@ -457,8 +358,8 @@ static int run_infinity_steps(const struct image *image, int *refactorized)
 
 static void read_back_infinity(const struct image *image)
 {
-    read_branch_states(image);
-    read_status();
+    read_branch_states(&script, image);
+    read_status(&script);
 }
 
 static void describe_infinity(FILE *file, const struct network *net, const struct image *image,
@@ -499,7 +400,7 @@ static int write_case(const char *folder, const struct case_kind *kind)
     static struct image image;
     struct cycles cycles;
     int refactorized[HOST_STEPS > INFINITY_STEPS ? HOST_STEPS : INFINITY_STEPS];
-    char path[512], message[256];
+    char message[256];
     FILE *file;
 
     /* each case starts from a cleared image, as a case of its own would */
@@ -513,35 +414,25 @@ static int write_case(const char *folder, const struct case_kind *kind)
         kind->attach(&image);
     predict_cycles(&net, &image, &cycles);
 
-    snprintf(path, sizeof path, "%s/%s", folder, net.name);
-    if (mkdir(path, 0755) != 0 && errno != EEXIST) {
-        fprintf(stderr, "%s: cannot make %s\n", net.name, path);
+    script.file = open_case_file(folder, net.name, "script.hex");
+    if (!script.file)
         return 1;
-    }
-    snprintf(path, sizeof path, "%s/%s/script.hex", folder, net.name);
-    script_file = fopen(path, "w");
-    if (!script_file) {
-        fprintf(stderr, "%s: cannot write %s\n", net.name, path);
-        return 1;
-    }
-    script_commands = 0;
+    script.commands = 0;
+    script.writes   = 0;
     solver_power_up(&model);
     model.revision = revision;
     load(&image);
     if (kind->run(&image, refactorized) != 0 || model.fault[0]) {
         fprintf(stderr, "%s: %s\n", net.name, model.fault);
-        fclose(script_file);
+        fclose(script.file);
         return 1;
     }
     kind->read_back(&image);
-    fclose(script_file);
+    fclose(script.file);
 
-    snprintf(path, sizeof path, "%s/%s/case.txt", folder, net.name);
-    file = fopen(path, "w");
-    if (!file) {
-        fprintf(stderr, "%s: cannot write %s\n", net.name, path);
+    file = open_case_file(folder, net.name, "case.txt");
+    if (!file)
         return 1;
-    }
     kind->describe(file, &net, &image, &cycles, refactorized);
     fclose(file);
 

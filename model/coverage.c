@@ -2,6 +2,7 @@
  * coverage.c : arithmetic through each unit, with event counts
  * ========================================================================== */
 
+#include <stdio.h>
 #include <string.h>
 
 #include "coverage.h"
@@ -76,4 +77,25 @@ uint32_t unit_recip(int unit, uint32_t d)
     uint32_t e1 = unit_fma(unit, minus_d, x1, FP32_ONE);
 
     return unit_fma(unit, x1, e1, x1);
+}
+
+/* ==========================================================================
+ * Case description
+ * ========================================================================== */
+
+void describe_coverage(FILE *file)
+{
+    int unit, event;
+
+    fprintf(file, "\nArithmetic events over the steps\n");
+    fprintf(file, "  %-17s", "");
+    for (unit = 0; unit < UNITS; unit++)
+        fprintf(file, " %17s", unit_name[unit]);
+    fprintf(file, "\n");
+    for (event = 0; event < EVENTS; event++) {
+        fprintf(file, "  %-17s", event_name[event]);
+        for (unit = 0; unit < UNITS; unit++)
+            fprintf(file, " %17ld", coverage[unit][event]);
+        fprintf(file, "\n");
+    }
 }

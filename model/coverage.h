@@ -6,6 +6,7 @@
 #define COVERAGE_H
 
 #include <stdint.h>
+#include <stdio.h>
 
 enum unit {
     UNIT_ADDER,             /* injection adder */
@@ -34,5 +35,6 @@ extern const char *const event_name[EVENTS];
 
 uint32_t unit_fma(int unit, uint32_t a, uint32_t b, uint32_t c);
 uint32_t unit_recip(int unit, uint32_t d);
+void     describe_coverage(FILE *file);
 
 #endif

@@ -2,6 +2,7 @@
  * cycles.c : cost model of the step phases
  * ========================================================================== */
 
+#include <stdio.h>
 #include <string.h>
 
 #include "cycles.h"
@@ -205,4 +206,27 @@ void predict_cycles(const struct network *net, const struct image *image,
 
     refactor(image, cycles);
     cycles->refactor_total = cycles->total + cycles->refactor;
+}
+
+/* ==========================================================================
+ * Case description
+ * ========================================================================== */
+
+void describe_cycles(FILE *file, const struct cycles *cycles)
+{
+    fprintf(file, "\nPredicted cycles\n");
+    fprintf(file, "  line copy            %6d\n", cycles->line_copy);
+    fprintf(file, "  injection            %6d\n", cycles->injection);
+    fprintf(file, "  injection stalls     %6d\n", cycles->injection_stalls);
+    fprintf(file, "  forward substitution %6d\n", cycles->forward);
+    fprintf(file, "  back substitution    %6d\n", cycles->back);
+    fprintf(file, "  substitution stalls  %6d\n", cycles->subst_stalls);
+    fprintf(file, "  branch update        %6d\n", cycles->branch);
+    fprintf(file, "  control              %6d\n", cycles->control);
+    fprintf(file, "  plain step           %6d  limit %d%s\n", cycles->total, STEP_LIMIT,
+            cycles->total > STEP_LIMIT ? "  EXCEEDED" : "");
+    fprintf(file, "  refactorization      %6d  (issue %d, dependent path %d)\n",
+            cycles->refactor, cycles->refactor_issue, cycles->refactor_path);
+    fprintf(file, "  refactorizing step   %6d  limit %d%s\n", cycles->refactor_total,
+            REFACTOR_LIMIT, cycles->refactor_total > REFACTOR_LIMIT ? "  EXCEEDED" : "");
 }

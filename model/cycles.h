@@ -5,6 +5,8 @@
 #ifndef CYCLES_H
 #define CYCLES_H
 
+#include <stdio.h>
+
 #include "network.h"
 
 #define LANES               2
@@ -29,5 +31,6 @@ struct cycles {
 
 void predict_cycles(const struct network *net, const struct image *image,
                     struct cycles *cycles);
+void describe_cycles(FILE *file, const struct cycles *cycles);
 
 #endif

@@ -8,9 +8,11 @@ MODEL_CFLAGS  := -std=c99 -O2 -Wall -Wextra -ffp-contract=off
 MODEL_LIBS    := -lm
 MODEL_CORE    := $(addprefix model/, fp32.c coverage.c words.c registers.c refactor.c step.c)
 MODEL_HOST    := $(addprefix model/, network.c factor.c cycles.c)
+MODEL_SCRIPT  := model/script.c
 MODEL_HEADERS := $(wildcard model/*.h)
-MODEL_CASES       := small stated pairs fulllist lines corners scatter
-MODEL_EXTRA_CASES := hostnode infinity
+MODEL_CASES        := small stated pairs fulllist lines corners scatter
+MODEL_EXTRA_CASES  := hostnode infinity
+MODEL_BUDGET_CASES := hubs
 
 .PHONY: model cases model-test
 
@@ -18,15 +20,19 @@ MODEL_EXTRA_CASES := hostnode infinity
 # Programs
 # ----------------------------------------------------------------------------
 
-model: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/fp32_test $(MODEL_BUILD)/model_test
+model: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/cases_budget $(MODEL_BUILD)/fp32_test $(MODEL_BUILD)/model_test
 
-$(MODEL_BUILD)/cases: model/cases.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
+$(MODEL_BUILD)/cases: model/cases.c $(MODEL_SCRIPT) $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
 	@mkdir -p $(@D)
-	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases.c $(MODEL_SCRIPT) $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
 
-$(MODEL_BUILD)/cases_extra: model/cases_extra.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
+$(MODEL_BUILD)/cases_extra: model/cases_extra.c $(MODEL_SCRIPT) $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
 	@mkdir -p $(@D)
-	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases_extra.c $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases_extra.c $(MODEL_SCRIPT) $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
+
+$(MODEL_BUILD)/cases_budget: model/cases_budget.c $(MODEL_SCRIPT) $(MODEL_CORE) $(MODEL_HOST) $(MODEL_HEADERS)
+	@mkdir -p $(@D)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $@ model/cases_budget.c $(MODEL_SCRIPT) $(MODEL_CORE) $(MODEL_HOST) $(MODEL_LIBS)
 
 $(MODEL_BUILD)/fp32_test: model/fp32_test.c model/fp32.c model/fp32.h
 	@mkdir -p $(@D)
@@ -44,7 +50,10 @@ $(MODEL_BUILD)/model_test: model/model_test.c $(MODEL_CORE) $(MODEL_HOST) $(MODE
 # folder of them.
 MODEL_REVISIONS := 2 3
 
-cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra
+# Only the budget cases that a testbench run reads are kept, and for
+# revision 3 alone. The others are written on demand into any folder, for
+# example build/model/cases_budget --revision 3 DIR hubs13 mesh16x8.
+cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra $(MODEL_BUILD)/cases_budget
 	@mkdir -p tests/cases $(addprefix tests/cases/rev,$(MODEL_REVISIONS))
 	$(MODEL_BUILD)/cases tests/cases
 	$(MODEL_BUILD)/cases_extra tests/cases
@@ -52,6 +61,7 @@ cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra
 	    $(MODEL_BUILD)/cases --revision $$revision tests/cases/rev$$revision || exit 1; \
 	    $(MODEL_BUILD)/cases_extra --revision $$revision tests/cases/rev$$revision || exit 1; \
 	done
+	$(MODEL_BUILD)/cases_budget --revision 3 tests/cases/rev3 $(MODEL_BUDGET_CASES)
 
 # ----------------------------------------------------------------------------
 # Self-test
@@ -59,7 +69,8 @@ cases: $(MODEL_BUILD)/cases $(MODEL_BUILD)/cases_extra
 
 # Each check also runs once on a broken input, and that run must report a
 # failure rather than crash. The regenerated cases must match the committed
-# ones byte for byte.
+# ones byte for byte, and every budget case that is not kept must still pass
+# the generator's own checks.
 model-test: model
 	$(MODEL_BUILD)/fp32_test 10000000
 	! $(MODEL_BUILD)/fp32_test --break 200000 > $(MODEL_BUILD)/fp32_break.log
@@ -76,8 +87,11 @@ model-test: model
 	    $(MODEL_BUILD)/cases --revision $$revision $(MODEL_BUILD)/regenerated/rev$$revision || exit 1; \
 	    $(MODEL_BUILD)/cases_extra --revision $$revision $(MODEL_BUILD)/regenerated/rev$$revision || exit 1; \
 	done
+	$(MODEL_BUILD)/cases_budget --revision 3 $(MODEL_BUILD)/regenerated/rev3 $(MODEL_BUDGET_CASES)
+	$(MODEL_BUILD)/cases_budget --revision 3 $(MODEL_BUILD)/regenerated/budget
 	for name in $(MODEL_CASES) $(MODEL_EXTRA_CASES) \
-	        $(foreach revision,$(MODEL_REVISIONS),$(addprefix rev$(revision)/,$(MODEL_CASES) $(MODEL_EXTRA_CASES))); do \
+	        $(foreach revision,$(MODEL_REVISIONS),$(addprefix rev$(revision)/,$(MODEL_CASES) $(MODEL_EXTRA_CASES))) \
+	        $(addprefix rev3/,$(MODEL_BUDGET_CASES)); do \
 	    diff -r $(MODEL_BUILD)/regenerated/$$name tests/cases/$$name || exit 1; \
 	done
 	@echo "model self-test passed"

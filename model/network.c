@@ -34,19 +34,19 @@ static uint32_t next_random(void)
     return (uint32_t)(random_state >> 16);
 }
 
-static int pick(int count)
+int pick(int count)
 {
     return (int)(next_random() % (uint32_t)count);
 }
 
 /* uniform in [low, high) */
-static double between(double low, double high)
+double between(double low, double high)
 {
     return low + (high - low) * (double)(next_random() & 0xFFFFFF) / 16777216.0;
 }
 
-static void start(struct network *net, const char *name, const char *purpose,
-                  int nodes, uint64_t seed_value)
+void start_network(struct network *net, const char *name, const char *purpose,
+                   int nodes, uint64_t seed_value)
 {
     memset(net, 0, sizeof *net);
     net->name          = name;
@@ -58,7 +58,7 @@ static void start(struct network *net, const char *name, const char *purpose,
     seed(seed_value);
 }
 
-static int add(struct network *net, int type, int node1, int node2, double conductance)
+int add_branch(struct network *net, int type, int node1, int node2, double conductance)
 {
     struct net_branch *b = &net->branch[net->branches];
 
@@ -69,40 +69,40 @@ static int add(struct network *net, int type, int node1, int node2, double condu
     return net->branches++;
 }
 
-static int resistor(struct network *net, int node1, int node2, double ohms)
+int resistor(struct network *net, int node1, int node2, double ohms)
 {
-    int k = add(net, TYPE_RESISTOR, node1, node2, 1.0 / ohms);
+    int k = add_branch(net, TYPE_RESISTOR, node1, node2, 1.0 / ohms);
     net->branch[k].voltage = between(-2e4, 2e4);
     return k;
 }
 
-static int inductor(struct network *net, int node1, int node2, double henry)
+int inductor(struct network *net, int node1, int node2, double henry)
 {
-    int k = add(net, TYPE_INDUCTOR, node1, node2, TIME_STEP / (2.0 * henry));
+    int k = add_branch(net, TYPE_INDUCTOR, node1, node2, TIME_STEP / (2.0 * henry));
     net->branch[k].voltage = between(-2e4, 2e4);
     net->branch[k].history = between(-100.0, 100.0);
     return k;
 }
 
-static int capacitor(struct network *net, int node1, int node2, double farad)
+int capacitor(struct network *net, int node1, int node2, double farad)
 {
-    int k = add(net, TYPE_CAPACITOR, node1, node2, 2.0 * farad / TIME_STEP);
+    int k = add_branch(net, TYPE_CAPACITOR, node1, node2, 2.0 * farad / TIME_STEP);
     net->branch[k].voltage = between(-1.5e5, 1.5e5);
     net->branch[k].history = between(-20.0, 20.0);
     return k;
 }
 
-static int switch_branch(struct network *net, int node1, int node2, int number)
+int switch_branch(struct network *net, int node1, int node2, int number)
 {
-    int k = add(net, TYPE_SWITCH, node1, node2, SWITCH_CLOSED);
+    int k = add_branch(net, TYPE_SWITCH, node1, node2, SWITCH_CLOSED);
     net->branch[k].open = SWITCH_OPEN;
     net->branch[k].sw   = number;
     return k;
 }
 
-static int line_end(struct network *net, int node, double surge_ohms, int delay)
+int line_end(struct network *net, int node, double surge_ohms, int delay)
 {
-    int k = add(net, TYPE_LINE, node, GROUND, 1.0 / surge_ohms);
+    int k = add_branch(net, TYPE_LINE, node, GROUND, 1.0 / surge_ohms);
     int e = net->lines++, slot;
 
     net->branch[k].line    = e;
@@ -116,7 +116,7 @@ static int line_end(struct network *net, int node, double surge_ohms, int delay)
     return k;
 }
 
-static void generator(struct network *net, int node, double amps)
+void generator(struct network *net, int node, double amps)
 {
     net->amplitude[node] = amps;
     net->phase[node]     = between(-PI, PI);
@@ -259,7 +259,7 @@ int network_words(const struct network *net, int *block_list)
 
 void network_small(struct network *net)
 {
-    start(net, "small", "short directed runs: reset, back-pressure, register access", 12, 11);
+    start_network(net, "small", "short directed runs: reset, back-pressure, register access", 12, 11);
 
     generator(net, 0, 800.0);
     resistor(net, 0, GROUND, 60.0);
@@ -335,7 +335,7 @@ void network_stated(struct network *net)
 {
     int bus, bank, s, e, k, words, list, first_extra, extra = 24, tries;
 
-    start(net, "stated", "the budget network of the specification", 128, 1000);
+    start_network(net, "stated", "the budget network of the specification", 128, 1000);
 
     first_extra = STATED_LEADING - 1;
     stated_corridor(net, 9, extra);
@@ -420,7 +420,7 @@ void network_pairs(struct network *net)
 {
     int j;
 
-    start(net, "pairs", "32 switches on separate node pairs, to bound the refactorization", 128, 2000);
+    start_network(net, "pairs", "32 switches on separate node pairs, to bound the refactorization", 128, 2000);
 
     for (j = 0; j < 32; j++) {
         int a = 2 * j, b = 2 * j + 1, p = 64 + 2 * j, q = 65 + 2 * j;
@@ -464,7 +464,7 @@ void network_fulllist(struct network *net)
 {
     int k, first_tie, list, tries, low = ELIM_WORDS - 80, high = ELIM_WORDS - 64;
 
-    start(net, "fulllist", "an elimination list that fills all 2,048 words", 60, 3000);
+    start_network(net, "fulllist", "an elimination list that fills all 2,048 words", 60, 3000);
 
     for (k = 0; k < FULL_BLOCK; k++) {
         int bus = FULL_FIRST + k, near = 2 * k, far = 2 * k + 1;
@@ -522,7 +522,7 @@ void network_lines(struct network *net)
 {
     int k;
 
-    start(net, "lines", "line ends with delays of 1 and 32 steps and preloaded slots", 10, 4000);
+    start_network(net, "lines", "line ends with delays of 1 and 32 steps and preloaded slots", 10, 4000);
 
     for (k = 0; k < 8; k++) {
         capacitor(net, k, GROUND, between(0.2e-6, 1e-6));
@@ -571,7 +571,7 @@ void network_lines(struct network *net)
 static int raw_branch(struct network *net, int type, int node1, int node2, double conductance,
                       uint32_t raw_conductance, uint32_t raw_history)
 {
-    int k = add(net, type, node1, node2, conductance);
+    int k = add_branch(net, type, node1, node2, conductance);
     struct net_branch *b = &net->branch[k];
 
     b->raw             = 1;
@@ -622,8 +622,8 @@ void network_corners(struct network *net)
     };
     int step, node;
 
-    start(net, "corners", "zeros, subnormals, flushes, cancellation, overflow, infinity and NaN",
-          22, 5000);
+    start_network(net, "corners",
+                  "zeros, subnormals, flushes, cancellation, overflow, infinity and NaN", 22, 5000);
     net->neighbor = "none, the case has no line ends";
 
     /* reference island */
@@ -716,7 +716,7 @@ void network_scatter(struct network *net)
 {
     int k;
 
-    start(net, "scatter", "many branches on one node, to force forwarding and stalls", 16, 6000);
+    start_network(net, "scatter", "many branches on one node, to force forwarding and stalls", 16, 6000);
     net->keep_branch_order = 1;
 
     for (k = 0; k < 8; k++)

@@ -94,6 +94,19 @@ int  build_image(const struct network *net, struct image *image, char *message);
 void source_words(const struct network *net, const struct image *image, int step,
                   uint64_t *words);
 
+/* building networks */
+int    pick(int count);
+double between(double low, double high);
+void   start_network(struct network *net, const char *name, const char *purpose,
+                     int nodes, uint64_t seed_value);
+int    add_branch(struct network *net, int type, int node1, int node2, double conductance);
+int    resistor(struct network *net, int node1, int node2, double ohms);
+int    inductor(struct network *net, int node1, int node2, double henry);
+int    capacitor(struct network *net, int node1, int node2, double farad);
+int    switch_branch(struct network *net, int node1, int node2, int number);
+int    line_end(struct network *net, int node, double surge_ohms, int delay);
+void   generator(struct network *net, int node, double amps);
+
 /* case networks */
 int  network_words(const struct network *net, int *block_list);
 void network_small(struct network *net);

@@ -370,7 +370,7 @@ estimate_parasitics -placement
 report_clock_latency > $out/cts_latency_built.rpt
 
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_hold 10
 detailed_placement
 
 check_placement -verbose

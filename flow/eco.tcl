@@ -58,7 +58,7 @@ repair_timing -setup
 # Only the ends that miss the margin are mended (FLOW_ECO_HOLD_OPTIONS).
 # Padding every end near the margin as well added 1,148 buffers for 48 ends
 # on the 1.0 GHz grade, against 36 (runs 25a and 25b).
-repair_timing -hold -hold_margin $::env(FLOW_ECO_HOLD_MARGIN) {*}$::env(FLOW_ECO_HOLD_OPTIONS)
+repair_hold $::env(FLOW_ECO_HOLD_MARGIN) {*}$::env(FLOW_ECO_HOLD_OPTIONS)
 
 # Cells that kept their master stay where they are; only new and resized
 # cells are legalized.

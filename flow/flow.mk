@@ -20,6 +20,10 @@ FLOW_SPARES       ?=
 # gap to sign-off's extraction (about 0.5 ps on release 1.0)
 FLOW_ECO_HOLD_MARGIN ?= 10
 
+# Hold repairs that may also use the kit's delay cells (1 on, else off),
+# which give a hold end its delay in less area than buffers
+FLOW_HOLD_DELAY_CELLS ?=
+
 # Timing as sign-off does it, for a base that uses it (1 on, else off): the
 # ECO and Vt stages count input delays from the register at each corner's
 # mean arrival on the extracted tree, and take sign-off's extraction in
@@ -28,6 +32,10 @@ FLOW_ECO_HOLD_MARGIN ?= 10
 # (FLOW_WIRE_RC). Each is an input of the stages that it changes.
 FLOW_HOLD_PORT_REFERENCE ?=
 FLOW_SIGNOFF_EXTRACTION  ?=
+
+# Setup repair on global routes that changes the cells of failing paths
+# alone, for a base whose cell area is bounded (1 on, else off)
+FLOW_ROUTE_FEW_CELLS ?=
 FLOW_WIRE_RC             ?=
 
 FLOW_OUT     := $(BUILD)/flow
@@ -75,7 +83,9 @@ $(FLOW_OUT)/$(1).odb: $(FLOW_OUT)/$(1).sum
 	FLOW_OUT=$(FLOW_OUT_DIR) FLOW_TOP=$(FLOW_TOP) FLOW_SDC=$(CURDIR)/$(FLOW_SDC) FLOW_SHIFT_SDC=$(CURDIR)/$(FLOW_SHIFT) \
 	FLOW_NETLIST=$(abspath $(FLOW_NETLIST)) FLOW_ROWS=$(FLOW_ROWS) FLOW_DENSITY=$(FLOW_DENSITY) \
 	FLOW_CTS_OPTIONS="$(PNR_CTS_OPTIONS)" FLOW_TREE_BUILT=$(if $(filter $(FLOW_BUILT_STAGES),$(1)),1,0) \
-	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_ECO_HOLD_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
+	FLOW_ECO_HOLD_MARGIN=$(FLOW_ECO_HOLD_MARGIN) FLOW_ECO_HOLD_OPTIONS="$(PNR_ECO_HOLD_OPTIONS)" \
+	FLOW_ROUTE_SETUP_OPTIONS="$(PNR_ROUTE_SETUP_OPTIONS)" FLOW_HOLD_DELAY_CELLS=$(FLOW_HOLD_DELAY_CELLS) \
+	FLOW_PIN_DEF=$(if $(FLOW_PIN_DEF),$(abspath $(FLOW_PIN_DEF))) \
 	FLOW_ECO_PARASITICS=$(if $(FLOW_ECO_PARASITICS),$(abspath $(FLOW_ECO_PARASITICS))) \
 	FLOW_MEMORY_GATES=$(FLOW_MEMORY_GATES) FLOW_SPARES=$(FLOW_SPARES) $(FLOW_SIGNOFF_ENV) \
 	$(if $(filter %.odb,$(3)),FLOW_DB=$(abspath $(3))) \
@@ -87,8 +97,8 @@ $(eval $(call flow_stage,floorplan,flow/floorplan.tcl $(FLOW_PIN_DEF),$(FLOW_NET
 $(eval $(call flow_stage,pdn,flow/pdn.tcl,$(FLOW_OUT)/floorplan.odb,))
 $(eval $(call flow_stage,scan_swap,flow/scan_swap.tcl flow/scan_trace.tcl,$(FLOW_OUT)/pdn.odb,))
 $(eval $(call flow_stage,place,flow/place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl $(if $(FLOW_SPARES),flow/spares.tcl),$(FLOW_OUT)/scan_swap.odb,density=$(FLOW_DENSITY)$(if $(FLOW_SPARES), spares=$(FLOW_SPARES))))
-$(eval $(call flow_stage,cts,flow/cts.tcl flow/scan_trace.tcl,$(FLOW_OUT)/place.odb,options=$(PNR_CTS_OPTIONS)$(if $(FLOW_MEMORY_GATES), gates=$(FLOW_MEMORY_GATES))))
-$(eval $(call flow_stage,route,flow/route.tcl,$(FLOW_OUT)/cts.odb,))
+$(eval $(call flow_stage,cts,flow/cts.tcl flow/scan_trace.tcl,$(FLOW_OUT)/place.odb,options=$(PNR_CTS_OPTIONS)$(if $(FLOW_MEMORY_GATES), gates=$(FLOW_MEMORY_GATES))$(if $(FLOW_HOLD_DELAY_CELLS), delay_cells=$(FLOW_HOLD_DELAY_CELLS))))
+$(eval $(call flow_stage,route,flow/route.tcl,$(FLOW_OUT)/cts.odb,$(PNR_ROUTE_SETUP_OPTIONS)$(if $(FLOW_HOLD_DELAY_CELLS), delay_cells=$(FLOW_HOLD_DELAY_CELLS))))
 $(eval $(call flow_stage,finish,flow/finish.tcl,$(FLOW_OUT)/route.odb,))
 
 # The ECO repairs the finished layout on the parasitics of a sign-off run
@@ -96,7 +106,7 @@ $(eval $(call flow_stage,finish,flow/finish.tcl,$(FLOW_OUT)/route.odb,))
 # extraction where none is named.
 FLOW_ECO_PARASITICS ?=
 FLOW_ECO_SPEF        = $(if $(FLOW_ECO_PARASITICS),$(FLOW_ECO_PARASITICS)/SS.spef $(FLOW_ECO_PARASITICS)/FF.spef)
-$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF) $(FLOW_SIGNOFF_INPUTS),$(FLOW_OUT)/finish.odb,hold=$(FLOW_ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_OPTIONS)$(FLOW_SIGNOFF_SETTINGS)))
+$(eval $(call flow_stage,eco,flow/eco.tcl $(FLOW_ECO_SPEF) $(FLOW_SIGNOFF_INPUTS),$(FLOW_OUT)/finish.odb,hold=$(FLOW_ECO_HOLD_MARGIN) $(PNR_ECO_HOLD_OPTIONS)$(FLOW_SIGNOFF_SETTINGS)$(if $(FLOW_HOLD_DELAY_CELLS), delay_cells=$(FLOW_HOLD_DELAY_CELLS))))
 
 # ============================================================================
 # Final views and GDS

@@ -53,8 +53,8 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
-repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -setup {*}$::env(FLOW_ROUTE_SETUP_OPTIONS)
+repair_hold 10
 detailed_placement
 
 global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt

@@ -125,6 +125,19 @@ if {[llength [[ord::get_db_block] getTrackGrids]]} {
 
 set_dont_use {*DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7*}
 
+# Hold repair. With FLOW_HOLD_DELAY_CELLS=1 the kit's delay cells are freed
+# for it alone, since they give an end its delay in less area than buffers.
+proc repair_hold {margin args} {
+    set delay_cells [expr {[info exists ::env(FLOW_HOLD_DELAY_CELLS)] && $::env(FLOW_HOLD_DELAY_CELLS) eq "1"}]
+    if {$delay_cells} {
+        unset_dont_use {HB*xp67_ASAP7*}
+    }
+    repair_timing -hold -hold_margin $margin {*}$args
+    if {$delay_cells} {
+        set_dont_use {HB*xp67_ASAP7*}
+    }
+}
+
 # ============================================================================
 # Extraction
 # ============================================================================

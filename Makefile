@@ -24,6 +24,7 @@ include grade/grade.mk
 include lp/lp.mk
 include rev3/rev3.mk
 include respin/respin.mk
+include ring/ring.mk
 
 # ----------------------------------------------------------------------------
 # Unit tests

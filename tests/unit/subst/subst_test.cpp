@@ -99,6 +99,19 @@ static int word_count(const Case &c)
     return words;
 }
 
+// Drop random entries until the factors fit the LU memory, then place them
+static void fit_words(Case &c)
+{
+    while (word_count(c) > 2048) {
+        int i = pick(c.nodes);
+        if (!c.lower[i].empty())
+            c.lower[i].erase(c.lower[i].begin() + pick((int)c.lower[i].size()));
+        if (!c.upper[i].empty())
+            c.upper[i].erase(c.upper[i].begin() + pick((int)c.upper[i].size()));
+    }
+    c.base = pick(2048 - word_count(c) + 1);
+}
+
 // L and U drawn apart; some rows empty, some tied to the row before
 static Case random_case(const std::string &name, int nodes, int most, double empty,
                         double previous, double ready_rate)
@@ -132,14 +145,7 @@ static Case random_case(const std::string &name, int nodes, int most, double emp
         }
     }
     sort_rows(c);
-    while (word_count(c) > 2048) {
-        int i = pick(nodes);
-        if (!c.lower[i].empty())
-            c.lower[i].erase(c.lower[i].begin() + pick((int)c.lower[i].size()));
-        if (!c.upper[i].empty())
-            c.upper[i].erase(c.upper[i].begin() + pick((int)c.upper[i].size()));
-    }
-    c.base = pick(2048 - word_count(c) + 1);
+    fit_words(c);
     return c;
 }
 
@@ -234,6 +240,134 @@ static Case band_case(double ready_rate)
 }
 
 // ============================================================================
+// Repeat cases
+// ============================================================================
+
+static Case blank_case(const std::string &name, int nodes)
+{
+    Case c;
+
+    c.name = name;
+    c.nodes = nodes;
+    c.base = 0;
+    c.ready_rate = 1.0;
+    c.specials = false;
+    c.cycle_limit = 0;
+    c.reset_at = 0;
+    c.lower.assign(nodes, {});
+    c.upper.assign(nodes, {});
+    return c;
+}
+
+static void tie(std::vector<int> &row, int column, double rate)
+{
+    if (std::find(row.begin(), row.end(), column) == row.end() && chance(rate))
+        row.push_back(column);
+}
+
+// Short rows, then a tail of long rows; U is drawn apart or is the transpose
+static Case tail_case(const std::string &name, int nodes, int tail, int low, int high,
+                      double previous, bool symmetric)
+{
+    Case c = blank_case(name, nodes);
+    int first_tail = nodes - std::min(tail, nodes);
+
+    for (int i = 0; i < nodes; i++) {
+        int count = i >= first_tail ? low + pick(high - low + 1) : pick(4);
+        c.lower[i] = pick_columns(0, i, count);
+        if (i > 0)
+            tie(c.lower[i], i - 1, previous);
+        if (!symmetric) {
+            count = chance(0.5) ? pick(4) : low + pick(high - low + 1);
+            c.upper[i] = pick_columns(i + 1, nodes, count);
+            if (i + 1 < nodes)
+                tie(c.upper[i], i + 1, previous);
+        }
+    }
+    if (symmetric) {
+        for (int i = 0; i < nodes; i++)
+            for (int j : c.lower[i])
+                c.upper[j].push_back(i);
+    }
+    sort_rows(c);
+    fit_words(c);
+    return c;
+}
+
+// Every row reads only its near neighbours, so rows stall on their first words
+static Case window_case(const std::string &name, int nodes, int window, double fill)
+{
+    Case c = blank_case(name, nodes);
+
+    for (int i = 0; i < nodes; i++) {
+        for (int j = std::max(0, i - window); j < i; j++)
+            if (chance(fill))
+                c.lower[i].push_back(j);
+        for (int j = i + 1; j < std::min(nodes, i + window + 1); j++)
+            if (chance(fill))
+                c.upper[i].push_back(j);
+    }
+    fit_words(c);
+    return c;
+}
+
+// Row i becomes row nodes-1-i, so L and U trade places
+static Case mirror(const Case &from)
+{
+    Case c = from;
+    int last = from.nodes - 1;
+
+    c.name = from.name + "mir";
+    c.lower.assign(from.nodes, {});
+    c.upper.assign(from.nodes, {});
+    for (int i = 0; i <= last; i++) {
+        for (int j : from.lower[i])
+            c.upper[last - i].push_back(last - j);
+        for (int j : from.upper[i])
+            c.lower[last - i].push_back(last - j);
+    }
+    sort_rows(c);
+    return c;
+}
+
+// Arguments are drawn one per statement to keep the order of draws fixed
+static Case repeat_case(const std::string &family, int k)
+{
+    if (family == "small") {
+        int nodes = 1 + k % 12;
+        int shape = pick(4);
+        if (shape == 0) {
+            int most = pick(12);
+            double empty = 0.2 * pick(3);
+            return random_case("small", nodes, most, empty, 0.5, 1.0);
+        }
+        if (shape == 1)
+            return window_case("smallwin", nodes, nodes, 1.0);
+        if (shape == 2) {
+            bool symmetric = pick(2);
+            return tail_case("smalltail", nodes, nodes, 0, nodes, 0.8, symmetric);
+        }
+        return random_case("smalldiag", nodes, 0, 0.0, 0.0, 1.0);
+    }
+
+    if (family == "tail") {
+        int nodes = 8 + pick(121);
+        int tail = 5 + pick(12);
+        int low = 5 + pick(60);
+        int high = low + pick(80);
+        double previous = 0.25 * pick(5);
+        bool symmetric = pick(2);
+        Case c = tail_case("tail", nodes, tail, low, high, previous, symmetric);
+        return pick(2) ? mirror(c) : c;
+    }
+
+    int nodes = 10 + pick(119);
+    int window = 1 + pick(30);
+    double fill = 0.2 + 0.2 * pick(5);
+    return window_case("window", nodes, window, fill);
+}
+
+// ============================================================================
 // Values
 // ============================================================================
 
@@ -321,6 +455,8 @@ struct Bench {
     int errors;
     std::vector<uint64_t> vout;
     int done_pulses;
+    long run_cycles;
+    bool quiet;
 
     void error(const char *text, long detail)
     {
@@ -386,6 +522,7 @@ static bool run_case(Bench &bench, const Case &c, const Image &m)
 {
     Vsubst_tb *top = bench.top.get();
     bench.errors = 0;
+    bench.run_cycles = 0;
 
     // memories as injection leaves them: b above, stale words below
     memcpy(bench.lu, m.lu, sizeof bench.lu);
@@ -496,17 +633,20 @@ static bool run_case(Bench &bench, const Case &c, const Image &m)
             bench.error("x in node memory 1", i);
     }
 
+    if (c.cycle_limit && cycles > c.cycle_limit)
+        bench.error("cycle limit", cycles);
+    bench.run_cycles = cycles;
+    if (bench.quiet && bench.errors == 0)
+        return true;
+
     int lower = 0;
     for (int i = 0; i < c.nodes; i++)
         lower += (int)c.lower[i].size();
     printf("%-10s nodes %3d  L %4d  U %4d  words %4d  ready %.2f  cycles %5ld",
            c.name.c_str(), c.nodes, lower, word_count(c) - lower - c.nodes,
            word_count(c), c.ready_rate, cycles);
-    if (c.cycle_limit) {
+    if (c.cycle_limit)
         printf("  (limit %ld)", c.cycle_limit);
-        if (cycles > c.cycle_limit)
-            bench.error("cycle limit", cycles);
-    }
     printf("  %s\n", bench.errors ? "FAIL" : "ok");
     return bench.errors == 0;
 }
@@ -521,12 +661,15 @@ int main(int argc, char **argv)
     int passed = 0;
     int failed = 0;
     int rounds = 40;
+    int repeats = 300;
 
     for (int k = 1; k < argc; k++) {
         if (!strncmp(argv[k], "+seed=", 6))
             random_state ^= strtoull(argv[k] + 6, nullptr, 0) * UINT64_C(0x9E3779B97F4A7C15);
         if (!strncmp(argv[k], "+rounds=", 8))
             rounds = atoi(argv[k] + 8);
+        if (!strncmp(argv[k], "+repeats=", 9))
+            repeats = atoi(argv[k] + 9);
     }
 
     bench.context.reset(new VerilatedContext);
@@ -534,6 +677,7 @@ int main(int argc, char **argv)
     bench.top.reset(new Vsubst_tb(bench.context.get()));
     bench.cycle = 0;
     bench.errors = 0;
+    bench.quiet = false;
     bench.top->vout_ready = 1;
     bench.reset();
 
@@ -575,6 +719,35 @@ int main(int argc, char **argv)
             passed++;
         else
             failed++;
+    }
+
+    // each case twice in a row at full rate
+    // A step's cycle count must not depend on the step before it, so both
+    // runs of a case must take the same number of cycles.
+    bench.quiet = true;
+    for (const char *family : {"small", "tail", "window"}) {
+        int count = std::string(family) == "small" ? 4 * repeats : repeats;
+        int differing = 0;
+        for (int k = 0; k < count; k++) {
+            Case c = repeat_case(family, k);
+            Image m;
+            build_image(c, m);
+            bool ok = run_case(bench, c, m);
+            long first = bench.run_cycles;
+            ok &= run_case(bench, c, m);
+            if (bench.run_cycles != first) {
+                printf("%-10s nodes %3d  words %4d  cycles %5ld, then %5ld on the same case  FAIL\n",
+                       c.name.c_str(), c.nodes, word_count(c), first, bench.run_cycles);
+                differing++;
+                ok = false;
+            }
+            if (ok)
+                passed++;
+            else
+                failed++;
+        }
+        printf("repeat %-6s cases %4d at full rate, %d with differing cycles\n",
+               family, count, differing);
     }
 
     printf("%d passed, %d failed\n", passed, failed);

@@ -49,9 +49,9 @@ CI_OUT   := $(BUILD)/ci
 SIGNOFF  ?= signoff
 comma    := ,
 CI_WAVE1 := 4:model-test,cases-current,ci-sources,flow
-CI_WAVE2 := 4:signoff-bench 4:eco-bench 4:rev3-bench \
-            2:units,xcheck,eco-sim,eco-mutants,eco-xcheck,lp-sim,rev3-sim,rev3-mutants,rev3-xcheck,respin-sim
-CI_WAVE3 := 4:equiv,signoff-early,eco-check-floorplan 4:grade-early,grade-check-floorplan \
+CI_WAVE2 := 4:signoff-bench 4:eco-bench 4:rev3-bench,ring-bench \
+            2:units,xcheck,eco-sim,eco-mutants,eco-xcheck,lp-sim,rev3-sim,rev3-mutants,rev3-xcheck,respin-sim,ring-sim,ring-unit
+CI_WAVE3 := 4:equiv,signoff-early,eco-check-floorplan 4:grade-early,grade-check-floorplan,ring-early,ring-check-floorplan \
             4:lp-early,lp-check-floorplan,respin-early,respin-check-floorplan 2:rev3-early,proofs
 CI_LANES := $(CI_WAVE1) $(CI_WAVE2) $(CI_WAVE3)
 CI_STEPS := $(subst $(comma), ,$(foreach lane,$(CI_LANES),$(word 2,$(subst :, ,$(lane)))))
@@ -87,7 +87,7 @@ ci-lane:
 	done
 
 # The patched copies, which several lanes read
-ci-sources: eco-src grade-src lp-src rev3-src respin-src
+ci-sources: eco-src grade-src lp-src rev3-src respin-src ring-src
 
 # The committed cases must be what the generator writes now.
 cases-current: cases

@@ -53,7 +53,7 @@ RING_SETTINGS := $(subst $(RESPIN_OUT),$(RING_OUT),$(RESPIN_SETTINGS)) \
                  FLOW_HOLD_DELAY_CELLS=1 FLOW_ROUTE_FEW_CELLS=1
 RING_MAKE      = $(MAKE) --no-print-directory $(RING_SETTINGS)
 
-.PHONY: ring-synth ring-place ring-cts ring-route ring-layout ring-check-floorplan ring-early
+.PHONY: ring-bench ring-synth ring-place ring-cts ring-route ring-layout ring-check-floorplan ring-early
 ring-synth: ring-src
 	$(RING_MAKE) synth
 
@@ -71,6 +71,11 @@ ring-layout: ring-src $(FLOW_OUT)/floorplan.odb
 
 ring-check-floorplan: ring-src $(FLOW_OUT)/floorplan.odb
 	$(RING_MAKE) check_floorplan
+
+# Sign-off's bench, coverage and mutants on the patched copy
+ring-bench: ring-src
+	$(SIGNOFF) run signoff/emt_solver_1ghz_ring.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	    --out $(BUILD)/ci/signoff_ring
 
 ring-early: ring-src ring-place
 	$(SIGNOFF) run signoff/emt_solver_1ghz_ring.toml --early $(RING_FLOW)/place.def -j $(THREADS) \

@@ -505,3 +505,38 @@ The review foresaw about 7,354 um2 of cell area. Release 1.5 reads
 vias, added 487 more hold buffers than release 1.3's. Insertion at SS rose
 from 284.9 ps to 297.9 ps and skew at SS from 56.2 ps to 77.6 ps, both
 within their limits, and power fell in every window.
+
+9. Parked substitution rows
+===========================
+
+9.1 Findings
+------------
+
+The change of release 1.6 to the substitution engine (Specification,
+section 17) was read in its RTL and run in the engine's unit harness by one
+reviewer who had no part in it. The findings are listed below.
+
+=====  ========  ======================================================  ======================================================  ===========================================
+ID     Severity  Failing case                                            Fix                                                     Test or run
+=====  ========  ======================================================  ======================================================  ===========================================
+P1     medium    The flag that marks a row held back to make room        The flag is cleared when no row is parked or waiting.   the unit test's repeated full-rate cases
+                 stayed set when the last row of a pass was taken by     An 11-row case takes 180 cycles on every repeat.        (``make ring-unit``)
+                 an idle slot. A stalled row could then be parked
+                 early in the next pass or step, and the park list
+                 churned. An 11-row case whose rows are all long took
+                 234 cycles against release 1.5's 174, and the same
+                 case run twice took different cycles.
+P2     low       Parking costs some shapes cycles. The row held back     None. The limits hold on every shape run, and the       README, known weaknesses
+                 can be the oldest unfinished row, which others wait     remedy that keeps the oldest row out of parking made
+                 on, and a stalled row is swapped for the head of the    a random hub network slower. The shapes run are
+                 park list whether or not the head can issue. Over       listed in the README.
+                 2,000 band factors the mean change was +9.5 cycles
+                 and the worst +104, and on a 109-node symmetric
+                 factor whose last rows are long +161 (2,487 to
+                 2,648).
+=====  ========  ======================================================  ======================================================  ===========================================
+
+The same runs found no wrong value: every voltage word, x and z in both node
+memories, one final write per row and pass, no park write into the z field,
+no port used twice in a cycle, at most four rows parked, and every parked
+row back, over about 45,000 cases with core resets while rows were parked.

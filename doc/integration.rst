@@ -1091,3 +1091,76 @@ respin-views-check`` passed all four checks of section 10.2 on run 37a's
 database, whose final DEF run 38f repeated, the models within 0.47 ps of
 the block's own timing, and ``make respin-views-check-negative`` saw each
 check fail on its damaged copy (``runs/signoff/run37_respin_views.txt``).
+
+18. Release 1.6
+===============
+
+18.1 What differs at chip level
+-------------------------------
+
+Release 1.6 is release 1.5 with parked rows in the substitution engine
+(Specification, section 17), laid out anew in release 1.5's footprint, and
+it replaces release 1.5 in the chip. Its registers, clocks, constraints and
+port budgets are release 1.5's, and its results are the same bit for bit.
+Only the cycles of a step differ: the stated workload's plain step takes
+3,936 cycles and its refactorizing step 5,229 (release 1.5: 3,943 and
+5,236), and a network whose factors end in seven or more long rows is solved
+faster, for example 3,999 cycles against 4,505 for a chain with seven hub
+nodes. Every step still ends with ``step_done``, so the chip's sequencing is
+unchanged. Its abstract was compared with release 1.5's (``make
+ring-abstract``): the outline (160.002 x 245.7 um), the origin and all 390
+pins with their 1,590 port shapes are the same, so an instance of release
+1.6 takes release 1.5's place, wiring, grid and keep-outs without a change.
+Placement, the clock tree and routing are new, so the timing models differ
+(section 18.3) and every mask is remade (section 18.2).
+
+18.2 Masks to remake
+--------------------
+
+Release 1.6's GDS was compared with release 1.5's layer by layer (``make
+ring-masks``). Of the 31 drawn layers the same 22 differ as between releases
+1.3 and 1.5: Gate, GCut, Active, LIG, LISD, V0, M1 to M7, V1 to V6, SDT,
+SLVT and LVT. The power grid's M8, M9, V7 and V8 do not differ.
+
+18.3 Port timing of the models
+------------------------------
+
+Release 1.6's models were compared with release 1.5's, each table read at a
+20 ps transition and a 5 fF load (``make ring-models``). Of the 388 signal
+pins 356 move. The largest moves are listed below.
+
+=====================  ===================  ============  ============
+Port                   Table                SS            FF
+=====================  ===================  ============  ============
+``src_data[27]``       setup                +163.3 ps     +70.4 ps
+``src_data[22]``       setup                +161.2 ps     +64.8 ps
+``src_data[6]``        setup                +159.3 ps     +68.4 ps
+``scan_out[3]``        clock to output      +161.9 ps     +78.6 ps
+``scan_out[7]``        clock to output      -105.4 ps     under 45 ps
+``step_done``          clock to output      under 105 ps  -45.1 ps
+=====================  ===================  ============  ============
+
+Each port stays inside its budget, since sign-off times every port against
+the specification's port delays at SS and FF. ``src_data`` moves with the
+places of its input buffers and first registers, and ``scan_out`` with the
+new chain order.
+
+18.4 Power, drop and clock
+--------------------------
+
+Release 1.6 draws 27.83 mW on the workload (release 1.5: 27.87 mW), with
+0.62% and 0.60% of drop on VDD and VSS over the whole run, from run 43f. The
+stepping-window and plain-step runs were not made for it. The clock tree
+reads 281.7 ps of insertion at SS with 39.9 ps of skew (release 1.5: 297.9
+and 77.6 ps), the port registers within 16.3 ps of the mean and the memory
+pins within 23.1 ps (release 1.5: 23.7 and 48.5 ps). The memories' power
+rests on their typical views, so the power figures are estimates
+(section 11).
+
+18.5 Views
+----------
+
+Release 1.6's views are built by ``make ring-views`` into
+``build/ring/views/``, beside those of releases 1.0 to 1.5, and ``make
+ring-views-check`` checks them against the netlist that run 43f's sign-off
+read (``runs/signoff/run43_ring_views.txt``).

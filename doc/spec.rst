@@ -446,6 +446,21 @@ engine. Forward substitution ends row ``i`` at its diagonal word, writes
 ``y[i]`` and issues ``z[i] = mul(r_i, y[i])`` in the same slot. Back
 substitution starts row ``i`` from ``z[i]`` and ends on its last accumulation.
 
+From release 1.6 the engine can also park up to four rows in the node
+memories, so that more than six long rows can accumulate side by side at the
+end of a pass. A row that held a word at its last turn and did not issue is
+parked as its slot passes the head of the ring: its accumulator is written to
+the solution field of ``u_node_mem0`` and its first flag and next word
+address to the solution field of ``u_node_mem1``. Neither field is read
+before the row ends, and both are overwritten by ``y[i]`` or ``x[i]``. Once
+the rows still to be handed out fit in the four places, a row that issues in
+every turn is held back for one turn every 30 cycles and parked, and the next
+row takes its slot. Parked rows return in the order in which they were
+parked, into an idle slot, in place of a row that stalls, or in place of a
+row that is held back. Each row still accumulates its words in stored order,
+so the results are those of section 4.1. The oldest unfinished row never
+waits for a value, so a parked row always comes back.
+
 6.4 Branch lanes
 ----------------
 
@@ -475,7 +490,9 @@ least four slots apart.
 The budget below is for the stated case (128 nodes, 256 branches, 2,048 LU
 words) with two lanes. The reference model predicts the same phases for every
 case it writes, and the measured column comes from the unit tests and the
-testbench's workload run on the model's stated network.
+testbench's workload run on the model's stated network with release 1.6's
+RTL. Releases 1.0 to 1.5 took 2,852 cycles to substitute and 3,943 for the
+step.
 
 =====================  ======  =========  ========================================
 Phase                  Budget  Measured   Basis
@@ -483,22 +500,33 @@ Phase                  Budget  Measured   Basis
 Line copy              20      20         16 line words, the two memories alternating
 Injection              660     649        128 source words and 512 read-modify-writes
 Injection stalls       140     0          the stated branch order spaces each node
-Forward and back       2,176   2,852      1,920 LU entries and 256 diagonal words,
+Forward and back       2,176   2,845      1,920 LU entries and 256 diagonal words,
 substitution                              with the stalls of dependent rows
 Substitution stalls    300     (above)
 Branch update          396     406        384 issue cycles, fetch lead and tail
 Control                50      16
-Total                  3,742   3,943      limit 4,500
+Total                  3,742   3,936      limit 4,500
 =====================  ======  =========  ========================================
 
 The substitution runs over its budget because 120 of the stated factors' 128
 rows depend on the row before, with bands up to 15 wide, and a dependent row
 waits for the six-cycle result of its predecessor. The model's cost model
 predicts 698 stall cycles for these factors, against 300 budgeted. The step
-still meets its limit with 557 cycles to spare.
+still meets its limit with 564 cycles to spare.
+
+Long rows at the end of a pass are served by the rows parked in the node
+memories (section 6.3). A chain of 121 nodes with seven hub nodes tied to
+node 4, whose hub rows hold about 120 L words each, takes 3,999 cycles for
+a plain step, and one of 115 nodes with 13 hub nodes tied to node 56 takes
+4,262. Without parking they took 4,505 and 4,507, since the seventh and the
+thirteenth hub row started only when another ended and then accumulated
+alone. The model's cost model rotates six slots without parking, so it
+predicts 4,514 and 4,478 for them. Parking also moves the step time of other
+shapes by a few percent either way, and the testbench allows a step an
+eighth and 32 cycles over the model's prediction.
 
 A step with a refactorization adds the cost of section 5.3. The stated block
-(18 rows, 616 list words) takes 1,292 cycles and the step 5,236. The 64-row
+(18 rows, 616 list words) takes 1,292 cycles and the step 5,229. The 64-row
 block of 32 switches on separate node pairs, chained so that every row
 depends on the one before, takes 2,762 cycles and its step 5,168. The limit is
 9,000 cycles.
@@ -2027,3 +2055,109 @@ memory branches further than release 1.3's: skew at SS rose to 77.6 ps and
 the memory pins to 48.5 ps, both within their limits. Global routing's last
 overflow count before none, 13 edges, is worse than release 1.3's 2 and
 stays open.
+
+17. Release 1.6, parked substitution rows
+=========================================
+
+17.1 Definition
+---------------
+
+Release 1.6 is release 1.5 with a change to the substitution engine, so that
+plain steps of the stated size meet 4,500 cycles when the factors end in
+seven or more long rows. In release 1.5 the engine's six slots took rows in
+order, and in a network of 121 chain nodes with seven hub nodes tied to node
+4 the seventh hub row, about 120 L words long, got a slot only when another
+hub row ended and then accumulated alone at one word every six cycles. Each
+plain step took 4,505 cycles. Release 1.6 parks rows in the node memories
+(section 6.3), keeps each row's order of accumulation and the six-cycle
+dependent issue, and changes nothing at the ports but the cycles of a step.
+It replaces release 1.5 in the chip with the same outline and pins.
+
+17.2 Sources and layout
+-----------------------
+
+The RTL is release 1.5's patched copy with ``ring/rtl.patch``, which
+changes ``rtl/subst_engine.v`` alone. The testbench is release 1.5's with
+``ring/tb.patch``, whose budget test checks every step of its cases against
+the two cycle limits at full rate (Verification plan, section 10). Make
+applies the patches to a copy in ``build/ring``, and the released files of
+releases 1.0 to 1.5 are not edited.
+
+The layout runs release 1.5's scripts and settings in ``build/ring/flow``
+with two more settings, which keep the cell area under release 1.5's goal.
+The hold repairs may use the kit's delay cells (``FLOW_HOLD_DELAY_CELLS``),
+which give an end its hold delay in less area than buffers, and the setup
+repair on global routes changes the cells of failing paths alone
+(``FLOW_ROUTE_FEW_CELLS``). Both are off by default and inputs of the stages
+that they change, so releases 1.0 to 1.5 keep their commands. Placement, the
+clock tree and routing are new, so every mask is remade.
+
+17.3 Targets
+------------
+
+Release 1.6 is held to release 1.5's locked limits, the cell-area goal of
+7,400 um2 included, and to release 1.5's own targets (section 16.7). The
+figures that the change itself adds are listed below.
+
+=================================  ===========================  ======================================
+Figure                             Limit                        Measured by
+=================================  ===========================  ======================================
+Plain step of the hub network      at most 4,500 cycles         testbench budget run
+(``hubs``), every step
+Steps of the stated workload and   4,500 and 9,000 cycles       testbench workload and budget runs
+the pairs network
+Plain steps of the other budget    recorded, before and after   ``make ring-budget``
+networks
+=================================  ===========================  ======================================
+
+17.4 Sign-off
+-------------
+
+Release 1.6 is signed off by ``signoff/emt_solver_1ghz_ring.toml`` under
+release 1.5's locked limits. Its frozen table is against release 1.5's
+final DEF and keeps ports, pins, pin order and outline. The own checks run
+on its final-mix database as for release 1.5. ``make ring-signoff``
+rebuilds release 1.5's database and release 1.6 from a clean checkout and
+runs the whole sign-off and the own checks.
+
+17.5 Results
+------------
+
+Release 1.6's figures are listed below with release 1.5's, from its whole
+sign-off on run 43e's final layout (run 43f), the testbench and the
+project's own checks. Run 43f ended in SIGNOFF PASS, and every own check
+passed. The stepping-window runs were not made for release 1.6.
+
+==================================  ==================  ================  ================  ==========================
+Target                              Limit               Release 1.5       Release 1.6       Measured by
+==================================  ==================  ================  ================  ==========================
+Plain step, stated case             4,500 cycles        3,943             3,936             testbench workload
+Step with refactorization           9,000 cycles        5,236             5,229             testbench workload
+Plain step, hub network             4,500 cycles        4,505, fails      3,999             testbench budget run
+64-row block step (pairs)           9,000 cycles        5,168             5,168             testbench budget run
+Power, whole workload               32.0 mW             27.87 mW          27.83 mW          sign-off power
+Setup at SS, 5% OCV                 0 ps                +25.1 ps          +25.2 ps          sign-off slack
+Hold at SS and FF, both modes       0 ps, block keeps   +8.2 ps           +8.4 ps           sign-off slack
+                                    +5 ps at FF
+Cell area                           7,400 um2           7,374.7 um2       7,349.2 um2       sign-off goals
+Hold buffers of the ECO stage       150                 0                 0                 ECO stage log
+Static drop, whole run, VDD / VSS   2.5%                0.62%, 0.60%      0.62%, 0.60%      sign-off ir
+Clock insertion at SS, FF           350 ps              297.9, 197.7 ps   281.7, 195.4 ps   own clock check
+Clock skew at SS, FF                80 ps               77.6, 46.5 ps     39.9, 33.1 ps     own clock check
+Port registers from mean arrival    50 ps               23.7, 11.3 ps     16.3, 9.1 ps      own clock check
+Memory pins from mean arrival       50 ps               48.5, 34.2 ps     23.1, 19.9 ps     own clock check
+SLVT, RVT                           at most 35%,        1.8%, 96.6%       1.6%, 96.5%       own Vt check
+                                    at least 30%
+Routed standard cells               recorded            49,927            49,808            sign-off placement
+Global-route overflow               2 edges             13 edges, open    41 edges, open    router log
+Spares, used of 528                 recorded            0                 0                 ``make ring-spares``
+Scan chains flushed, longest        8                   8, 1,301          8, 1,308          own scan check
+==================================  ==================  ================  ================  ==========================
+
+Every limit holds, and the two goals of release 1.5's limits with them:
+7,349.2 um2 of cell area against 7,400 um2 and 27.83 mW against 32.0 mW.
+The hold repairs placed 1,967 cells, most of them the kit's smallest delay
+cell, in 119.4 um2, where release 1.5's 2,235 hold buffers took 184.7 um2,
+and that saving carries the 48 registers and logic of the change. Global
+routing's last overflow count before none, 41 edges, is worse than release
+1.5's 13 and stays open; detailed routing is clean.

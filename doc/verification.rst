@@ -787,3 +787,41 @@ cannot be read, or when a listing is empty. The port-reference script
 stops the stage where an input delay read back still names another register,
 which a copy that set the delays with ``-add_delay`` showed
 (``runs/r12_hold_reference.rst``).
+
+10. Release 1.6
+===============
+
+10.1 Runs
+---------
+
+Release 1.6 changes the substitution engine (Specification, section 17).
+``make ring-sim`` runs the 15 runs of the copy's bench, release 1.0's runs
+under their own names and the copy's new ones, and every result is checked
+against the reference model bit for bit. The budget run takes the place of
+the ``pairs`` run in the design description, so that sign-off's bench keeps
+twelve runs. It runs ``pairs`` as the plain test does, then resets the
+design, loads ``hubs`` and runs it the same way, and fails when any plain
+step takes more than 4,500 cycles or any refactorizing step more than
+9,000. It prints its figures as ``budget_step_cycles`` and
+``budget_refactor_step_cycles``, so that the workload's figures stay the
+stated network's. The run fails on release 1.5's RTL, whose ``hubs`` steps
+take 4,505 cycles each.
+
+The budget cases come from ``model/cases_budget.c``. Only ``hubs`` is kept
+in ``tests/cases/rev3``. ``make ring-budget`` writes the other seven into
+the build folder and runs the budget test on each with release 1.5's and
+release 1.6's RTL. ``make ring-unit`` runs the engine's unit test on the
+patched engine, and ``make ring-xcheck`` the four-state check of its RTL.
+
+10.2 Review of the change
+-------------------------
+
+The RTL change was reviewed in simulation of the engine alone by one
+reviewer who had no part in it (Design review, section 9). About 45,000
+cases checked every voltage word, x and z in both node memories, the order
+of the node memory writes, the use of every read and write port and the
+park list, with core resets while rows were parked and a four-state run in
+which the node memories' solution fields start unknown. No wrong value,
+port conflict or deadlock was found. The two findings were a held-back flag
+that outlived its pass, fixed, and cycle regressions on some shapes, listed
+in the README's weaknesses.

@@ -87,6 +87,12 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 41f    clean GDS   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
 42a    final mix   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
 42b    final mix   910        +25.1     0        +8.2      13 edges  0      49,927  ``r14_respin.rst``
+43a    final mix   910        +20.3     0        +8.3      3 edges   0      49,965  ``r15_ring.rst``
+43b    final mix   910        +38.9     0        +7.6      6 edges   0      50,466  ``r15_ring.rst``
+43c    final mix   910        +30.5     0        +6.0      1 edge    0      50,423  ``r15_ring.rst``
+43d    final mix   910        +31.8     0        +7.2      1 edge    0      50,385  ``r15_ring.rst``
+43e    final mix   910        +22.6     0        +8.5      41 edges  0      49,808  ``r15_ring.rst``
+43f    final mix   910        +25.2     0        +8.4      41 edges  0      49,808  ``r15_ring.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -198,4 +204,10 @@ folder on a new machine, and run 42b the same build after the comment of
 stage and Vt recovery again. Both gave run 37a's final DEF byte for byte,
 so their rows repeat run 37a's, and run 42c, ``make respin-signoff`` on run
 42b's build, ended in SIGNOFF PASS (``r14_respin.rst``, section 7).
+
+Runs 43a to 43e are ``make ring-layout`` of release 1.6 in the working
+build, each with the RTL and settings of ``r15_ring.rst``, section 3, and
+their slacks are the ECO stage's reading on sign-off's extraction, not
+sign-off's. Run 43f is ``make ring-signoff`` on run 43e's build, whose
+slacks are sign-off's.
 

@@ -75,6 +75,23 @@ emt_solver_1ghz_rev3,setup_slack_ns,0.026538
 emt_solver_1ghz_rev3,synth_cells,44004
 emt_solver_1ghz_rev3,timed_endpoints,47967
 emt_solver_1ghz_rev3,wire_length_um,403771
+emt_solver_1ghz_ring,bench_budget_refactor_step_cycles,5168
+emt_solver_1ghz_ring,bench_budget_step_cycles,3999
+emt_solver_1ghz_ring,bench_refactor_step_cycles,5229
+emt_solver_1ghz_ring,bench_step_cycles,3936
+emt_solver_1ghz_ring,cell_area_um2,7349.24
+emt_solver_1ghz_ring,core_area_um2,39312.5
+emt_solver_1ghz_ring,die_area_um2,39312.5
+emt_solver_1ghz_ring,excepted_endpoints,18902
+emt_solver_1ghz_ring,exceptions,13
+emt_solver_1ghz_ring,hold_slack_ns,0.00844
+emt_solver_1ghz_ring,max_delays_ns,11
+emt_solver_1ghz_ring,period_ns,1
+emt_solver_1ghz_ring,power_mw,27.8347
+emt_solver_1ghz_ring,setup_slack_ns,0.025168
+emt_solver_1ghz_ring,synth_cells,44064
+emt_solver_1ghz_ring,timed_endpoints,48213
+emt_solver_1ghz_ring,wire_length_um,418710
 emt_solver_rev2,bench_refactor_step_cycles,5236
 emt_solver_rev2,bench_step_cycles,3943
 emt_solver_rev2,cell_area_um2,7253.96

@@ -7,6 +7,7 @@
 #include <cstdio>
 #include <cstdlib>
 #include <cstring>
+#include <map>
 #include <memory>
 #include <string>
 #include <vector>
@@ -368,6 +369,127 @@ static Case repeat_case(const std::string &family, int k)
 }
 
 // ============================================================================
+// Fixed cases
+// ============================================================================
+
+// Ties of a symmetric network, filled by elimination in row order
+static Case filled_case(const std::string &name, int nodes,
+                        const std::vector<std::pair<int, int>> &ties)
+{
+    Case c = blank_case(name, nodes);
+    std::vector<std::vector<char>> has(nodes, std::vector<char>(nodes, 0));
+
+    for (const auto &link : ties) {
+        has[link.first][link.second] = 1;
+        has[link.second][link.first] = 1;
+    }
+    for (int k = 0; k < nodes; k++) {
+        std::vector<int> later;
+        for (int j = k + 1; j < nodes; j++)
+            if (has[k][j])
+                later.push_back(j);
+        for (int a : later)
+            for (int b : later)
+                if (a != b)
+                    has[a][b] = 1;
+    }
+    for (int i = 0; i < nodes; i++) {
+        for (int j = 0; j < i; j++) {
+            if (has[i][j]) {
+                c.lower[i].push_back(j);
+                c.upper[j].push_back(i);
+            }
+        }
+    }
+    return c;
+}
+
+// A chain, then hub nodes joined in sequence and each tied to the anchor
+// bus, as the hub budget cases of the bench
+static Case hub_case(const std::string &name, int hubs, int anchor)
+{
+    int first_hub = 128 - hubs;
+    std::vector<std::pair<int, int>> ties;
+
+    for (int node = 1; node < 128; node++) {
+        if (node != first_hub)
+            ties.push_back({node - 1, node});
+        if (node >= first_hub)
+            ties.push_back({anchor, node});
+    }
+    return filled_case(name, 128, ties);
+}
+
+// Grid buses numbered by recursive bisection, each half before its
+// separator line, as the mesh budget cases of the bench
+static void bisect(std::vector<int> &number, int &next, int columns,
+                   int x0, int y0, int width, int height)
+{
+    if (width <= 0 || height <= 0)
+        return;
+    if ((width <= 2 && height <= 2) || width * height <= 3) {
+        for (int y = y0; y < y0 + height; y++)
+            for (int x = x0; x < x0 + width; x++)
+                number[y * columns + x] = next++;
+        return;
+    }
+    if (width >= height) {
+        int middle = width / 2;
+        bisect(number, next, columns, x0, y0, middle, height);
+        bisect(number, next, columns, x0 + middle + 1, y0, width - middle - 1, height);
+        for (int y = y0; y < y0 + height; y++)
+            number[y * columns + x0 + middle] = next++;
+    } else {
+        int middle = height / 2;
+        bisect(number, next, columns, x0, y0, width, middle);
+        bisect(number, next, columns, x0, y0 + middle + 1, width, height - middle - 1);
+        for (int x = x0; x < x0 + width; x++)
+            number[(y0 + middle) * columns + x] = next++;
+    }
+}
+
+static Case mesh_case(const std::string &name, int columns, int rows)
+{
+    std::vector<int> number(columns * rows);
+    std::vector<std::pair<int, int>> ties;
+    int next = 0;
+
+    bisect(number, next, columns, 0, 0, columns, rows);
+    for (int y = 0; y < rows; y++) {
+        for (int x = 0; x < columns; x++) {
+            int here = number[y * columns + x];
+            if (x + 1 < columns)
+                ties.push_back({here, number[y * columns + x + 1]});
+            if (y + 1 < rows)
+                ties.push_back({here, number[(y + 1) * columns + x]});
+        }
+    }
+    return filled_case(name, columns * rows, ties);
+}
+
+// Recorded cycles, one "name cycles" line a case
+static bool read_record(const char *path, std::map<std::string, long> &record)
+{
+    FILE *file = fopen(path, "r");
+    char line[256];
+
+    if (!file) {
+        printf("cannot read the cycle record %s\n", path);
+        return false;
+    }
+    while (fgets(line, sizeof line, file)) {
+        char name[64];
+        long cycles;
+        if (line[0] == '#')
+            continue;
+        if (sscanf(line, "%63s %ld", name, &cycles) == 2)
+            record[name] = cycles;
+    }
+    fclose(file);
+    return true;
+}
+
+// ============================================================================
 // Values
 // ============================================================================
 
@@ -662,14 +784,20 @@ int main(int argc, char **argv)
     int failed = 0;
     int rounds = 40;
     int repeats = 300;
+    const char *record_path = nullptr;
+    std::string seed_text = "0";
 
     for (int k = 1; k < argc; k++) {
-        if (!strncmp(argv[k], "+seed=", 6))
+        if (!strncmp(argv[k], "+seed=", 6)) {
+            seed_text = argv[k] + 6;
             random_state ^= strtoull(argv[k] + 6, nullptr, 0) * UINT64_C(0x9E3779B97F4A7C15);
+        }
         if (!strncmp(argv[k], "+rounds=", 8))
             rounds = atoi(argv[k] + 8);
         if (!strncmp(argv[k], "+repeats=", 9))
             repeats = atoi(argv[k] + 9);
+        if (!strncmp(argv[k], "+cycles=", 8))
+            record_path = argv[k] + 8;
     }
 
     bench.context.reset(new VerilatedContext);
@@ -721,6 +849,26 @@ int main(int argc, char **argv)
             failed++;
     }
 
+    // cycles of the fixed cases and of the repeat families, when recorded
+    std::map<std::string, long> record;
+    bool have_record = record_path && read_record(record_path, record);
+    if (record_path && !have_record)
+        failed++;
+    auto check_record = [&](const std::string &name, long cycles) {
+        if (!record_path)
+            return true;
+        auto entry = record.find(name);
+        if (entry == record.end()) {
+            printf("%-10s no recorded cycles in %s  FAIL\n", name.c_str(), record_path);
+            return false;
+        }
+        if (entry->second != cycles) {
+            printf("%-10s cycles %5ld, recorded %5ld  FAIL\n", name.c_str(), cycles, entry->second);
+            return false;
+        }
+        return true;
+    };
+
     // each case twice in a row at full rate
     // A step's cycle count must not depend on the step before it, so both
     // runs of a case must take the same number of cycles.
@@ -728,12 +876,14 @@ int main(int argc, char **argv)
     for (const char *family : {"small", "tail", "window"}) {
         int count = std::string(family) == "small" ? 4 * repeats : repeats;
         int differing = 0;
+        long total = 0;
         for (int k = 0; k < count; k++) {
             Case c = repeat_case(family, k);
             Image m;
             build_image(c, m);
             bool ok = run_case(bench, c, m);
             long first = bench.run_cycles;
+            total += first;
             ok &= run_case(bench, c, m);
             if (bench.run_cycles != first) {
                 printf("%-10s nodes %3d  words %4d  cycles %5ld, then %5ld on the same case  FAIL\n",
@@ -746,9 +896,56 @@ int main(int argc, char **argv)
             else
                 failed++;
         }
-        printf("repeat %-6s cases %4d at full rate, %d with differing cycles\n",
-               family, count, differing);
+        printf("repeat %-6s cases %4d at full rate, %d with differing cycles, %ld cycles in all\n",
+               family, count, differing, total);
+
+        // The total depends on the draws before it, so it is recorded under
+        // the seed, the rounds and the repeats that drew the cases.
+        std::string key = std::string("repeat_") + family + "_seed" + seed_text + "_rounds"
+                        + std::to_string(rounds) + "_repeats" + std::to_string(repeats);
+        if (check_record(key, total))
+            passed++;
+        else
+            failed++;
     }
+
+    // fixed cases against their recorded cycles
+    // These runs are at full rate, so their cycle counts are exact and any
+    // change to the schedule shows. Each case draws its values from its own
+    // seed to keep the counts apart from +seed.
+    bench.quiet = false;
+    std::vector<Case> fixed;
+    fixed.push_back(hub_case("hub7", 7, 4));
+    fixed.push_back(hub_case("hub13", 13, 56));
+    fixed.push_back(mirror(hub_case("hub7", 7, 4)));
+    fixed.push_back(mesh_case("mesh16x8", 16, 8));
+    fixed.push_back(mesh_case("mesh11x11", 11, 11));
+    fixed.push_back(mirror(mesh_case("mesh9x14", 9, 14)));
+    for (int k = 0; k < 4; k++) {
+        random_state = UINT64_C(0x2545F4914F6CDD1D) + (uint64_t)k;
+        Case c = repeat_case(k < 2 ? "tail" : "window", k + 2);
+        c.name = c.name + std::to_string(k);
+        fixed.push_back(c);
+    }
+    for (int k = 0; k < (int)fixed.size(); k++) {
+        Case &c = fixed[k];
+        random_state = UINT64_C(0x9E3779B97F4A7C15) * (uint64_t)(k + 1);
+        if (word_count(c) > 2048) {
+            printf("%-10s words %4d, more than the LU memory  FAIL\n", c.name.c_str(), word_count(c));
+            failed++;
+            continue;
+        }
+        Image m;
+        build_image(c, m);
+        bool ok = run_case(bench, c, m);
+        ok &= check_record(c.name, bench.run_cycles);
+        if (ok)
+            passed++;
+        else
+            failed++;
+    }
+    if (!record_path)
+        printf("cycle counts not checked, no record given (+cycles)\n");
 
     printf("%d passed, %d failed\n", passed, failed);
     return failed ? 1 : 0;

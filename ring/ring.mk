@@ -36,10 +36,46 @@ ring-sim: ring-src
 ring-xcheck: ring-src
 	$(MAKE) --no-print-directory TB_RTL="$(sort $(wildcard $(RING_SRC)/rtl/*.v))" SIM4_DIR=$(RING_OUT)/sim4 xcheck
 
-# The engine's unit test on the patched engine
+# The engine's unit test on the patched engine, with the recorded
+# full-rate cycles of its fixed cases
 ring-unit: ring-src
-	$(MAKE) --no-print-directory SUBST_OBJ=$(RING_OUT)/unit/subst \
+	$(MAKE) --no-print-directory SUBST_OBJ=$(RING_OUT)/unit/subst SUBST_CYCLES=tests/unit/subst/cycles_ring.txt \
 	    SUBST_RTL="$(addprefix $(RING_SRC)/rtl/,subst_engine.v subst_row_table.v subst_vout_queue.v)" unit-subst
+
+# Each mutant of ring/mutants.txt against the copy's bench and every run of
+# its design.json, as rev3-mutants does. The engine's unit test, with the
+# recorded cycles of its fixed cases, then runs on the engine without a
+# mutant, which must pass, and on every mutant that the bench leaves alive.
+# A survivor that the list gives as caught must fail it.
+RING_MUTANTS  := $(RING_OUT)/mutants
+RING_MUT_JOBS ?= 4
+RING_CYCLES   := tests/unit/subst/cycles_ring.txt
+RING_ENGINE   := subst_engine.v subst_row_table.v subst_vout_queue.v
+
+.PHONY: ring-mutants
+ring-mutants: ring-src ring/mutants.txt eco/mutants.py $(RING_CYCLES)
+	@status=0; \
+	 python3 eco/mutants.py --src $(RING_SRC) --out $(RING_MUTANTS) --list ring/mutants.txt \
+	     --jobs $(RING_MUT_JOBS) --period-ns $(TB_PERIOD_NS) -- $(VERILATE) > $(RING_OUT)/mutants.log || status=1; \
+	 cat $(RING_OUT)/mutants.log; \
+	 mkdir -p $(RING_MUTANTS)/unit; \
+	 if ! $(MAKE) --no-print-directory SUBST_OBJ=$(RING_MUTANTS)/unit/clean SUBST_CYCLES=$(RING_CYCLES) \
+	         SUBST_RTL="$(addprefix $(RING_SRC)/rtl/,$(RING_ENGINE))" unit-subst > $(RING_MUTANTS)/unit/clean.log 2>&1; then \
+	     echo "unit test without a mutant: FAILED, log $(RING_MUTANTS)/unit/clean.log"; exit 1; fi; \
+	 caught=0; alive=0; \
+	 for entry in $$(awk '/SURVIVES|survives the bench/ { printf "%03d_%s\n", $$2, $$3 }' $(RING_OUT)/mutants.log); do \
+	     if $(MAKE) --no-print-directory SUBST_OBJ=$(RING_MUTANTS)/unit/$$entry SUBST_CYCLES=$(RING_CYCLES) \
+	            SUBST_RTL="$(addprefix $(RING_MUTANTS)/mutants/$$entry/rtl/,$(RING_ENGINE))" unit-subst \
+	            > $(RING_MUTANTS)/unit/$$entry.log 2>&1; then \
+	         echo "unit test on $$entry: passes, the mutant survives"; alive=$$((alive + 1)); \
+	         if grep -q " $${entry#*_} (.*survives the bench, caught by" $(RING_OUT)/mutants.log; then status=1; fi; \
+	     else \
+	         echo "unit test on $$entry: caught, $$(grep -a "passed, .* failed" $(RING_MUTANTS)/unit/$$entry.log | tail -n 1)"; caught=$$((caught + 1)); \
+	     fi; \
+	     rm -rf $(RING_MUTANTS)/unit/$$entry; \
+	 done; \
+	 echo "unit test: $$caught caught, $$alive survive"; \
+	 exit $$status
 
 # ============================================================================
 # Layout

@@ -448,18 +448,19 @@ substitution starts row ``i`` from ``z[i]`` and ends on its last accumulation.
 
 From release 1.6 the engine can also park up to four rows in the node
 memories, so that more than six long rows can accumulate side by side at the
-end of a pass. A row that held a word at its last turn and did not issue is
-parked as its slot passes the head of the ring: its accumulator is written to
-the solution field of ``u_node_mem0`` and its first flag and next word
-address to the solution field of ``u_node_mem1``. Neither field is read
-before the row ends, and both are overwritten by ``y[i]`` or ``x[i]``. Once
-the rows still to be handed out fit in the four places, a row that issues in
-every turn is held back for one turn every 30 cycles and parked, and the next
-row takes its slot. Parked rows return in the order in which they were
-parked, into an idle slot, in place of a row that stalls, or in place of a
-row that is held back. Each row still accumulates its words in stored order,
-so the results are those of section 4.1. The oldest unfinished row never
-waits for a value, so a parked row always comes back.
+end of a pass. A row is parked as its slot passes the head of the ring:
+its accumulator is written to the solution field of ``u_node_mem0`` and its
+first flag and next word address to the solution field of ``u_node_mem1``.
+Neither field is read before the row ends, and both are overwritten by
+``y[i]`` or ``x[i]``. Once the rows still to be handed out fit in the four
+places, and while rows are parked, a row that issues in every turn is held
+back for one turn every 30 cycles and parked, and the next row or the
+longest-parked one takes its slot. A parked row comes back into an idle
+slot, in place of a row that held a word at its last turn without issuing,
+or in place of a row that is held back, in the order in which the rows were
+parked. Each row still accumulates its words in stored order, so the
+results are those of section 4.1. The oldest unfinished row never waits for
+a value, so a parked row always comes back.
 
 6.4 Branch lanes
 ----------------

@@ -811,7 +811,8 @@ The budget cases come from ``model/cases_budget.c``. Only ``hubs`` is kept
 in ``tests/cases/rev3``. ``make ring-budget`` writes the other seven into
 the build folder and runs the budget test on each with release 1.5's and
 release 1.6's RTL. ``make ring-unit`` runs the engine's unit test on the
-patched engine, and ``make ring-xcheck`` the four-state check of its RTL.
+patched engine, with its recorded full-rate cycles and its repeated cases,
+and ``make ring-xcheck`` the four-state check of its RTL.
 
 10.2 Review of the change
 -------------------------
@@ -825,3 +826,35 @@ which the node memories' solution fields start unknown. No wrong value,
 port conflict or deadlock was found. The two findings were a held-back flag
 that outlived its pass, fixed, and cycle regressions on some shapes, listed
 in the README's weaknesses.
+
+10.3 Mutants of the changed lines
+---------------------------------
+
+``ring/mutants.txt`` lists 91 mutants of the lines that ``ring/rtl.patch``
+adds or changes: the two constants moved both ways, each term of the park
+conditions dropped, inverted or tied, the park write and the resume reads
+disturbed, and the counters, pointers and timer compares moved by one.
+``make ring-mutants`` runs each against every run of the copy's bench and
+then runs the engine's unit test, with the recorded full-rate cycles of its
+fixed cases (``tests/unit/subst/cycles_ring.txt``), on every mutant that the
+bench leaves. The results are listed below.
+
+=========================================  =======  ==========================================================
+Outcome                                    Mutants  Note
+=========================================  =======  ==========================================================
+caught by the bench's runs                 63       scatter 35, budget 12, workload 7, waits 6, fulllist 3
+caught by the unit test's results or       12       nine give wrong voltage words, hang or read outside the
+its other checks                                    factors, three change the cycles of a repeated case or
+                                                    exceed the stated case's bound
+caught by the recorded cycles alone        8        the step cycles change and no result does
+equivalent on a written argument           7        not proved
+survives                                   1        ``suppress_held_dropped``, open in ``signoff/pending``
+=========================================  =======  ==========================================================
+
+Nine mutants that break results are caught by the unit test and missed by
+the bench, since the bench's cases park few rows and reach few of the park
+list's states. The recorded cycles tie the unit test to this design's
+schedule, so a change to the engine's timing must record them anew. The
+survivor drops the hold-back's guard against a first word that a resume
+holds, which needs a fresh row with a stale pending flag, and no case
+reaches that state. The run takes about 30 minutes and is not in CI.

@@ -128,7 +128,7 @@ RING_CHECK_VARS = CHECK_DEF=$(RING_FLOW)/final.def VT_DEF=$(RING_FLOW)/final.def
                   CLOCK_SPEF=$(RING_SIGNOFF)/parasitics/SS.spef
 
 .PHONY: ring-signoff ring-checks ring-spares ring-hold-classes
-ring-signoff: ring-src ring-layout respin-layout
+ring-signoff: ring-src ring-layout respin-layout lp-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/emt_solver_1ghz_ring.toml -j 8 --out $(RING_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory ring-checks || status=1; \

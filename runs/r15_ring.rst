@@ -171,7 +171,24 @@ The three mutants that sign-off's draw leaves (``refac_chain.v:77``,
 the ones that ``make proofs`` proves equivalent for earlier releases, and
 none lies in the substitution engine. The ECO stage added no hold buffer.
 
-5. Not checked
+5. Run 44
+=========
+
+Run 44a is ``make ring-signoff`` in a fresh clone of commit ``ff38233``
+with an empty build folder and ``HOME`` and a cleared environment. It
+rebuilt release 1.0's floorplan, release 1.6 and release 1.5, with final
+DEFs of ``6bf04212...3951baf90`` (run 43e's) and ``5cccfae8...41ae59507``
+(release 1.5's), and the whole sign-off ended in SIGNOFF PASS with 30
+passed, the record check comparing run 43f's figures, in 32.7 minutes with
+the layouts. Every own check passed up to the spare table, which stopped
+because the target had no rule for release 1.3's final DEF in a clone
+where it was not built. Commit ``74342d0`` gave ``make ring-signoff`` that
+prerequisite, and run 44b, ``make lp-layout`` and ``make ring-checks`` in
+the same clone, rebuilt release 1.3's final DEF as released
+(``c0bf1413...16fc672b``) and passed the spare table and every other own
+check (``runs/signoff/run44_ring_signoff.txt``).
+
+6. Not checked
 ==============
 
 The cell area moves by tens of um2 between layouts whose netlists differ by

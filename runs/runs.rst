@@ -93,6 +93,7 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 43d    final mix   910        +31.8     0        +7.2      1 edge    0      50,385  ``r15_ring.rst``
 43e    final mix   910        +22.6     0        +8.5      41 edges  0      49,808  ``r15_ring.rst``
 43f    final mix   910        +25.2     0        +8.4      41 edges  0      49,808  ``r15_ring.rst``
+44a    clean GDS   910        +25.2     0        +8.4      41 edges  0      49,808  ``r15_ring.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -209,5 +210,10 @@ Runs 43a to 43e are ``make ring-layout`` of release 1.6 in the working
 build, each with the RTL and settings of ``r15_ring.rst``, section 3, and
 their slacks are the ECO stage's reading on sign-off's extraction, not
 sign-off's. Run 43f is ``make ring-signoff`` on run 43e's build, whose
-slacks are sign-off's.
+slacks are sign-off's. Run 44a is ``make ring-signoff`` in a fresh clone of
+commit ``ff38233`` with an empty build folder and ``HOME``. It gave run
+43e's final DEF and run 43f's figures and stopped at the spare table, whose
+rule for release 1.3's final DEF was missing; run 44b, ``make lp-layout``
+and ``make ring-checks`` in the same clone after commit ``74342d0``, passed
+the rest (``runs/signoff/run44_ring_signoff.txt``).
 

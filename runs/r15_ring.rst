@@ -186,7 +186,10 @@ where it was not built. Commit ``74342d0`` gave ``make ring-signoff`` that
 prerequisite, and run 44b, ``make lp-layout`` and ``make ring-checks`` in
 the same clone, rebuilt release 1.3's final DEF as released
 (``c0bf1413...16fc672b``) and passed the spare table and every other own
-check (``runs/signoff/run44_ring_signoff.txt``).
+check (``runs/signoff/run44_ring_signoff.txt``). Run 44c, the release run
+``signoff run signoff/emt_solver_1ghz_ring.toml --release`` on that build,
+ended in SIGNOFF PASS with 30 passed, lock, frozen, goals and record among
+them, in 23.1 minutes (``runs/signoff/release_ring.txt``).
 
 6. Not checked
 ==============

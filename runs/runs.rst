@@ -94,6 +94,7 @@ Run    Stage       Rows       WNS       TNS      Hold      Overflow  DRC    Cell
 43e    final mix   910        +22.6     0        +8.5      41 edges  0      49,808  ``r15_ring.rst``
 43f    final mix   910        +25.2     0        +8.4      41 edges  0      49,808  ``r15_ring.rst``
 44a    clean GDS   910        +25.2     0        +8.4      41 edges  0      49,808  ``r15_ring.rst``
+44c    release     910        +25.2     0        +8.4      41 edges  0      49,808  ``r15_ring.rst``
 =====  ==========  =========  ========  =======  ========  ========  =====  ======  ========================
 
 The cell column of runs 1 to 7 counts the synthesized netlist; runs 8 and 9
@@ -215,5 +216,8 @@ commit ``ff38233`` with an empty build folder and ``HOME``. It gave run
 43e's final DEF and run 43f's figures and stopped at the spare table, whose
 rule for release 1.3's final DEF was missing; run 44b, ``make lp-layout``
 and ``make ring-checks`` in the same clone after commit ``74342d0``, passed
-the rest (``runs/signoff/run44_ring_signoff.txt``).
+the rest (``runs/signoff/run44_ring_signoff.txt``). Run 44c is the release
+run of release 1.6 on that build, ``signoff run
+signoff/emt_solver_1ghz_ring.toml --release``, which ended in SIGNOFF PASS
+(``runs/signoff/release_ring.txt``).
 

@@ -113,20 +113,30 @@ static void fit_words(Case &c)
     c.base = pick(2048 - word_count(c) + 1);
 }
 
-// L and U drawn apart; some rows empty, some tied to the row before
-static Case random_case(const std::string &name, int nodes, int most, double empty,
-                        double previous, double ready_rate)
+// Every field set, no entries
+static Case blank_case(const std::string &name, int nodes)
 {
     Case c;
 
     c.name = name;
     c.nodes = nodes;
-    c.ready_rate = ready_rate;
+    c.base = 0;
+    c.ready_rate = 1.0;
     c.specials = false;
     c.cycle_limit = 0;
     c.reset_at = 0;
     c.lower.assign(nodes, {});
     c.upper.assign(nodes, {});
+    return c;
+}
+
+// L and U drawn apart; some rows empty, some tied to the row before
+static Case random_case(const std::string &name, int nodes, int most, double empty,
+                        double previous, double ready_rate)
+{
+    Case c = blank_case(name, nodes);
+
+    c.ready_rate = ready_rate;
     for (int i = 0; i < nodes; i++) {
         if (!chance(empty)) {
             c.lower[i] = pick_columns(0, i, pick(most + 1));
@@ -157,17 +167,9 @@ static Case stated_case(double previous)
 {
     const int nodes = 128;
     const int entries = 960;
-    Case c;
+    Case c = blank_case("stated", nodes);
 
-    c.name = "stated";
-    c.nodes = nodes;
-    c.base = 0;
-    c.ready_rate = 1.0;
-    c.specials = false;
     c.cycle_limit = 2476;
-    c.reset_at = 0;
-    c.lower.assign(nodes, {});
-    c.upper.assign(nodes, {});
 
     std::vector<std::vector<char>> has(nodes, std::vector<char>(nodes, 0));
     int count = 0;
@@ -208,16 +210,9 @@ static Case stated_case(double previous)
 static Case band_case(double ready_rate)
 {
     const int nodes = 128;
-    Case c;
+    Case c = blank_case("band", nodes);
 
-    c.name = "band";
-    c.nodes = nodes;
     c.ready_rate = ready_rate;
-    c.specials = false;
-    c.cycle_limit = 0;
-    c.reset_at = 0;
-    c.lower.assign(nodes, {});
-    c.upper.assign(nodes, {});
     for (int i = 1; i < nodes; i++) {
         int width = pick(16);
         for (int j = i - width; j < i; j++) {
@@ -243,22 +238,6 @@ static Case band_case(double ready_rate)
 // ============================================================================
 // Repeat cases
 // ============================================================================
-
-static Case blank_case(const std::string &name, int nodes)
-{
-    Case c;
-
-    c.name = name;
-    c.nodes = nodes;
-    c.base = 0;
-    c.ready_rate = 1.0;
-    c.specials = false;
-    c.cycle_limit = 0;
-    c.reset_at = 0;
-    c.lower.assign(nodes, {});
-    c.upper.assign(nodes, {});
-    return c;
-}
 
 static void tie(std::vector<int> &row, int column, double rate)
 {

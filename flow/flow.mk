@@ -32,11 +32,11 @@ FLOW_HOLD_DELAY_CELLS ?=
 # (FLOW_WIRE_RC). Each is an input of the stages that it changes.
 FLOW_HOLD_PORT_REFERENCE ?=
 FLOW_SIGNOFF_EXTRACTION  ?=
+FLOW_WIRE_RC             ?=
 
 # Setup repair on global routes that changes the cells of failing paths
 # alone, for a base whose cell area is bounded (1 on, else off)
 FLOW_ROUTE_FEW_CELLS ?=
-FLOW_WIRE_RC             ?=
 
 FLOW_OUT     := $(BUILD)/flow
 FLOW_TOP     := emt_solver

@@ -127,7 +127,7 @@ RING_CHECK_VARS = CHECK_DEF=$(RING_FLOW)/final.def VT_DEF=$(RING_FLOW)/final.def
                   VT_BEFORE_DEF=$(RING_FLOW)/finish.def SCAN_NETLIST=$(RING_FLOW)/final.v \
                   CLOCK_SPEF=$(RING_SIGNOFF)/parasitics/SS.spef
 
-.PHONY: ring-signoff ring-checks ring-spares ring-hold-classes
+.PHONY: ring-signoff ring-checks ring-spares
 ring-signoff: ring-src ring-layout respin-layout lp-layout
 	@status=0; \
 	$(SIGNOFF) run signoff/emt_solver_1ghz_ring.toml -j 8 --out $(RING_SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
@@ -147,18 +147,6 @@ ring-spares: $(RING_FLOW)/final.def $(LP_FLOW)/final.def
 	python3 respin/spare_table.py --def $(RING_FLOW)/final.def --compare $(LP_FLOW)/final.def \
 	    > $(RING_OUT)/spares.txt || { cat $(RING_OUT)/spares.txt; exit 1; }
 	cat $(RING_OUT)/spares.txt
-
-ring-hold-classes: $(RING_FLOW)/eco.odb
-	@$(call hold_names,$(RING_FLOW)/finish.v) > $(RING_OUT)/hold_finish.txt
-	@$(call hold_names,$(RING_FLOW)/eco.v) > $(RING_OUT)/hold_eco.txt
-	@added=$$(comm -13 $(RING_OUT)/hold_finish.txt $(RING_OUT)/hold_eco.txt | wc -l); \
-	 if [ "$$added" -eq 0 ]; then \
-	     echo "release 1.6: the ECO stage added no hold buffer" > $(RING_OUT)/hold_classes.txt; \
-	 else \
-	     python3 lp/hold_classes.py $(RING_FLOW)/finish.v "release 1.6=$(RING_FLOW)/eco.v" \
-	         > $(RING_OUT)/hold_classes.txt || { cat $(RING_OUT)/hold_classes.txt; exit 1; }; \
-	 fi
-	cat $(RING_OUT)/hold_classes.txt
 
 # ============================================================================
 # Step cycles before and after
